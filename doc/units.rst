@@ -1,0 +1,221 @@
+Unit interfaces
+===============
+
+The units talk over the signals that rtl/baddeck_core.sv declares. This page
+gives the meaning and timing of each group, so that every unit can be built
+and tested on its own. Everything here is in core_clk unless another clock is
+named, and every valid/ready pair moves one item at a rising edge where both
+are high. A unit's rst_n is asynchronous in assertion and synchronous in
+release, and test_mode goes to the test enable of every clock gate.
+
+Resets (clock_reset)
+--------------------
+
+clock_reset takes rst_n, the six soft reset bits of register CONTROL
+(soft_reset[0] port 0, [1] port 1, [2] tx lane 0, [3] tx lane 1, [4] rx lane
+0, [5] rx lane 1) and produces one reset for each domain and port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - asserted while
+   * - core_rst_n
+     - core_clk
+     - rst_n low
+   * - hclk_rst_n
+     - hclk
+     - rst_n low
+   * - port_rst_n[p]
+     - core_clk
+     - rst_n low or port p reset
+   * - tx_core_rst_n[p]
+     - core_clk
+     - rst_n low, port p reset or tx lane p reset
+   * - rx_core_rst_n[p]
+     - core_clk
+     - rst_n low, port p reset or rx lane p reset
+   * - txP_lane_rst_n
+     - vclk
+     - rst_n low, port p reset or tx lane p reset
+   * - rxP_lane_rst_n
+     - rx_clkP
+     - rst_n low, port p reset or rx lane p reset
+
+The core_clk resets are registered from the soft reset bits, so they follow a
+register write by one cycle. Each foreign-domain reset is the same condition,
+asserted asynchronously and released through a reset_sync in that domain. In
+test_mode every reset follows rst_n directly.
+
+start_pulse is one core_clk cycle long for each cycle that the start pin is
+sampled high. The pin goes through a delay line to a register clocked by
+core_clk, with no synchronizer, because the card launches it on core_clk.
+
+Host link (host_link)
+---------------------
+
+host_link holds the pin registers and two asynchronous FIFOs of 8 entries and
+8 bits (hclk to core_clk for host_in, core_clk to hclk for host_out).
+in_byte/in_byte_valid/in_byte_ready is the core side of the input FIFO and
+out_byte/out_byte_valid/out_byte_ready the core side of the output FIFO.
+host_in_ready is low while either side of the input FIFO is in reset, and
+host_out_valid is low while either side of the output FIFO is in reset.
+
+Packet parser and registers (host_ctrl)
+---------------------------------------
+
+host_ctrl parses packets, keeps the registers and sends the responses.
+
+A command packet is checked once its header word is in: cmd_request_valid is
+a one-cycle pulse with cmd_request_port, cmd_request_words (n) and
+cmd_request_bad_length (n is not the length that the header gives, or n is 0
+or above 9). cmd_buffer answers on cmd_request_status in the same cycle
+(combinational, a status code of the interface). If the status is 0x00,
+host_ctrl then sends the n words, header first, as cmd_word_valid pulses with
+cmd_word_port and cmd_word_data, at most one per cycle, and never two packets'
+words interleaved. If it is not, the remaining bytes are read and dropped.
+commit_valid is a one-cycle pulse with commit_port, answered on commit_status
+in the same cycle.
+
+host_ctrl keeps the microcode address. ucode_write[p] is a one-cycle pulse
+with ucode_address and ucode_write_data. ucode_read[p] is a one-cycle pulse
+with ucode_address, and ucode_read_data of that port is valid two cycles
+later. host_ctrl sends neither pulse unless port p is in its port reset.
+
+The configuration fields (timeout, quarantine, poll value and mask) are plain
+register outputs. Status inputs are read as they are.
+
+log_pop is a one-cycle pulse that removes the oldest fail record, and
+log_pop_data holds that record two cycles later. host_ctrl pops only while
+log_count is not zero. log_lost_clear is a one-cycle pulse on a write to
+LOG_STATUS.
+
+soft_reset is register CONTROL[5:0]. start_pulse is one cycle long on a write
+of START with bit 0 set.
+
+Command buffer (cmd_buffer)
+---------------------------
+
+cmd_buffer keeps the two banks, the four half states, the fill and run banks,
+the word count of each half and the discarding state of each port, and gives
+each sequencer its command words in order.
+
+For port p, fetch_valid/fetch_data/fetch_ready is a stream of 64-bit command
+words, valid/ready with the sequencer as the consumer. The stream runs through
+the running half's words, then continues with the next half when that one is
+committed, without waiting, and otherwise stops until a start pulse. The
+sequencer does not see half boundaries. The buffer prefetches at least four
+words ahead, so a sequencer that takes one word a cycle for a nine-word
+command is not slowed once the stream has started.
+
+half_status is HALF_STATUS[15:0]. port_rst_n[p] low frees both of port p's
+halves, returns its banks to A, clears its discarding state and empties its
+stream. While port p is in reset, its requests and commits get 0x02.
+
+Sequencer (sequencer)
+---------------------
+
+The sequencer takes command words from fetch, runs the microcode and pushes
+vector words into tx_word. tx_word is {request, frame_start, continues,
+strobe, data[7:0]} (bits 11 down to 0) and is taken when tx_word_ready is
+high.
+
+For a read, the sequencer waits for tag_available and then pulses issue_valid
+for one cycle with issue_beats (beats minus one), issue_poll, issue_compare
+(the header's data bit), issue_expected_base (the expected store address where
+this read's first expected word goes, from expected_write_address) and
+issue_read_number (a 16-bit count of the port's issued reads, starting at 0
+after reset). The tag is free_tag in that cycle, and the reorder buffer takes
+it at that edge. The sequencer then writes the read's expected words, one per
+beat word, through expected_write_valid/expected_write_data/expected_write_ready
+(valid/ready); expected_write_address is the checker's current write address.
+The sequencer writes all of a read's expected words before it pushes the
+read's request word, so no reply can arrive before them. Once a read is
+issued its expected words are always written, even when a lane reset drops
+the rest of the command. A read without the data bit writes none.
+
+The poll result is poll_result_valid with poll_result_match and
+poll_result_timeout, held until the sequencer pulses poll_result_ack. It
+concerns the most recent poll read that the sequencer issued.
+
+tx_lane_reset is high while the lane's core side is in reset. The sequencer
+then drops the rest of its current command (it keeps fetching and discarding
+that command's words) and pushes nothing. When it falls, the sequencer starts
+with the next command.
+
+Transmit lane (tx_lane)
+-----------------------
+
+tx_lane holds the 16-entry asynchronous FIFO (core_clk to vclk), the burst
+start rule, the launch registers and the forwarded clock gate. tx_word_ready
+is low while either side of the FIFO is in reset. sent_count is the count of
+words with the request mark that have left the lane, modulo 64, Gray-coded in
+vclk and synchronized and converted to binary in core_clk. It returns to zero
+on a lane reset. underrun_count is the lane's underrun count, synchronized the
+same way. lane_reset_core is high while the lane is in reset as seen from the
+core (core_rst_n low, or the vclk side not yet out of reset).
+
+Receive lane (rx_lane)
+----------------------
+
+rx_lane holds the capture registers, the deframer and the 8-entry
+asynchronous FIFO (rx_clk to core_clk). Its core side is
+beat_valid/beat_tag/beat_index/beat_data/beat_ready. A beat is dropped and
+counted in dropped_count (synchronized like the transmit counts) when the FIFO
+is full, when the core side is in reset, and when a frame is cut.
+
+Reorder buffer (reorder_buffer)
+-------------------------------
+
+The reorder buffer keeps the tag table (beat count, compare and poll flags,
+expected base, read number, received beats), the issue-order queue, the
+timers, quarantine, and the two-port 256x32 store addressed by {tag, beat}.
+It pops beats from the receive lane (beat_ready), files them or drops them
+with a record on drop_record_valid/drop_record (a fail record of the
+interface, kind 3 to 6), and retires reads in issue order.
+
+It counts sent_count against its own count of issued reads, and starts each
+tag's timer when sent_count passes it. While tx_lane_reset is high it starts
+the timer of every outstanding read that has not been sent, and treats the
+sent count as zero when the lane comes out of reset.
+
+For each beat it retires, it pulses check_valid with check_tag, check_beat,
+check_address (expected base plus beat, modulo 512), check_read_number,
+check_compare, check_timeout and check_release (the number of expected words
+that the read holds, on its last check, zero otherwise), and check_data
+follows two cycles later. A read holds one expected word a beat when its
+compare flag is set and none otherwise. A timeout is one check_valid with
+check_timeout set, check_beat 0 and check_release set as for the last beat.
+TIMEOUT must be at least 64 cycles, so that a read timed out by a lane reset
+still has its expected words written before it retires.
+
+When beat 0 of the current poll read is filed, or the poll read times out, it
+raises poll_result_valid with poll_result_match ((data xor poll_value) and
+poll_mask is zero) or poll_result_timeout, until poll_result_ack.
+
+port_status is {running, quarantined[5:0], outstanding[5:0]}; the running bit
+is zero here and set by host_ctrl from half_status. retired_count counts
+retired reads.
+
+Checker (checker)
+-----------------
+
+The checker owns the 512x64 expected store. It writes expected words at its
+write address, which advances by one for each word, and reads the word at
+check_address for each check_valid. It compares under the mask when
+check_compare is set and pulses fail_record_valid with a mismatch record for
+each failing beat, or a timeout record for each check_timeout. check_release
+advances its release pointer, which bounds the write address so that unreleased
+words are never overwritten (expected_write_ready low). Reads of the store have
+priority over writes.
+
+Fail log (fail_log)
+-------------------
+
+The fail log takes records from four sources (0 port 0 checker, 1 port 0
+reorder buffer, 2 port 1 checker, 3 port 1 reorder buffer), each a one-cycle
+pulse that is never held off. A small FIFO per source absorbs bursts, and a
+round-robin arbiter writes one record a cycle into the 512x64 log. A record
+that finds its FIFO or the log full is lost and counted in log_lost.
+log_count is the number of records in the log.
