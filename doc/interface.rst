@@ -126,6 +126,10 @@ number of records in the log, and removes them from the log. An unknown first
 byte is dropped on its own, so the parser looks for a packet at the next byte.
 
 Every response other than 0x00 and every unknown byte increments ERROR_COUNT.
+A fail log read with count 0 gets the response 0xD0, 0. A command packet with
+n = 0 gets status 0x05 as soon as its n byte is in, and no words follow it.
+Where several status codes apply, the first of 0x02, 0x04, 0x05, 0x01 and
+0x03 is given.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -137,7 +141,7 @@ Every response other than 0x00 and every unknown byte increments ERROR_COUNT.
    * - 0x01
      - no free or filling half for the port (command or commit)
    * - 0x02
-     - the port is in reset (command, commit, microcode access)
+     - the port is in reset (command, commit)
    * - 0x03
      - the command does not fit in the filling half
    * - 0x04
@@ -197,8 +201,7 @@ zero and ignore writes.
      - LOG_STATUS
      - RW
      - 0
-     - [9:0] records in the fail log, [31:16] records lost while the log was
-       full; any write clears the lost count
+     - [9:0] records in the fail log, [31:16] records lost; any write clears the lost count
    * - 0x18
      - MICROCODE_ADDRESS
      - RW
@@ -223,7 +226,8 @@ zero and ignore writes.
      - TIMEOUT
      - RW
      - 12000
-     - [23:0] cycles from a request leaving the lane to its timeout
+     - [23:0] cycles from a request leaving the lane to its timeout, at
+       least 64
    * - 0x04
      - QUARANTINE
      - RW
@@ -290,7 +294,9 @@ half's 256 words (0x03). After any rejected command or commit, the port
 discards its filling half, which becomes free again, and rejects every
 further command packet of that port with 0x04 up to and including the next
 commit packet, which gets 0x04 as well. Then the port accepts commands again.
-HALF_STATUS shows the discarding state. This keeps a batch from running with
+A rejection with 0x02 does not start this discarding, because the port
+reset frees the halves anyway. HALF_STATUS shows the discarding state. This
+keeps a batch from running with
 a command missing (for example a write that was rejected before a read of the
 same address).
 
@@ -299,7 +305,8 @@ finds a committed half at its run bank. That half then runs. When it ends, the
 port continues with the next half at once if it is committed, without another
 strobe. If it is not, the port is idle again and waits for the next strobe. A
 strobe that finds a port running, or with nothing committed, is ignored by
-that port. This way the four chips of a card start together on one strobe,
+that port. Every core_clk cycle in which the start pin is sampled high is one
+strobe, so a pulse longer than a cycle acts as several. This way the four chips of a card start together on one strobe,
 and the vector stream does not pause at a change of half.
 
 A half is running from the strobe until the sequencer has fetched its last
@@ -388,7 +395,8 @@ no tag is free.
    * - 27:24
      - source
      - 0 immediate [7:0], 1 tag, 2 address bytes (byte 0 first), 3 beat data
-       bytes (beat 0 byte 0 first), 4 opcode, 5 beats minus one
+       bytes (beat 0 byte 0 first, 0x00 when the command has no beat
+       words), 4 opcode, 5 beats minus one
    * - 23
      - strobe
      - value of the strobe pin for these words
@@ -486,8 +494,11 @@ Fail log
 
 Fail records of both ports go through one arbiter into a 512-entry log, which
 the host empties with fail log read packets. Records of one port are in issue
-order of their reads; the order between the two ports is free. When the log is
-full, new records are lost and counted in LOG_STATUS.
+order of their reads; the order between the two ports is free. Each source
+(each port's checker and reorder buffer) has a small FIFO in front of the
+arbiter. A record that finds its source FIFO or the log full is lost and
+counted in LOG_STATUS, so records can be lost in a long burst of fails even
+before the log is full.
 
 .. list-table:: Fail record
    :header-rows: 1
@@ -566,6 +577,8 @@ of reset is served normally.
        return to A. Its command and commit packets get status 0x02 while the
        bit is set. On release every tag goes into quarantine for QUARANTINE
        cycles, so replies to reads sent before the reset are dropped as late.
+       The release of rst_n does the same with the reset value of QUARANTINE,
+       because the memory device is not reset with the chip.
    * - tx lane N
      - resets the lane's vclk side and both pointers of its FIFO together. The
        sequencer drops the rest of its current command and continues with the

@@ -1,0 +1,760 @@
+Baddeck-PG specification
+========================
+
+Baddeck-PG is the pattern generator of a memory tester's channel card. A card
+carries four of them beside its timing-generator and capture chips. Each chip
+takes test transactions from the card's host and turns them into vector words
+for two DUT ports. It tags every read, files the DUT's out-of-order replies by
+tag, retires the reads in issue order and compares them with the expected data
+under a mask. Fails are logged and read back over the host link. The chip is
+built flat in IHP SG13G2 as one level, ``baddeck_pg``, inside a ring of 84
+pads.
+
+What the host and the DUT see (pins, packets, registers, command and microcode
+formats, reply frames, fail records and resets) is defined in the document
+*Baddeck-PG interface*, and the signals between units in *Unit interfaces*.
+This document does not repeat them.
+
+Data flow
+---------
+
+The host link is a byte-wide valid/ready interface in each direction, clocked
+by hclk. Host bytes cross into core_clk through an 8-entry asynchronous FIFO
+and are parsed by host_ctrl. Configuration packets read and write the 32-bit
+registers. Command packets write 64-bit words into the command buffer, which
+is two 512x64 banks (A and B) with a 256-word half for each port in each bank.
+A port runs one of its halves while the host fills the other, so the next
+batch can be loaded without stopping the vector stream.
+
+Each port has a sequencer. It reads a command (a header word and up to eight
+beat words), picks one of four protocol programs from its 256x32 microcode
+store and emits one vector word per instruction into the transmit FIFO. The
+transmit lane sends one word per vclk cycle on 8 data pins and a strobe, with
+a forwarded clock. A read first takes a free tag, which goes out in the vector
+stream. Its expected words (32 data and 32 mask bits per beat) are written in
+issue order into the port's 512x64 expected store, and the tag table keeps the
+read's base address in that store and its beat count.
+
+The DUT answers reads out of order and at variable latency. The receive lane
+captures one byte per rx_clk cycle, finds frames by the strobe, reads the tag
+from the frame header and assembles 32-bit beats, one per four rx_clk cycles.
+Beats cross into core_clk through the lane's FIFO and are filed by
+{tag, beat} in the two-port 256x32 reorder buffer, which holds 32 tags of
+eight beats. Retirement follows issue order. When the oldest read has all its
+beats, they are read out, each is paired with the expected word at the read's
+base address plus the beat index, and the pair is compared under the mask.
+
+A read's timer starts when its request word leaves the transmit lane, not when
+the tag is taken, so a request held in the chip by a stopped vclk is never
+timed out. The lane reports this with a Gray-coded count of sent requests. A
+read whose timer passes TIMEOUT at the head retires as a timeout fail, and its
+tag stays in quarantine for QUARANTINE cycles so that a late reply is dropped
+and logged. Every retire, timeout included, releases the read's expected
+words, so a lost reply never shifts the comparison of later reads. Fail
+records of both ports go through one arbiter into the shared 512x64 fail log,
+which the host empties with fail log read packets.
+
+A poll is a microcode branch on a DUT status read. The sequencer keeps the
+poll read's tag and waits for beat 0 of that tag (not quarantined) at its
+receive FIFO's read port. It then branches one way when the beat matches
+POLL_VALUE under POLL_MASK and the other way when it does not, so the program
+can read the status again. A poll whose tag times out takes its timeout
+branch. Poll reads are never compared.
+
+Halves and the start strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half is free, filling, committed or running, and a port fills and runs
+its halves in the order A, B, A, B. A commit packet hands the filling half to
+the port. A port sits idle until a start strobe (the start pin, or a write to
+START) finds a committed half at its run bank, and that half then runs. When a
+half ends and the next one is already committed, the port goes on with it at
+once and without another strobe, so the vector stream does not pause at a
+change of half. A strobe that finds the port running, or with nothing
+committed, is ignored by that port. One strobe on the card's start line
+therefore starts all four chips in the same cycle.
+
+A command or commit that finds no free or filling half is rejected with an
+error response and counted, and host_in_ready is never used to hold it off,
+because that would block the other port and the fail log reads on the shared
+link. A command that would run past the end of its half is rejected as well.
+After any rejected command or commit, the port discards its filling half and
+rejects its further packets up to and including the next commit. This keeps a
+batch from running with one command missing, for example a write that was
+rejected ahead of a read of the same address.
+
+The change from one command to the next costs no cycle, because the next
+command's header and first microinstruction are prefetched while the current
+command runs.
+
+Clocks, resets and crossings
+----------------------------
+
+All five source clocks are mutually asynchronous. The two forwarded transmit
+clocks are generated from vclk on the output ports and have no registers.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - core_clk
+     - pad, north edge centre
+     - 8.333 ns
+     - everything between the lanes and the host link, all nine SRAMs
+   * - vclk
+     - pad, north-east corner
+     - 10 ns
+     - both transmit lanes and their forwarded clocks
+   * - rx_clk0, rx_clk1
+     - pads in the receive groups
+     - 10 ns
+     - capture, deframing and FIFO write side of each receive lane
+   * - hclk
+     - pad, west end of the north edge
+     - 20 ns
+     - host link pins and the outer sides of the host FIFOs
+   * - tx0_clk, tx1_clk
+     - generated from vclk on the output ports
+     - 10 ns
+     - forwarded clocks only
+
+Every crossing is an asynchronous FIFO with Gray-coded pointers and two-flop
+synchronizers, a Gray-coded count through two-flop synchronizers, or a reset
+synchronizer. The start pin is not a crossing, because the card launches it on
+core_clk (see the start strobe budget below).
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - width and depth
+   * - host input FIFO
+     - hclk to core_clk
+     - 8 bits, 8 entries
+   * - host output FIFO
+     - core_clk to hclk
+     - 8 bits, 8 entries
+   * - transmit FIFO, per lane
+     - core_clk to vclk
+     - 12 bits (strobe, 8 data, burst-continues, frame-start and request
+       marks), 16 entries
+   * - receive FIFO, per lane
+     - rx_clkN to core_clk
+     - tag, beat index, 32-bit data and frame flags, 8 entries
+   * - sent-request count, per lane
+     - vclk to core_clk
+     - Gray-coded, modulo 64
+   * - underrun count, per lane
+     - vclk to core_clk
+     - Gray-coded, 16 bits
+   * - dropped-beat count, per lane
+     - rx_clkN to core_clk
+     - Gray-coded, 16 bits
+   * - resets
+     - core_clk or rst_n to every domain
+     - reset synchronizer per domain and lane
+
+One reset pad, rst_n, is asserted asynchronously and released through a
+synchronizer in each of the five domains, so for a few cycles after release
+some domains run while others are still in reset. CONTROL adds a reset for
+each port and for each lane. No interface accepts a transfer while the logic
+behind it is in reset: host_in_ready stays low while either side of the host
+input FIFO is in reset, the sequencer does not push into a transmit FIFO whose
+read side is in reset, and a receive lane drops and counts beats while its
+port's core side is in reset.
+
+The soft resets do the following. The interface document, section Resets,
+gives the complete rules.
+
+.. list-table:: Soft resets
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - port N
+     - Resets the port's sequencer, reorder buffer and checker, and both of
+       its lanes with both sides of their FIFOs. Both of the port's halves
+       become free and the port restarts at bank A. Its command and commit
+       packets get an error while the reset is held. On release every tag is
+       quarantined, so replies to reads sent before the reset are dropped as
+       late.
+   * - tx lane N
+     - Resets the lane's vclk side and both FIFO pointers together. The
+       sequencer drops the rest of its current command and starts again at
+       the next one. The sent count returns to zero on both sides, and the
+       timer of every outstanding read whose request was not sent starts at
+       once, so those reads retire in order as timeouts and cannot hang
+       retirement. The lane sends nothing until it sees a frame-start word.
+   * - rx lane N
+     - Resets the lane's rx_clkN side and both FIFO pointers together. The
+       frame in progress is lost and its reads time out.
+
+Units
+-----
+
+The cell counts below are estimates until the first synthesis. The shared
+units come to about 7,400 cells and each port to about 13,000, about 33,400 in
+all. If the first synthesis comes out far from this, the estimate is corrected
+rather than the design padded.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - memories
+     - job
+     - cells (est.)
+   * - host_link
+     - hclk, core_clk
+     -
+     - pin registers, host FIFOs
+     - 1,200
+   * - host_ctrl
+     - core_clk
+     -
+     - packet parser, registers, responses, log read-out
+     - 3,800
+   * - cmd_buffer
+     - core_clk
+     - 2 x 512x64
+     - banks, half states, host writes, fetch arbiter for both ports
+     - 1,400
+   * - sequencer (x2)
+     - core_clk
+     - 256x32 each
+     - command fetch, microcode engine, poll wait, tag issue, expected writes
+     - 4,000 each
+   * - tx_lane (x2)
+     - core_clk, vclk
+     -
+     - transmit FIFO, burst start, launch registers, forwarded clock, sent
+       and underrun counts
+     - 1,000 each
+   * - rx_lane (x2)
+     - rx_clkN, core_clk
+     -
+     - capture registers, deframer, beat assembly, receive FIFO, dropped
+       count
+     - 1,800 each
+   * - reorder_buffer (x2)
+     - core_clk
+     - two-port 256x32 each
+     - tag table, ready bits, issue-order queue, retire, timers, quarantine
+     - 4,800 each
+   * - checker (x2)
+     - core_clk
+     - 512x64 each
+     - expected store, masked compare, fail records
+     - 1,400 each
+   * - fail_log
+     - core_clk
+     - 512x64
+     - source FIFOs, arbiter, log pointers, lost count
+     - 700
+   * - clock_reset
+     - all
+     -
+     - reset synchronizers, start capture and delay
+     - 300
+   * - scan_out_mux
+     - hclk pins
+     -
+     - scan outputs onto host_out_data in test_mode
+     - 10
+
+The macros are five RM_IHPSG13_1P_512x64_c2_bm_bist, two
+RM_IHPSG13_1P_256x32_c2_bm_bist and two RM_IHPSG13_2P_256x32_c2_bm_bist. Each
+sits behind its own wrapper (sram_512x64, sram_256x32 and sram_2p_256x32), as
+do the clock gates (clock_gate) and the synchronizers (sync_2ff and
+reset_sync).
+
+The number of outstanding tags per port, TAGS, is the parameter that moves the
+size most. It sizes the tag table, the issue timestamps, the ready bits and
+the issue-order queue. We plan 32. The reorder buffer macro holds 32 tags of
+eight beats, so any value from 24 to 32 fits it. A larger value would need a
+tenth macro, which the chip's set of nine does not allow, so the accepted
+range is 24 to 32.
+
+Pipeline budgets
+----------------
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The SRAM clock-to-output time is the largest single delay in the chip. At the
+slow corner with 5% OCV and 0.25 ns of setup uncertainty, the time left in an
+8.333 ns cycle for the wire to the capture register and its setup is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to output, slow
+     - with 5% OCV
+     - left of 8.333 - 0.25 ns
+   * - 512x64
+     - 6.42 to 6.56 ns
+     - 6.89 ns
+     - 1.19 ns
+   * - two-port 256x32
+     - 5.25 to 5.39 ns
+     - 5.66 ns
+     - 2.42 ns
+   * - 256x32
+     - 5.13 to 5.26 ns
+     - 5.52 ns
+     - 2.56 ns
+
+The 512x64 leaves about 1.2 ns, so every macro output goes straight into a
+register placed at the macro's pins, with no logic in between. Each macro's
+clock pin is kept level with or slightly ahead of its capture registers,
+within the 0.6 ns core_clk skew budget.
+
+Retire loop
+~~~~~~~~~~~
+
+The in-order retire check (head pointer, ready lookup, advance) must close in
+one cycle, since the next retire depends on it. We keep the next head's tag
+in a register, so the loop holds only the ready lookup (one bit of 32) and the
+head pointer increment, well inside the 8.08 ns left after uncertainty. The
+register is bypassed when a read is issued into the slot after the head in
+the same cycle as a retire, because otherwise it would hold a stale tag.
+
+Sequencer rate and burst start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transmit lane takes one word per vclk cycle, which is 100 of every 120 core
+cycles. A microinstruction carries a repeat count, so the beats of a read or
+write stream out of one instruction at one word per core cycle. A taken JUMP,
+or a POLL that jumps, costs at most two cycles without a word. The surplus is
+only 20 core cycles per 100 vclk cycles, which refills the FIFO by 0.2 words
+per vclk cycle.
+
+This is too thin at the start of a burst. Take core edges at 3 + 8.333k ns.
+The sequencer writes w0 to w2, takes a branch with two bubbles and writes w3
+at 44.7 ns. A lane that started at once pops w0 to w2 at 20, 30 and 40 ns,
+but w3 is visible on the vclk side only at 60 ns, so the lane underruns at
+50 ns. The lane therefore starts a burst only once four words are visible on
+its side, or once the burst's last word (burst-continues clear) is in. Four
+words are 40 ns of lane time. That covers one two-bubble branch (16.7 ns) and
+the two vclk cycles that a new write pointer takes to cross (20 ns).
+
+Branches between commands cost nothing, because the next command's header and
+first instruction are prefetched. Without that, a stream of six-word requests
+with a jump after each would take 8 core cycles (66.7 ns) per request against
+60 ns of lane time. With it they take 6 cycles (50 ns).
+
+Branches inside a burst are left to the programs, and the burst-start rule
+does not help there. With N words between two-bubble branches the sequencer
+needs (N + 2) x 8.333 ns for N x 10 ns of lane time, so a sustained burst
+needs N of at least 10. A program that branches after every second word will
+underrun.
+
+Poll bound
+~~~~~~~~~~
+
+From the cycle that beat 0 of the poll's tag is at the receive FIFO's read
+port to the cycle that the POLL instruction takes its branch is at most 8 core
+cycles. The read port, the tag and value match and the branch condition
+therefore sit in one pipeline of fixed depth, and neither end can be
+pipelined away. The planned pipeline takes about 5 of the 8 cycles, and the
+testbench asserts the bound.
+
+Start strobe
+~~~~~~~~~~~~
+
+The card launches start on core_clk. At our pin it is valid from 4.0 ns after
+a core_clk edge until 2.0 ns after the next one, and it is captured on that
+next edge. Our insertion is 2.5 to 3.5 ns and the input pad's rising delay is
+only 0.13 ns at slow corner. Without help, hold at the 3.5 ns insertion
+ceiling fails by about 1.4 ns (2.0 + 0.13 - 3.5 - 0.05).
+
+A delay of about 2.5 ns at slow corner is therefore placed between the start
+pad and its capture register.
+
+.. list-table:: Start capture at slow corner, with 5% OCV
+   :header-rows: 1
+
+   * - case
+     - slack
+   * - hold at 3.5 ns insertion
+     - 2.0 + 0.13 + 2.5 - 3.5 - 0.05 = 1.08 ns, about 0.77 ns with OCV
+   * - setup at 2.5 ns insertion
+     - 8.333 + 2.5 - (4.0 + 0.13 + 2.5) - 0.25 = 3.95 ns, about 3.69 ns with
+       OCV
+
+The window is 6.33 ns wide at the register. With 2.5 ns its centre lies about
+1.5 ns ahead of the mean capture edge (3.0 ns insertion), so setup keeps more
+margin than hold, and a delay near 4 ns would centre it exactly. The delay is
+sized from the timing report, not from this estimate. No register is added,
+so the strobe is still taken on the same edge as in the timing generators.
+
+Pads and ports
+--------------
+
+There are 67 signal pads and 17 supply pads: four core VDD and VSS pairs, four
+IOVDD and five IOVSS. Each forwarded clock pad sits in the middle of its
+lane's data pads, and rx_clk0 and rx_clk1 sit in the middle of theirs. The
+integration notes give the order of the ring.
+
+.. list-table:: Pads per side
+   :header-rows: 1
+
+   * - side
+     - pads
+     - signal pads
+     - supply pads
+   * - west
+     - 22
+     - host link in and out (20)
+     - IOVDD, IOVSS
+   * - south
+     - 22
+     - receive lane 1 in the west half, receive lane 0 in the east half (20)
+     - a core pair
+   * - east
+     - 19
+     - transmit lane 0 in the north half (10), rst_n, test_mode and scan_en in
+       the south half
+     - a core pair, two IOVDD, two IOVSS
+   * - north
+     - 21
+     - hclk at the west end, core_clk and start near the centre, transmit
+       lane 1 in the east half (10), vclk at the north-east corner
+     - two core pairs, one IOVDD, two IOVSS
+
+.. list-table:: Pad cells
+   :header-rows: 1
+
+   * - pads
+     - cell
+   * - txN_data, txN_strobe, txN_clk
+     - sg13g2_IOPadOut30mA
+   * - host_in_ready, host_out_data, host_out_valid
+     - sg13g2_IOPadOut16mA
+   * - every input
+     - sg13g2_IOPadIn
+   * - core supply
+     - sg13g2_IOPadVdd, sg13g2_IOPadVss
+   * - IO supply
+     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+
+The scan data pins share the host link. In test_mode scan input k is
+host_in_data[k], and scan output k replaces host_out_data[k] through a
+multiplexer in the RTL (scan_out_mux).
+
+Timing windows at the pins
+--------------------------
+
+Transmit lanes
+~~~~~~~~~~~~~~
+
+Each data bit and the strobe must change within ±0.7 ns of their lane's
+forwarded-clock falling edge at the pins, into 10 pF. The forwarded clock is
+vclk inverted and gated at the lane, so its falling edge comes from the same
+vclk edge that launches the data. The 30 mA pad into 10 pF takes about 4.0 ns
+at slow corner (4.11 ns rising, 3.91 ns falling) and 1.45 to 1.8 ns at fast.
+With the launch register and 5% OCV on the paths that data and clock do not
+share, the data reaches the pin 4.04 to 4.71 ns after the shared vclk point.
+
+The forwarded-clock path (gate, trim delay and pad) of length c must then meet
+two bounds: its early arrival 0.95c no sooner than 4.71 - 0.7 + u, and its
+late arrival 1.05c no later than 4.04 + 0.7 - 0.05, where u is the clock's
+setup uncertainty.
+
+.. list-table:: Forwarded-clock path at slow corner
+   :header-rows: 1
+
+   * - uncertainty u
+     - c at least
+     - c at most
+     - trim range
+   * - 0.30 ns (3% of 10 ns)
+     - 4.54 ns
+     - 4.47 ns
+     - none, 69 ps short with zero skew
+   * - 0.05 ns
+     - 4.27 ns
+     - 4.47 ns
+     - about 195 ps
+
+The check compares the data with the forwarded clock that the same vclk edge
+produced, so jitter and duty cycle are common to both and no clock period is
+in the check. The forwarded clocks therefore carry 50 ps of uncertainty each
+way, the same as the hold uncertainty, while 3% of the period applies to every
+check that spans a clock period. Even so the margin is a few hundred
+picoseconds, because the pads' rise and fall differ by 0.17 ns (0.35 ns at
+fast) and OCV on the two pads alone takes about 0.4 ns of each side. The launch registers and the
+forwarded-clock gate sit beside their pads on one short local branch of vclk,
+data and clock use the same pad type and matched wires, and a delay cell trims
+the clock path into its range.
+
+Receive lanes
+~~~~~~~~~~~~~
+
+Data and strobe are valid from 2.5 ns before to 2.5 ns after the forwarded
+rising edge at the pins. The capture registers sit at the pads. Hold at a
+capture register is the 2.5 ns less the rx_clk branch from pad to register,
+plus the data pad's own delay, less 5% OCV, the 50 ps hold uncertainty and the
+register's hold time. That stays positive while the branch is under about
+2.2 ns at slow corner. Setup then has the 2.5 ns plus the branch, less 0.30 ns
+of uncertainty, and is not at risk. Capture clock skew within a lane is at
+most 0.5 ns.
+
+Host link
+~~~~~~~~~
+
+Host inputs are valid 9 ns after hclk and held 2 ns, and outputs must be valid
+within 12 ns into 10 pF. Input hold needs hclk insertion under about 2.2 ns at
+slow corner, and a delay goes on the inputs if the tree comes out longer. The
+outputs use about 6 ns of their 12 ns at slow corner.
+
+Floorplan
+---------
+
+The core is square. Its size comes from the macros and the expected cell
+area.
+
+.. list-table:: Core and die
+   :header-rows: 1
+
+   * - item
+     - value
+   * - macros (five 512x64 at 0.150, two 256x32 at 0.049, two two-port
+       256x32 at 0.096 mm2)
+     - 1.042 mm2
+   * - standard cells at synthesis (about 7,000 scan flops at 69 um2 and
+       26,000 other cells)
+     - 0.75 mm2
+   * - standard cells after clock trees and repair
+     - 0.88 mm2
+   * - core at 53% utilization, (1.042 + 0.88) / 0.53
+     - 3.63 mm2, about 1,905 um square
+   * - each side: core ring 60 um, IO cell 180 um, bond pad and seal-ring
+       offset 140 um
+     - 380 um
+   * - die, 1,905 + 2 x 380
+     - about 2,665 um square
+   * - pad slots a side, 80 um pads between 180 um corner cells,
+       (2,665 - 2 x 140 - 2 x 180) / 80
+     - 25, against at most 22 used
+
+Utilization is standard cells and macros over the core area, measured on the
+final layout without fill. The outline is fixed again from the first
+synthesis's cell area.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north-east corner
+     - vclk pad, both transmit lanes and their FIFO read sides
+   * - north-west
+     - command buffer banks A and B, pins facing the centre
+   * - north centre
+     - sequencer 1 and its microcode store, core_clk pad and clock root
+   * - east centre
+     - sequencer 0 and its microcode store
+   * - west strip
+     - host link registers and FIFOs, fail log beside them
+   * - south strip
+     - both receive lanes, capture registers at the pads
+   * - south band
+     - reorder buffers (pins up) above the receive strip, expected stores
+       (pins down) above them, retire and compare logic between the two rows
+   * - centre
+     - host_ctrl, tag logic, fail log arbiter
+
+An SRAM has all its pins on one long edge, which faces the logic that uses
+them. Macros keep a 40 um halo and channels of at least 60 um between them.
+The widest row, the two 784 um expected stores with their halos, takes about
+1,730 um of the 1,905 um core. The floorplan script finds macros, pads and
+pins by query from this table, and the placement density map and layout
+picture refine it.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - target
+     - structure
+   * - core_clk
+     - insertion 2.5 to 3.5 ns from the pad at every flop and SRAM clock pin
+       at slow corner, with skew under 0.6 ns
+     - placed trunk from the north pad to regional taps, sized delay at the
+       root, mean aimed at 3.0 ns, leaves by clock tree synthesis
+   * - vclk
+     - skew 0.5 ns
+     - short local tree in the north-east corner
+   * - hclk
+     - skew 0.5 ns
+     - short local tree in the west strip
+   * - rx_clk0, rx_clk1
+     - capture skew 0.5 ns per lane, branch under about 2.2 ns
+     - local tree in the receive strip
+
+core_clk feeds about 6,000 registers and nine SRAM clock pins spread over the
+die, and its insertion window is a floor as well as a ceiling. The SRAM clock
+pins hang on the same tree as the registers.
+
+Modes and test
+--------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - test_mode, scan_en
+   * - func
+     - core_clk 120 MHz, vclk, rx_clk0 and rx_clk1 100 MHz, hclk 50 MHz
+     - low
+   * - shift
+     - every domain at 25 MHz from its own pad
+     - high
+
+Every register is a scan flop (sg13g2_sdfrbp), and the chains follow the
+clock domains so that none crosses a clock. test_mode bypasses the reset
+synchronizers with rst_n and enables every clock gate. Clock gates are
+sg13g2_slgcp_1 behind the clock_gate wrapper, on register groups with a
+common enable (tag tables, FIFO storage, configuration and counters).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - scan in, scan out
+   * - 0 to 3
+     - core_clk
+     - host_in_data[0] to [3], host_out_data[0] to [3]
+   * - 4
+     - vclk
+     - host_in_data[4], host_out_data[4]
+   * - 5
+     - rx_clk0
+     - host_in_data[5], host_out_data[5]
+   * - 6
+     - rx_clk1
+     - host_in_data[6], host_out_data[6]
+   * - 7
+     - hclk
+     - host_in_data[7], host_out_data[7]
+
+Power
+-----
+
+The core ring and grid are on TopMetal1 and TopMetal2, and signals stay on
+Metal1 to Metal5. The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are vertical
+Metal4 columns, parallel to TopMetal1, so TopMetal1 straps would cross none of
+them. Each macro therefore gets a grid of horizontal Metal5 straps across its
+columns, tied up to the main grid. Those straps take the Metal5 tracks over
+the macros, the only layer where a signal could cross one, so signals are
+routed round the macros through the channels. Static drop is at most 3% per
+rail, fed from the supply pads. The chip is one level, so the whole 3% belongs
+to it.
+
+Sign-off names
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - level
+     - baddeck_pg
+   * - modes
+     - func, shift
+   * - clocks
+     - core_clk, vclk, rx_clk0, rx_clk1, hclk, tx0_clk, tx1_clk
+   * - figures
+     - tx_word_pct and rx_beat_pct, printed by the testbench's workload run
+       as FIGURE lines and read by sign-off as bench_tx_word_pct and
+       bench_rx_beat_pct, both 100
+
+The interface document defines both figures, in section Counters and figures.
+
+Verification plan
+-----------------
+
+The self-checking chip-level testbench is written from this specification and
+the interface document by someone other than the RTL's author. It checks
+every response, vector word and fail record against its own model of the
+interface, and asserts the 8-cycle poll bound in every run. The sign-off
+command takes at most twelve runs, so each run below groups several cases.
+All runs are planned.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - test=host
+     - every packet and status code, registers, ERROR_COUNT, unknown bytes,
+       microcode access in and out of port reset
+   * - test=bursts
+     - read and write bursts on both lanes, burst marks, forwarded clocks,
+       back-to-back six-word requests with no underrun
+   * - test=workload
+     - sustained traffic on both ports, prints FIGURE tx_word_pct and
+       FIGURE rx_beat_pct, gives the activity for power
+   * - test=tags
+     - out-of-order replies, unexpected, late, overrun and duplicate beats,
+       40 reads with one reply dropped
+   * - test=poll
+     - a poll with other reads outstanding whose data meet the mask, a DUT
+       that answers busy, busy, ready, and rx_clk0 stopped during a poll
+   * - test=halves
+     - a commit ahead of a slow port while the next batch streams in, start
+       strobe cases, a rejected command and its discarded batch, a command
+       that does not fit
+   * - test=resets
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends, a port reset with 32 tags out and a DUT latency longer
+       than the reset, transmit lane and port resets at word 10 of a burst,
+       and a transmit lane reset with requests still in the FIFO
+   * - test=burst_phase
+     - a branch in the first three words after idle, at several vclk phase
+       offsets, with zero underruns
+   * - test=vclk_stop
+     - vclk stopped mid-traffic for longer than TIMEOUT plus QUARANTINE
+   * - test=counters
+     - UNDERRUN_COUNT and DROPPED_COUNT read while they count
+   * - test=issue_at_retire
+     - a new issue into the slot after the head in the cycle of a retire
+   * - test=log_full
+     - fail log full, lost records counted in LOG_STATUS
+
+The tag protocol is model-checked in Murphi before its RTL is written, and
+``make model`` (planned) runs the models outside CI. The tag protocol document gives
+the models, what they found and what they leave out, and each counterexample
+becomes a testbench case.
+
+Each unit also has its own testbench, run by tests/unit/run.sh. The sign-off
+command runs the chip-level testbench on the RTL and on both netlists, and
+scores it against mutants from the first landing whose testbench passes and
+for coverage from RTL freeze on.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+* a scan shift simulation through all eight chains in shift mode
+* a short four-state reset simulation (Icarus) in which no control output is
+  unknown after reset
+* the core_clk insertion spread at every flop and SRAM clock pin, at both
+  corners
+* the lane skew tables for each lane at both corners, with each transmit
+  pin's skew against its forwarded clock and the receive setup and hold
+  margins at the capture flops
+* the floorplan check in CI, which holds the placed design and the flow
+  settings to utilization, keep-outs, pin sides, macro orientation, scan
+  chains and routing layers
