@@ -286,7 +286,8 @@ A command packet for port p goes to the port's fill half. If that half is
 free it becomes filling. The words are written from the start of the half in
 arrival order. A commit packet turns the filling half into committed and
 moves the fill bank to the other half. A commit with no filling half gets
-status 0x01.
+status 0x01 and, as an exception to the rule below, starts no discarding,
+because there is no batch to protect and the host's next batch is unrelated.
 
 A command packet is rejected when the fill half is committed or running
 (status 0x01), when its length is wrong (0x05), or when it would run past the
@@ -426,7 +427,10 @@ A taken JUMP or a POLL that jumps costs at most two cycles without a word. The
 change from one command to the next costs none, because the next command's
 header and first instruction are fetched while the current one runs. A read's
 program must put the request mark on exactly one word, the last word of the
-request. A write's or a non-read's program puts it on none.
+request. A JUMP or POLL branch to the program's first word starts a new read
+of the same command: it takes a new tag and issues again (this is how a poll
+reads the status again after a mismatch), because the old tag has retired or
+is about to. Which free tag a read takes is not specified. A write's or a non-read's program puts it on none.
 
 Each port also keeps the poll condition in a fixed pipeline. From the cycle
 that beat 0 of the poll's tag is at the receive FIFO's read port to the cycle
@@ -586,9 +590,12 @@ of reset is served normally.
        outstanding read whose request was not sent starts its timer at once,
        so each one retires in order as a timeout and its tag is quarantined.
        The lane sends nothing until it sees a word with the frame-start mark.
+The same holds after rst_n and after a port reset.
    * - rx lane N
      - resets the lane's rx_clkN side and both pointers of its FIFO together.
-       The frame in progress is lost, and its reads time out.
+       The frame in progress is lost, and its reads time out. After any reset
+       the lane waits for the strobe to be low before it takes a header, so
+       the tail of a cut frame is never read as a new frame.
 
 Each soft reset lasts while its bit is set. The lanes come out of reset a few
 cycles of their own clock after the bit is cleared.

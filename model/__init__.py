@@ -1,0 +1,1 @@
+"""Reference models of Baddeck-PG."""
