@@ -121,7 +121,9 @@ the packet's first byte with bit 7 set.
      - that byte alone
      - 0xF0, the byte
 
-A fail log read returns m records, where m is the smaller of count and the
+The chip takes no further packet bytes while it sends a response, so a host
+must read responses to keep its packets flowing. No port's state ever holds
+the link. A fail log read returns m records, where m is the smaller of count and the
 number of records in the log, and removes them from the log. An unknown first
 byte is dropped on its own, so the parser looks for a packet at the next byte.
 
@@ -590,7 +592,8 @@ of reset is served normally.
        outstanding read whose request was not sent starts its timer at once,
        so each one retires in order as a timeout and its tag is quarantined.
        The lane sends nothing until it sees a word with the frame-start mark.
-The same holds after rst_n and after a port reset.
+The same holds after rst_n and after a port reset, so every program must
+put the frame-start mark on the first word that it emits for a command.
    * - rx lane N
      - resets the lane's rx_clkN side and both pointers of its FIFO together.
        The frame in progress is lost, and its reads time out. After any reset
