@@ -130,7 +130,7 @@ byte is dropped on its own, so the parser looks for a packet at the next byte.
 Every response other than 0x00 and every unknown byte increments ERROR_COUNT.
 A fail log read with count 0 gets the response 0xD0, 0. A command packet with
 n = 0 gets status 0x05 as soon as its n byte is in, and no words follow it.
-Where several status codes apply, the first of 0x02, 0x04, 0x05, 0x01 and
+Where several status codes apply, the first of 0x02, 0x04, 0x01, 0x05 and
 0x03 is given.
 
 .. list-table:: Status codes
@@ -399,7 +399,8 @@ no tag is free.
      - source
      - 0 immediate [7:0], 1 tag, 2 address bytes (byte 0 first), 3 beat data
        bytes (beat 0 byte 0 first, 0x00 when the command has no beat
-       words), 4 opcode, 5 beats minus one
+       words); word k of the instruction sends byte k mod 4, and source 3
+       takes a new beat word at each byte 0; 4 opcode, 5 beats minus one
    * - 23
      - strobe
      - value of the strobe pin for these words

@@ -137,7 +137,8 @@ the rest of the command. A read without the data bit writes none.
 
 The poll result is poll_result_valid with poll_result_match and
 poll_result_timeout, held until the sequencer pulses poll_result_ack. It
-concerns the most recent poll read that the sequencer issued.
+concerns the most recent poll read that the sequencer issued, and the reorder
+buffer clears a pending result when a new poll read is issued.
 
 tx_lane_reset is high while the lane's core side is in reset. The sequencer
 then drops the rest of its current command (it keeps fetching and discarding

@@ -1,0 +1,543 @@
+// Sequencer: runs one port's commands through their microcode programs, one
+// vector word per cycle.
+//
+// The store takes two cycles from address to instruction, so each program's
+// first instruction is copied into a register after reset and the next header is
+// taken while the current command runs, which lets the next command start in the
+// cycle after END. A read takes a tag before its first instruction, writes its
+// expected words to the checker and only then pushes its request word.
+module sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        fetch_valid,
+  input  logic [63:0] fetch_data,
+  output logic        fetch_ready,
+  input  logic        ucode_write,
+  input  logic        ucode_read,
+  input  logic [7:0]  ucode_address,
+  input  logic [31:0] ucode_write_data,
+  output logic [31:0] ucode_read_data,
+  output logic        tx_word_valid,
+  output logic [11:0] tx_word,
+  input  logic        tx_word_ready,
+  input  logic        tx_lane_reset,
+  input  logic        tag_available,
+  input  logic [4:0]  free_tag,
+  output logic        issue_valid,
+  output logic [2:0]  issue_beats,
+  output logic        issue_poll,
+  output logic        issue_compare,
+  output logic [8:0]  issue_expected_base,
+  output logic [15:0] issue_read_number,
+  output logic        expected_write_valid,
+  output logic [63:0] expected_write_data,
+  input  logic        expected_write_ready,
+  input  logic [8:0]  expected_write_address,
+  input  logic        poll_result_valid,
+  input  logic        poll_result_match,
+  input  logic        poll_result_timeout,
+  output logic        poll_result_ack
+);
+
+  localparam logic [3:0] OP_END  = 4'd0;
+  localparam logic [3:0] OP_EMIT = 4'd1;
+  localparam logic [3:0] OP_JUMP = 4'd2;
+  localparam logic [3:0] OP_POLL = 4'd3;
+  localparam logic [3:0] OP_WAIT = 4'd4;
+
+  localparam logic [3:0] SOURCE_IMMEDIATE = 4'd0;
+  localparam logic [3:0] SOURCE_TAG       = 4'd1;
+  localparam logic [3:0] SOURCE_ADDRESS   = 4'd2;
+  localparam logic [3:0] SOURCE_BEAT_DATA = 4'd3;
+  localparam logic [3:0] SOURCE_OPCODE    = 4'd4;
+  localparam logic [3:0] SOURCE_BEATS     = 4'd5;
+
+  // Microcode store
+  // The host path has no registers of its own, because it is used while the
+  // port reset holds every register of the engine.
+  logic        engine_read;
+  logic [7:0]  engine_address;
+  logic        host_access;
+  logic [31:0] store_data;
+
+  assign host_access = ucode_write | ucode_read;
+
+  sram_256x32 u_microcode (
+    .clk        (clk),
+    .enable     (host_access | engine_read),
+    .write      (ucode_write),
+    .address    (host_access ? ucode_address : engine_address),
+    .write_data (ucode_write_data),
+    .read_data  (store_data)
+  );
+
+  assign ucode_read_data = store_data;
+
+  // First instruction of each program, read once after reset
+  // Instructions are kept without bits 17:16, which no instruction uses.
+  logic [2:0]  init_step;
+  logic        init_done;
+  logic [29:0] first_instruction [4];
+
+  assign init_done = init_step == 3'd6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_step <= 3'd0;
+    end else if (!init_done) begin
+      init_step <= init_step + 3'd1;
+    end
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_first
+    logic        first_clk;
+    logic [29:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (init_step == 3'(index + 2)),
+      .test_enable (test_mode),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= 30'd0;
+      end else begin
+        stored <= {store_data[31:18], store_data[15:0]};
+      end
+    end
+
+    assign first_instruction[index] = stored;
+  end
+
+  // Next command header
+  logic        next_valid;
+  logic [1:0]  next_program;
+  logic        next_read;
+  logic        next_poll;
+  logic [2:0]  next_beats;
+  logic        next_data;
+  logic [7:0]  next_opcode;
+  logic [31:0] next_address;
+  logic        header_pop;
+  logic        next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (header_pop),
+    .test_enable (test_mode),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_program <= 2'd0;
+      next_read <= 1'b0;
+      next_poll <= 1'b0;
+      next_beats <= 3'd0;
+      next_data <= 1'b0;
+      next_opcode <= 8'd0;
+      next_address <= 32'd0;
+    end else begin
+      next_program <= fetch_data[1:0];
+      next_read <= fetch_data[2];
+      next_poll <= fetch_data[3];
+      next_beats <= fetch_data[6:4];
+      next_data <= fetch_data[7];
+      next_opcode <= fetch_data[15:8];
+      next_address <= fetch_data[63:32];
+    end
+  end
+
+  // Current command header
+  logic        start;
+  logic [1:0]  current_program;
+  logic        current_read;
+  logic        current_poll;
+  logic [2:0]  current_beats;
+  logic        current_data;
+  logic [7:0]  current_opcode;
+  logic [31:0] current_address;
+  logic        current_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (test_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_program <= 2'd0;
+      current_read <= 1'b0;
+      current_poll <= 1'b0;
+      current_beats <= 3'd0;
+      current_data <= 1'b0;
+      current_opcode <= 8'd0;
+      current_address <= 32'd0;
+    end else begin
+      current_program <= next_program;
+      current_read <= next_read;
+      current_poll <= next_poll;
+      current_beats <= next_beats;
+      current_data <= next_data;
+      current_opcode <= next_opcode;
+      current_address <= next_address;
+    end
+  end
+
+  // Execute stage
+  // The stage reads the store's output register, or hold while it stalls,
+  // because the store has already moved on to the following word by then.
+  logic        command_active;
+  logic        execute_valid;
+  logic        hold_valid;
+  logic [29:0] hold;
+  logic [29:0] instruction;
+  logic [3:0]  opcode;
+  logic [3:0]  source;
+  logic        is_end;
+  logic        is_emit;
+  logic        is_jump;
+  logic        is_poll;
+  logic        is_wait;
+
+  assign instruction = hold_valid ? hold : {store_data[31:18], store_data[15:0]};
+  assign opcode = instruction[29:26];
+  assign source = instruction[25:22];
+  assign is_end = opcode == OP_END;
+  assign is_emit = opcode == OP_EMIT;
+  assign is_jump = opcode == OP_JUMP;
+  assign is_poll = opcode == OP_POLL;
+  assign is_wait = opcode == OP_WAIT;
+
+  // Tag
+  logic        issued;
+  logic        rearm;
+  logic        tag_wait;
+  logic        execute;
+  logic [4:0]  tag;
+  logic [15:0] read_number;
+
+  assign tag_wait = command_active & current_read & ~issued;
+  assign issue_valid = tag_wait & tag_available & ~tx_lane_reset;
+  assign execute = command_active & execute_valid & ~tx_lane_reset & (~tag_wait | tag_available);
+
+  assign issue_beats = current_beats;
+  assign issue_poll = current_poll;
+  assign issue_compare = current_data;
+  assign issue_expected_base = expected_write_address;
+  assign issue_read_number = read_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 1'b0;
+    end else if (start | rearm) begin
+      issued <= 1'b0;
+    end else if (issue_valid) begin
+      issued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= 5'd0;
+      read_number <= 16'd0;
+    end else if (issue_valid) begin
+      tag <= free_tag;
+      read_number <= read_number + 16'd1;
+    end
+  end
+
+  // Repeat count
+  logic        in_repeat;
+  logic [15:0] repeat_left;
+  logic        repeat_last;
+  logic [15:0] repeat_field;
+  logic [15:0] remaining;
+  logic        first_last;
+  logic        last_word;
+
+  always_comb begin
+    if (is_wait) begin
+      repeat_field = instruction[15:0];
+    end else if (instruction[16]) begin
+      repeat_field = {11'd0, current_beats, 2'b11};
+    end else begin
+      repeat_field = {8'd0, instruction[15:8]};
+    end
+  end
+
+  // The last-word flag of a repeat is kept in a register, and that of the first
+  // word is decoded straight from the instruction, to keep the zero test off the
+  // path from the store through the stall logic.
+  assign first_last = is_wait ? (instruction[15:0] == 16'd0)
+                              : (~instruction[16] & (instruction[15:8] == 8'd0));
+  assign remaining = in_repeat ? repeat_left : repeat_field;
+  assign last_word = in_repeat ? repeat_last : first_last;
+
+  // Address and beat data bytes follow the word's place in its instruction.
+  logic [1:0] byte_index;
+
+  assign byte_index = repeat_field[1:0] - remaining[1:0];
+
+  // Command words
+  logic [3:0]  words_left;
+  logic        expected_left;
+  logic        beat_word_here;
+  logic        beat_pop;
+  logic        drain;
+  logic [3:0]  words_after_start;
+
+  assign expected_left = current_read & (words_left != 4'd0);
+  assign beat_word_here = ~current_read & (words_left != 4'd0);
+  assign expected_write_valid = current_read & (issued | issue_valid) & (words_left != 4'd0) & fetch_valid;
+  assign expected_write_data = fetch_data;
+
+  // Words the program left unused are dropped at END, and so is the rest of a
+  // command cut by a lane reset, except a read's expected words once it is issued.
+  assign drain = (words_left != 4'd0) &
+                 ((~command_active & ~(current_read & issued)) | (execute & is_end & ~current_read));
+
+  // Vector words
+  logic [23:0] beat_bytes;
+  logic        beat_byte_zero;
+  logic        output_free;
+  logic        emit_step;
+  logic [7:0]  word_data;
+  logic [7:0]  beat_byte;
+
+  assign beat_byte_zero = (source == SOURCE_BEAT_DATA) & (byte_index == 2'd0);
+  assign output_free = ~tx_word_valid | tx_word_ready;
+  assign emit_step = execute & is_emit & output_free &
+                     ~(instruction[17] & last_word & expected_left) &
+                     ~(beat_byte_zero & beat_word_here & ~fetch_valid);
+  assign beat_pop = emit_step & beat_byte_zero & beat_word_here;
+
+  always_comb begin
+    case (byte_index)
+      2'd0: beat_byte = beat_word_here ? fetch_data[7:0] : 8'd0;
+      2'd1: beat_byte = beat_bytes[7:0];
+      2'd2: beat_byte = beat_bytes[15:8];
+      default: beat_byte = beat_bytes[23:16];
+    endcase
+  end
+
+  always_comb begin
+    case (source)
+      SOURCE_IMMEDIATE: word_data = instruction[7:0];
+      SOURCE_TAG:       word_data = {3'd0, issue_valid ? free_tag : tag};
+      SOURCE_ADDRESS:   word_data = current_address[8 * byte_index +: 8];
+      SOURCE_BEAT_DATA: word_data = beat_byte;
+      SOURCE_OPCODE:    word_data = current_opcode;
+      SOURCE_BEATS:     word_data = {5'd0, current_beats};
+      default:          word_data = 8'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_word_valid <= 1'b0;
+    end else if (tx_lane_reset) begin
+      tx_word_valid <= 1'b0;
+    end else if (emit_step) begin
+      tx_word_valid <= 1'b1;
+    end else if (tx_word_ready) begin
+      tx_word_valid <= 1'b0;
+    end
+  end
+
+  // Word marks: request, frame start, continues, strobe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_word <= 12'd0;
+    end else if (emit_step) begin
+      tx_word <= {instruction[17] & last_word,
+                  instruction[18] & ~in_repeat,
+                  last_word ? instruction[19] : instruction[20],
+                  instruction[21],
+                  word_data};
+    end
+  end
+
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (emit_step & beat_byte_zero),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_bytes <= 24'd0;
+    end else begin
+      beat_bytes <= beat_word_here ? fetch_data[31:8] : 24'd0;
+    end
+  end
+
+  // Branches and program flow
+  logic        wait_step;
+  logic        poll_step;
+  logic        poll_jump;
+  logic        redirect;
+  logic [7:0]  redirect_address;
+  logic        end_step;
+  logic        other_step;
+  logic        squash;
+  logic        advance;
+  logic [7:0]  fetch_address;
+
+  assign wait_step = execute & is_wait;
+  assign poll_step = execute & is_poll & poll_result_valid;
+  assign poll_jump = poll_step & (poll_result_timeout | ~poll_result_match);
+  assign redirect = (execute & is_jump) | poll_jump;
+  assign redirect_address = (is_poll & poll_result_timeout) ? instruction[15:8] : instruction[7:0];
+  // A read without expected words that branches back to its first word reads
+  // again under a new tag, which is how a poll repeats its status read.
+  assign rearm = redirect & current_read & ~current_data & (redirect_address == {current_program, 6'd0});
+  assign end_step = execute & is_end & (words_left == 4'd0);
+  assign other_step = execute & ~(is_end | is_emit | is_jump | is_poll | is_wait);
+  assign squash = command_active & ~execute_valid & ~tx_lane_reset;
+  assign advance = ((emit_step | wait_step) & last_word) | (poll_step & ~poll_jump) | other_step | squash;
+  assign poll_result_ack = poll_step;
+
+  assign start = next_valid & init_done & ~tx_lane_reset & (words_left == 4'd0) &
+                 (~command_active | end_step);
+
+  always_comb begin
+    if (!init_done) begin
+      engine_read = ~init_step[2];
+      engine_address = {init_step[1:0], 6'd0};
+    end else if (start) begin
+      engine_read = 1'b1;
+      engine_address = {next_program, 6'd1};
+    end else if (redirect) begin
+      engine_read = 1'b1;
+      engine_address = redirect_address;
+    end else begin
+      engine_read = advance;
+      engine_address = fetch_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_address <= 8'd0;
+    end else if (init_done & engine_read) begin
+      fetch_address <= engine_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_active <= 1'b0;
+    end else if (tx_lane_reset) begin
+      command_active <= 1'b0;
+    end else if (start) begin
+      command_active <= 1'b1;
+    end else if (end_step) begin
+      command_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      execute_valid <= 1'b0;
+    end else if (tx_lane_reset) begin
+      execute_valid <= 1'b0;
+    end else if (start) begin
+      execute_valid <= 1'b1;
+    end else if (end_step | redirect) begin
+      execute_valid <= 1'b0;
+    end else if (advance) begin
+      execute_valid <= 1'b1;
+    end
+  end
+
+  // Hold register
+  logic stall;
+  logic hold_load;
+  logic hold_clk;
+
+  assign stall = execute_valid & ~hold_valid & ~tx_lane_reset & ~(advance | redirect | end_step);
+  assign hold_load = start | stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+    end else if (tx_lane_reset | advance | redirect | end_step) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (test_mode),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 30'd0;
+    end else if (start) begin
+      hold <= first_instruction[next_program];
+    end else begin
+      hold <= {store_data[31:18], store_data[15:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_repeat <= 1'b0;
+    end else if (tx_lane_reset | start | advance | redirect | end_step) begin
+      in_repeat <= 1'b0;
+    end else if (emit_step | wait_step) begin
+      in_repeat <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_left <= 16'd0;
+      repeat_last <= 1'b0;
+    end else if (emit_step | wait_step) begin
+      repeat_left <= remaining - 16'd1;
+      repeat_last <= remaining == 16'd1;
+    end
+  end
+
+  // Command stream
+  assign words_after_start = next_data ? {1'b0, next_beats} + 4'd1 : 4'd0;
+  assign header_pop = fetch_valid & ~next_valid & (words_left == 4'd0);
+
+  assign fetch_ready = header_pop | beat_pop | drain | (expected_write_valid & expected_write_ready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (start) begin
+      next_valid <= 1'b0;
+    end else if (header_pop) begin
+      next_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= 4'd0;
+    end else if (start) begin
+      words_left <= words_after_start;
+    end else if (beat_pop | (drain & fetch_valid) | (expected_write_valid & expected_write_ready)) begin
+      words_left <= words_left - 4'd1;
+    end
+  end
+
+endmodule
