@@ -57,7 +57,6 @@ module cmd_port (
   logic       request_accepted;
   logic       request_rejected;
   logic       commit_accepted;
-  logic       commit_rejected;
 
   assign fill_state = half_state[fill_bank];
   assign fill_words = (fill_state == FILLING) ? half_words[fill_bank] : 9'd0;
@@ -90,12 +89,11 @@ module cmd_port (
   assign request_accepted = request_valid & (request_status == STATUS_DONE);
   assign request_rejected = request_valid & (request_status != STATUS_DONE);
   assign commit_accepted = commit_valid & (commit_status == STATUS_DONE);
-  assign commit_rejected = commit_valid & (commit_status == STATUS_NO_HALF);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discarding <= 1'b0;
-    end else if (request_rejected | commit_rejected) begin
+    end else if (request_rejected) begin
       discarding <= 1'b1;
     end else if (commit_valid) begin
       discarding <= 1'b0;

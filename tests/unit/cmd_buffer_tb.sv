@@ -269,10 +269,7 @@ module cmd_buffer_tb;
     strobe();
     check_half(0, FREE, FREE, 1, 1, 0, "idle strobe");
     commit(0, NO_HALF);
-    check_half(0, FREE, FREE, 1, 1, 1, "commit without a half");
-    command(0, 2, 0, DISCARDED);
-    commit(0, DISCARDED);
-    check_half(0, FREE, FREE, 1, 1, 0, "discard ended");
+    check_half(0, FREE, FREE, 1, 1, 0, "commit without a half starts no discard");
 
     // Bad length discards the filling half, and the batch up to its commit
     command(0, 5, 0, DONE);
