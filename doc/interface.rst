@@ -234,7 +234,7 @@ zero and ignore writes.
      - QUARANTINE
      - RW
      - 12000
-     - [23:0] cycles that a timed-out tag stays out of use
+     - [23:0] cycles that a retired tag stays out of use
    * - 0x08
      - POLL_VALUE
      - RW
@@ -474,10 +474,14 @@ DROPPED_COUNT. Beats are numbered from 0 in each frame.
 Each port has 32 tags. A tag is free, outstanding, or in quarantine. Reads
 retire in issue order. The head read retires when all of its beats have
 arrived, and then its beats are compared in order, or when its timer passes
-TIMEOUT, and then it fails with a timeout. A timed-out tag stays in quarantine
-for QUARANTINE cycles before it is free again. Every retire, timeout included,
-releases the read's expected words, so a lost reply never shifts the
-comparison of later reads.
+TIMEOUT, and then it fails with a timeout. Every retired tag, timed out or
+not, stays in quarantine for QUARANTINE cycles before it is free again, so a
+stray copy of a reply that comes after its read retired is dropped as late
+and never filed under the tag's next read. QUARANTINE should therefore cover
+the device's longest spread of one reply's copies. It also bounds the read
+rate: 32 tags allow at most 32 reads in each period of reply latency plus
+QUARANTINE. Every retire, timeout included, releases the read's expected
+words, so a lost reply never shifts the comparison of later reads.
 
 .. list-table:: Beats that are not filed
    :header-rows: 1
@@ -556,7 +560,8 @@ Where requests meet
        new read on that tag never overwrites beats still being read
    * - tag
      - retire and a new issue in the same cycle
-     - a tag freed by a normal retire can be taken again in the next cycle
+     - a retired tag is in quarantine, so it is never taken in the cycle
+       of its retire
    * - fail log
      - both ports in one cycle
      - both are written, in either order

@@ -47,9 +47,11 @@ base address plus the beat index, and the pair is compared under the mask.
 A read's timer starts when its request word leaves the transmit lane, not when
 the tag is taken, so a request held in the chip by a stopped vclk is never
 timed out. The lane reports this with a Gray-coded count of sent requests. A
-read whose timer passes TIMEOUT at the head retires as a timeout fail, and its
-tag stays in quarantine for QUARANTINE cycles so that a late reply is dropped
-and logged. Every retire, timeout included, releases the read's expected
+read whose timer passes TIMEOUT at the head retires as a timeout fail. Every
+retired tag, timed out or not, stays in quarantine for QUARANTINE cycles so
+that a late or repeated reply is dropped and logged rather than filed under
+the tag's next read (the tag protocol models found this case, see *Read-tag
+protocol*). Every retire, timeout included, releases the read's expected
 words, so a lost reply never shifts the comparison of later reads. Fail
 records of both ports go through one arbiter into the shared 512x64 fail log,
 which the host empties with fail log read packets.
