@@ -248,7 +248,7 @@ zero and ignore writes.
    * - 0x10
      - PORT_STATUS
      - RO
-     - 0
+     - 0x800
      - [5:0] tags outstanding, [11:6] tags in quarantine, [12] running
    * - 0x14
      - UNDERRUN_COUNT
@@ -266,7 +266,9 @@ zero and ignore writes.
      - 0
      - [31:0] reads retired, timeouts included
 
-UNDERRUN_COUNT and DROPPED_COUNT count in the lane's own clock and are read
+PORT_STATUS reads 32 tags in quarantine after rst_n (0x800), because the
+release of any port reset quarantines every tag. UNDERRUN_COUNT and
+DROPPED_COUNT count in the lane's own clock and are read
 through a Gray-coded synchronizer, so a read while they count returns a value
 that the counter held within the last few cycles, never a torn one. Both wrap
 at 16 bits.

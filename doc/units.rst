@@ -199,7 +199,7 @@ port_status is {running, quarantined[5:0], outstanding[5:0]}; the running bit
 is zero here and set by host_ctrl from half_status. retired_count counts
 retired reads.
 
-Checker (checker)
+Checker (beat_checker)
 -----------------
 
 The checker owns the 512x64 expected store. It writes expected words at its

@@ -383,7 +383,7 @@ module baddeck_core (
     .retired_count        (retired_count[0])
   );
 
-  checker u_checker0 (
+  beat_checker u_checker0 (
     .clk                    (core_clk),
     .rst_n                  (port_rst_n[0]),
     .test_mode              (test_mode),
@@ -516,7 +516,7 @@ module baddeck_core (
     .retired_count        (retired_count[1])
   );
 
-  checker u_checker1 (
+  beat_checker u_checker1 (
     .clk                    (core_clk),
     .rst_n                  (port_rst_n[1]),
     .test_mode              (test_mode),
