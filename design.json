@@ -74,7 +74,14 @@
     "plusargs": [
       "+test=registers +seed=1",
       "+test=bursts +seed=2",
-      "+test=workload +seed=3"
+      "+test=bursts +seed=7",
+      "+test=workload +seed=3",
+      "+test=tags +seed=4",
+      "+test=poll +seed=5",
+      "+test=chip_reset +seed=6",
+      "+test=port_reset +seed=8",
+      "+test=lane_reset +seed=9",
+      "+test=clocks +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

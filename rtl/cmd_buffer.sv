@@ -101,6 +101,9 @@ module cmd_buffer (
   logic        grant [2][2];
   logic        bank_port_valid [2][2];
   logic        bank_port [2][2];
+  logic        bank_enable [2];
+  logic        bank_write [2];
+  logic [8:0]  bank_address [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic       host_write;
@@ -138,14 +141,9 @@ module cmd_buffer (
       end
     end
 
-    sram_512x64 u_bank (
-      .clk        (clk),
-      .enable     (host_write | grant0 | grant1),
-      .write      (host_write),
-      .address    (address),
-      .write_data (cmd_word_data),
-      .read_data  (bank_data[bank])
-    );
+    assign bank_enable[bank] = host_write | grant0 | grant1;
+    assign bank_write[bank] = host_write;
+    assign bank_address[bank] = address;
 
     // Reads in flight, two stages to match the store's latency
     always_ff @(posedge clk or negedge rst_n) begin
@@ -162,6 +160,24 @@ module cmd_buffer (
       end
     end
   end
+
+  sram_512x64 u_bank_a (
+    .clk        (clk),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (cmd_word_data),
+    .read_data  (bank_data[0])
+  );
+
+  sram_512x64 u_bank_b (
+    .clk        (clk),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (cmd_word_data),
+    .read_data  (bank_data[1])
+  );
 
   // Grants and returning words, per port
   for (genvar port = 0; port < 2; port++) begin : g_return

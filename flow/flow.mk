@@ -1,0 +1,93 @@
+# Flow through global placement, on OpenROAD-flow-scripts
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must point at OpenROAD-flow-scripts' flow folder)
+endif
+
+FLOW_WORK := build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/baddeck_pg/base
+FLOW_CORES ?= 4
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) "FLOW_RTL=$(abspath $(FLOW_RTL))"
+
+FLOW_SDC := constraints/baddeck_pg_func.sdc constraints/baddeck_pg_shift.sdc
+
+FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
+FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
+  flow/floorplan.mk flow/keep.tcl flow/outline.tcl flow/ring.tcl flow/pads.tcl flow/tracks.tcl \
+  flow/scan.tcl flow/macros.tcl flow/pin_cells.tcl flow/rows.tcl flow/pdn.tcl
+FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk
+
+.PHONY: synth floorplan place place-pictures flow-clean flow-force
+
+synth: $(FLOW_WORK)/synth.checked
+floorplan: $(FLOW_WORK)/floorplan.checked
+place: $(FLOW_WORK)/place.checked
+
+# Content hashes
+# A stage runs again only when the content of its inputs changes, not their
+# dates. Its hash file is rewritten only when the sha256 of its inputs
+# differs, and the stage's stamp depends on that file. Each stage also hashes
+# the previous stage's result, so a change restarts the flow where it enters.
+define flow_hash
+$(FLOW_WORK)/$(1).hash: $(2) flow-force
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call flow_hash,synth,,$$(FLOW_SYNTH_INPUTS)))
+$(eval $(call flow_hash,floorplan,$(FLOW_WORK)/synth.checked,$$(FLOW_FLOORPLAN_INPUTS)))
+$(eval $(call flow_hash,place,$(FLOW_WORK)/floorplan.checked,$$(FLOW_PLACE_INPUTS)))
+
+# Stages
+$(FLOW_WORK)/synth.done: $(FLOW_WORK)/synth.hash
+	$(FLOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_WORK)/synth.v
+	touch $@
+
+$(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/floorplan.hash
+	$(FLOW_ORFS) do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan.odb
+	touch $@
+
+$(FLOW_WORK)/place.done: $(FLOW_WORK)/place.hash
+	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
+	touch $@
+
+# Stage gates
+# Each saved database is read in a fresh session per mode. A gate fails on a
+# constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply pin.
+FLOW_CHECK_INPUTS = flow/check_stage.tcl $(FLOW_SDC)
+
+$(eval $(call flow_hash,synth-check,$(FLOW_WORK)/synth.done,$(FLOW_RESULTS)/1_synth.odb $$(FLOW_CHECK_INPUTS)))
+$(eval $(call flow_hash,floorplan-check,$(FLOW_WORK)/floorplan.done,$(FLOW_WORK)/floorplan.odb $$(FLOW_CHECK_INPUTS)))
+$(eval $(call flow_hash,place-check,$(FLOW_WORK)/place.done,$(FLOW_WORK)/placed.odb $$(FLOW_CHECK_INPUTS)))
+
+define flow_check
+$(FLOW_WORK)/$(1).checked: $(FLOW_WORK)/$(1)-check.hash
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_$(1)_func \
+	  CHECK_STAGE=$(1) CHECK_DB=$(CURDIR)/$(2) CHECK_SDC=$(CURDIR)/constraints/baddeck_pg_func.sdc
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_$(1)_shift \
+	  CHECK_STAGE=$(1) CHECK_DB=$(CURDIR)/$(2) CHECK_SDC=$(CURDIR)/constraints/baddeck_pg_shift.sdc
+	touch $$@
+endef
+
+$(eval $(call flow_check,synth,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow_check,floorplan,$(FLOW_WORK)/floorplan.odb))
+$(eval $(call flow_check,place,$(FLOW_WORK)/placed.odb))
+
+# Layout and density pictures of the placed design
+place-pictures: $(FLOW_WORK)/place.checked
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=pictures \
+	  PICTURE_DB=$(CURDIR)/$(FLOW_WORK)/placed.odb PICTURE_DIR=$(CURDIR)/$(FLOW_WORK)/pictures
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+	rm -f $(FLOW_WORK)/*.hash $(FLOW_WORK)/*.done $(FLOW_WORK)/*.checked
+	rm -f $(FLOW_WORK)/synth.v $(FLOW_WORK)/floorplan.odb $(FLOW_WORK)/placed.odb

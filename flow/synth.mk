@@ -1,0 +1,16 @@
+# Synthesis
+
+export SYNTH_HDL_FRONTEND = slang
+
+# Each unit keeps its own module. Flat synthesis merges equal registers across
+# the two ports and lanes, which would pull a launch register away from its
+# pads, and the floorplan finds a unit's cells by their hierarchical names.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_REPEATABLE_BUILD = 1
+
+# ABC's area script maps for delay here and gives faster logic on this kit.
+export ABC_AREA = 1
+
+# ABC would use input pads as buffers. Registers are mapped to sg13g2_dfrbp_1
+# alone, so that scan_replace turns every one into sg13g2_sdfrbp_1.
+export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
