@@ -248,7 +248,7 @@ zero and ignore writes.
    * - 0x10
      - PORT_STATUS
      - RO
-     - 0x800
+     - 0x700
      - [5:0] tags outstanding, [11:6] tags in quarantine, [12] running
    * - 0x14
      - UNDERRUN_COUNT
@@ -266,7 +266,7 @@ zero and ignore writes.
      - 0
      - [31:0] reads retired, timeouts included
 
-PORT_STATUS reads 32 tags in quarantine after rst_n (0x800), because the
+PORT_STATUS reads 28 tags in quarantine after rst_n (0x700), because the
 release of any port reset quarantines every tag. UNDERRUN_COUNT and
 DROPPED_COUNT count in the lane's own clock and are read
 through a Gray-coded synchronizer, so a read while they count returns a value
@@ -473,7 +473,8 @@ rx_clkN. A reply frame is a run of bytes with the strobe high: a header byte
 inside a frame ends it, and its incomplete beat is dropped and counted in
 DROPPED_COUNT. Beats are numbered from 0 in each frame.
 
-Each port has 32 tags. A tag is free, outstanding, or in quarantine. Reads
+Each port has 28 tags (0 to 27). A tag is free, outstanding, or in
+quarantine. A beat that names tag 28 to 31 is treated as one for a free tag. Reads
 retire in issue order. The head read retires when all of its beats have
 arrived, and then its beats are compared in order, or when its timer passes
 TIMEOUT, and then it fails with a timeout. Every retired tag, timed out or
@@ -481,7 +482,7 @@ not, stays in quarantine for QUARANTINE cycles before it is free again, so a
 stray copy of a reply that comes after its read retired is dropped as late
 and never filed under the tag's next read. QUARANTINE should therefore cover
 the device's longest spread of one reply's copies. It also bounds the read
-rate: 32 tags allow at most 32 reads in each period of reply latency plus
+rate: 28 tags allow at most 28 reads in each period of reply latency plus
 QUARANTINE. Every retire, timeout included, releases the read's expected
 words, so a lost reply never shifts the comparison of later reads.
 

@@ -39,7 +39,7 @@ The DUT answers reads out of order and at variable latency. The receive lane
 captures one byte per rx_clk cycle, finds frames by the strobe, reads the tag
 from the frame header and assembles 32-bit beats, one per four rx_clk cycles.
 Beats cross into core_clk through the lane's FIFO and are filed by
-{tag, beat} in the two-port 256x32 reorder buffer, which holds 32 tags of
+{tag, beat} in the two-port 256x32 reorder buffer, which holds up to 32 tags of
 eight beats. Retirement follows issue order. When the oldest read has all its
 beats, they are read out, each is paired with the expected word at the read's
 base address plus the beat index, and the pair is compared under the mask.
@@ -277,10 +277,93 @@ reset_sync).
 
 The number of outstanding tags per port, TAGS, is the parameter that moves the
 size most. It sizes the tag table, the issue timestamps, the ready bits and
-the issue-order queue. We plan 32. The reorder buffer macro holds 32 tags of
-eight beats, so any value from 24 to 32 fits it. A larger value would need a
-tenth macro, which the chip's set of nine does not allow, so the accepted
-range is 24 to 32.
+the issue-order queue. The reorder buffer macro holds 32 tags of eight beats,
+so any value from 24 to 32 fits it. A larger value would need a tenth macro,
+which the chip's set of nine does not allow, so the accepted range is 24 to
+32.
+
+Size at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We synthesized the whole chip with the project's flow settings at three values
+of TAGS and counted cells with scripts/unit_cells.py, which leaves out buffers
+and tie cells as the sign-off size check does. Each reorder buffer costs about
+200 cells a tag, and nothing else depends on TAGS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAGS
+     - cells
+     - registers
+   * - 24
+     - 31,895
+     - 9,374
+   * - 28
+     - 33,503
+     - 9,942
+   * - 32
+     - 35,529
+     - 10,518
+
+TAGS is therefore 28, the value nearest the planned 33,000 cells. The
+silicon has 28 tags a port, and the rest of the documents use that figure.
+At TAGS = 28 the cells fall into the units as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - estimate
+   * - host_link
+     - 701
+     - 214
+     - 1,200
+   * - host_ctrl
+     - 1,860
+     - 383
+     - 3,800
+   * - cmd_buffer
+     - 2,380
+     - 750
+     - 1,400
+   * - sequencer (each)
+     - 1,404 and 1,346
+     - 374
+     - 4,000
+   * - tx_lane (each)
+     - 1,293
+     - 331
+     - 1,000
+   * - rx_lane (each)
+     - 1,270
+     - 463
+     - 1,800
+   * - reorder_buffer (each)
+     - 8,383
+     - 2,378
+     - 4,800
+   * - beat_checker (each)
+     - 460
+     - 194
+     - 1,400
+   * - fail_log
+     - 2,820
+     - 1,096
+     - 700
+   * - clock_reset and scan_out_mux
+     - 94
+     - 19
+     - 300
+
+The reorder buffer is the largest unit because its tag table (beat count,
+flags, expected base, read number, received bits and a 24-bit start time a
+tag) is about 2,400 registers at 28 tags. The fail log's source FIFOs take
+most of its cells. The registers (9,942) are about 40% more than the 7,000
+first estimated, so the core area was fixed again from this synthesis (see
+Floorplan).
 
 Pipeline budgets
 ----------------
@@ -530,21 +613,25 @@ area.
    * - macros (five 512x64 at 0.150, two 256x32 at 0.049, two two-port
        256x32 at 0.096 mm2)
      - 1.042 mm2
-   * - standard cells at synthesis (about 7,000 scan flops at 69 um2 and
-       26,000 other cells)
-     - 0.75 mm2
-   * - standard cells after clock trees and repair
-     - 0.88 mm2
-   * - core at 53% utilization, (1.042 + 0.88) / 0.53
-     - 3.63 mm2, about 1,905 um square
+   * - standard cells at the first synthesis (TAGS = 28), ABC's buffers
+       removed and every register counted as its scan flop
+     - 0.905 mm2
+   * - standard cells after clock trees and repair (17% more)
+     - 1.058 mm2
+   * - core at 53% utilization, (1.042 + 1.058) / 0.53
+     - 3.96 mm2, 1,990.56 x 1,992.06 um on the site and row grid
    * - each side: core ring 60 um, IO cell 180 um, bond pad and seal-ring
        offset 140 um
      - 380 um
-   * - die, 1,905 + 2 x 380
-     - about 2,665 um square
+   * - die, 1,991 + 2 x 380, rounded up to an even micron
+     - 2,752 um square
    * - pad slots a side, 80 um pads between 180 um corner cells,
-       (2,665 - 2 x 140 - 2 x 180) / 80
-     - 25, against at most 22 used
+       (2,752 - 2 x 140 - 2 x 180) / 80
+     - 26, against at most 22 used
+
+The plan's first estimate was a 1,905 um core and a 2,665 um die, from about
+7,000 scan flops. The first synthesis has 9,942 registers, so the outline in
+flow/outline.tcl was fixed from that synthesis's cell area instead.
 
 Utilization is standard cells and macros over the core area, measured on the
 final layout without fill. The outline is fixed again from the first
@@ -576,7 +663,7 @@ synthesis's cell area.
 An SRAM has all its pins on one long edge, which faces the logic that uses
 them. Macros keep a 40 um halo and channels of at least 60 um between them.
 The widest row, the two 784 um expected stores with their halos, takes about
-1,730 um of the 1,905 um core. The floorplan script finds macros, pads and
+1,730 um of the 1,991 um core. The floorplan script finds macros, pads and
 pins by query from this table, and the placement density map and layout
 picture refine it.
 

@@ -21,11 +21,13 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc 
   flow/scan.tcl flow/macros.tcl flow/pin_cells.tcl flow/rows.tcl flow/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk
 
-.PHONY: synth floorplan place place-pictures flow-clean flow-force
+.PHONY: synth floorplan place resize timing place-pictures flow-clean flow-force
 
 synth: $(FLOW_WORK)/synth.checked
 floorplan: $(FLOW_WORK)/floorplan.checked
 place: $(FLOW_WORK)/place.checked
+resize: $(FLOW_WORK)/resize.done
+timing: $(FLOW_WORK)/timing.done
 
 # Content hashes
 # A stage runs again only when the content of its inputs changes, not their
@@ -57,6 +59,24 @@ $(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/floorplan.hash
 $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.hash
 	$(FLOW_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
+	touch $@
+
+# Design repair and detailed placement, for timing judged before the clock tree
+FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk
+$(eval $(call flow_hash,resize,$(FLOW_WORK)/place.checked,$$(FLOW_RESIZE_INPUTS)))
+
+$(FLOW_WORK)/resize.done: $(FLOW_WORK)/resize.hash
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp
+	cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_WORK)/resized.odb
+	touch $@
+
+FLOW_TIMING_INPUTS = $(FLOW_WORK)/resized.odb flow/report_timing.tcl $(FLOW_SDC)
+$(eval $(call flow_hash,timing,$(FLOW_WORK)/resize.done,$$(FLOW_TIMING_INPUTS)))
+
+$(FLOW_WORK)/timing.done: $(FLOW_WORK)/timing.hash
+	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_placed \
+	  TIMING_DB=$(CURDIR)/$(FLOW_WORK)/resized.odb TIMING_REPORT=$(CURDIR)/$(FLOW_WORK)/timing_placed.rpt \
+	  TIMING_SDC=$(CURDIR)/constraints/baddeck_pg_func.sdc
 	touch $@
 
 # Stage gates

@@ -6,7 +6,7 @@
 // count passes it, reaches TIMEOUT. Every retired tag, and every tag after a
 // reset, stays in quarantine for QUARANTINE cycles before it is free again.
 module reorder_buffer #(
-  parameter int TAGS = 32
+  parameter int TAGS = 28
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -61,6 +61,7 @@ module baddeck_pg_tb;
   int        seed = 1;
   real       core_period = 8.333;
   localparam real VCLK_PERIOD = 10.0;
+  localparam int TAGS = 28;
   localparam real RX_PERIOD = 10.0;
   localparam real HCLK_PERIOD = 20.0;
 

@@ -190,7 +190,7 @@
         post_read_check(port_register(port, PORT_QUARANTINE), 32'd12000, 32'hFFFF_FFFF, STATUS_DONE, seq);
         post_read_check(port_register(port, PORT_POLL_VALUE), 32'h0, 32'hFFFF_FFFF, STATUS_DONE, seq);
         post_read_check(port_register(port, PORT_POLL_MASK), 32'h0, 32'hFFFF_FFFF, STATUS_DONE, seq);
-        post_read_check(port_register(port, PORT_STATUS), 32'h0000_0800, 32'hFFFF_FFFF, STATUS_DONE, seq);
+        post_read_check(port_register(port, PORT_STATUS), 32'(TAGS) << 6, 32'hFFFF_FFFF, STATUS_DONE, seq);
         post_read_check(port_register(port, PORT_UNDERRUN_COUNT), 32'h0, 32'hFFFF_FFFF, STATUS_DONE, seq);
         post_read_check(port_register(port, PORT_DROPPED_COUNT), 32'h0, 32'hFFFF_FFFF, STATUS_DONE, seq);
         post_read_check(port_register(port, PORT_RETIRED_COUNT), 32'h0, 32'hFFFF_FFFF, STATUS_DONE, seq);

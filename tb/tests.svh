@@ -334,7 +334,7 @@
       check(idle_inside(1) == 0, $sformatf("lane 1 paused for %0d vclk cycles across two committed halves", idle_inside(1)));
       clear_samples();
 
-      // Enough commands stay behind the 33rd read that the half is still being fetched
+      // Enough commands stay behind the read that waits for a tag that the half is still being fetched
       step("commit ahead of a slow port");
       for (int read = 0; read < 48; read++) begin
         int plan;
@@ -343,10 +343,10 @@
       end
       send_batch(0);
       pulse_start();
-      wait_requests(0, 32);
+      wait_requests(0, TAGS);
       wait_ns(1000.0);
-      check(requests_seen[0] == 32, $sformatf("port 0 sent %0d reads with 32 tags", requests_seen[0]));
-      register_check(port_register(0, PORT_STATUS), 32'h0000_1020, 32'h0000_103F);
+      check(requests_seen[0] == TAGS, $sformatf("port 0 sent %0d reads with %0d tags", requests_seen[0], TAGS));
+      register_check(port_register(0, PORT_STATUS), 32'h0000_1000 | 32'(TAGS), 32'h0000_103F);
       register_check(REG_HALF_STATUS, 32'h0000_0003, 32'h0000_000F);
       add_write(0, 32'h500, 1);
       add_write(0, 32'h501, 1);
@@ -678,12 +678,12 @@
       send_batch(0);
       send_batch(1);
       pulse_start();
-      wait_requests(0, 32);
-      wait_requests(1, 32);
+      wait_requests(0, TAGS);
+      wait_requests(1, TAGS);
       wait_ns(1000.0);
       for (int port = 0; port < 2; port++) begin
-        check(requests_seen[port] == 32, $sformatf("lane %0d: %0d reads sent with 32 tags", port, requests_seen[port]));
-        register_check(port_register(port, PORT_STATUS), 32'h0000_0020, 32'h0000_0FFF);
+        check(requests_seen[port] == TAGS, $sformatf("lane %0d: %0d reads sent with %0d tags", port, requests_seen[port], TAGS));
+        register_check(port_register(port, PORT_STATUS), 32'(TAGS), 32'h0000_0FFF);
         release_port(port);
       end
       settle_both();
@@ -1136,9 +1136,9 @@
       bring_up(6000, 100);
 
       for (int port = 0; port < 2; port++) begin
-        step($sformatf("port %0d reset with 32 tags out, in a write burst", port));
+        step($sformatf("port %0d reset with %0d tags out, in a write burst", port, TAGS));
         set_port_timing(port, 6000, 1500);
-        for (int read = 0; read < 32; read++) begin
+        for (int read = 0; read < TAGS; read++) begin
           plan = add_read(port, 32'h900 + 32'(read), 1);
           plans[plan].hold = 1'b1;
         end
@@ -1150,7 +1150,7 @@
         base = requests_seen[port];
         post_held_control(control_value | 6'(1 << port), seq);
         pulse_start();
-        wait_requests(port, base + 32);
+        wait_requests(port, base + TAGS);
         wait_frame_word(port, write_opcode(7), 3);
         release_held_bytes();
         wait_response(seq);
