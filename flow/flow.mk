@@ -61,13 +61,14 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.hash
 	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_WORK)/placed.odb
 	touch $@
 
-# Design repair and detailed placement, for timing judged before the clock tree
-FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk
+# Design repair, detailed placement and setup repair, for timing judged
+# before the clock tree
+FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk flow/flow.mk
 $(eval $(call flow_hash,resize,$(FLOW_WORK)/place.checked,$$(FLOW_RESIZE_INPUTS)))
 
 $(FLOW_WORK)/resize.done: $(FLOW_WORK)/resize.hash
-	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp
-	cp $(FLOW_RESULTS)/3_5_place_dp.odb $(FLOW_WORK)/resized.odb
+	$(FLOW_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_WORK)/resized.odb
 	touch $@
 
 FLOW_TIMING_INPUTS = $(FLOW_WORK)/resized.odb flow/report_timing.tcl $(FLOW_SDC)

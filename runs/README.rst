@@ -1,0 +1,46 @@
+Runs
+====
+
+Every flow run that decided something has a record here. Figures are at the
+slow corner (1.08 V, 125 C) with 5% OCV and the specified uncertainty, from
+parasitics estimated on the placement and ideal clocks, since no clock tree is
+built yet. WNS and TNS are setup slack over all path groups except the ones
+that only a built clock tree can judge (the transmit windows, the receive
+capture and the start strobe, see the records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2, utilization)
+     - record
+   * - 1
+     - ea96ab0 (TAGS = 28) with sequencer edits in progress
+     - design repair and detailed placement
+     - -5.59 (core_clk)
+     - -1,190.9
+     - -0.39
+     - not run
+     - not run
+     - 2,052,101 (52%)
+     - placement-timing.rst
+   * - 2
+     - as run 1
+     - setup and hold repair after placement
+     - -0.03 (core_clk)
+     - -0.03
+     - 0.005
+     - not run
+     - not run
+     - 2,055,330 (52%)
+     - placement-timing.rst
+
+The layout picture of run 2's placed design is placed.png, with the cell
+density map in placed_density.png and a small copy in placed_small.png.
