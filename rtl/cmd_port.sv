@@ -3,7 +3,7 @@
 //
 // Host words go to the fill half at write_pointer. The running half is read a
 // word at a time through the bank arbiter, and a credit count of queued and
-// in-flight words keeps the stream up to four words ahead of the sequencer. A
+// in-flight words keeps the stream up to eight words ahead of the sequencer. A
 // half is free once its last word has been read from the bank, and a committed
 // half in the other bank follows without a strobe.
 module cmd_port (
@@ -45,7 +45,7 @@ module cmd_port (
   localparam logic [2:0] STATUS_DISCARDED  = 3'd4;
   localparam logic [2:0] STATUS_BAD_LENGTH = 3'd5;
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
 
   logic [1:0] half_state [2];
   logic [8:0] half_words [2];
@@ -125,11 +125,11 @@ module cmd_port (
   logic       half_done;
   logic       chain;
   logic       start;
-  logic [2:0] credits;
+  logic [3:0] credits;
 
   assign running = half_state[run_bank] == RUNNING;
   assign next_state = half_state[~run_bank];
-  assign read_request = running & (credits != 3'(QUEUE_DEPTH));
+  assign read_request = running & (credits != 4'(QUEUE_DEPTH));
   assign last_word = ({1'b0, read_pointer} + 9'd1) == half_words[run_bank];
   assign half_done = read_grant & last_word;
   assign chain = half_done & (next_state == COMMITTED);
@@ -192,39 +192,40 @@ module cmd_port (
   assign half_state_b = half_state[1];
 
   // Word queue
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  // Eight words cover a read's expected words while the other port shares the
+  // bank, because each port then gets the bank only every other cycle.
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
   logic        pop;
   logic [63:0] queue_word [QUEUE_DEPTH];
 
   assign fetch_valid = queue_write != queue_read;
-  assign fetch_data = queue_read[1] ? (queue_read[0] ? queue_word[3] : queue_word[2])
-                                   : (queue_read[0] ? queue_word[1] : queue_word[0]);
+  assign fetch_data = queue_word[queue_read[2:0]];
   assign pop = fetch_valid & fetch_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= 3'd0;
+      credits <= 4'd0;
     end else if (read_grant & ~pop) begin
-      credits <= credits + 3'd1;
+      credits <= credits + 4'd1;
     end else if (pop & ~read_grant) begin
-      credits <= credits - 3'd1;
+      credits <= credits - 4'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 3'd0;
+      queue_write <= 4'd0;
     end else if (arrival_valid) begin
-      queue_write <= queue_write + 3'd1;
+      queue_write <= queue_write + 4'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_read <= 3'd0;
+      queue_read <= 4'd0;
     end else if (pop) begin
-      queue_read <= queue_read + 3'd1;
+      queue_read <= queue_read + 4'd1;
     end
   end
 
@@ -234,7 +235,7 @@ module cmd_port (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (arrival_valid & (queue_write[1:0] == 2'(entry))),
+      .enable      (arrival_valid & (queue_write[2:0] == 3'(entry))),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );

@@ -1,11 +1,13 @@
 // Sequencer: runs one port's commands through their microcode programs, one
 // vector word per cycle.
 //
-// The store takes two cycles from address to instruction, so each program's
-// first instruction is copied into a register after reset and the next header is
-// taken while the current command runs, which lets the next command start in the
-// cycle after END. A read takes a tag before its first instruction, writes its
-// expected words to the checker and only then pushes its request word.
+// The store takes two cycles from address to instruction, so the first two
+// words of each program are copied into registers after reset and the next
+// header is taken while the current command runs. The next command can then
+// start in the cycle of the current one's last word, and a JUMP in a program's
+// second word costs nothing. A read takes a tag no later than its first
+// instruction, writes its expected words to the checker while its first words
+// go out, and holds only its request word until the last one is written.
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -74,29 +76,39 @@ module sequencer (
 
   assign ucode_read_data = store_data;
 
-  // First instruction of each program, read once after reset
-  // Instructions are kept without bits 17:16, which no instruction uses.
-  logic [2:0]  init_step;
+  // First two words of each program, read once after reset
+  // Instructions are kept without bits 17:16, which no instruction uses. Of the
+  // second word we keep only whether it is an END, and the target if it is a
+  // JUMP, so that a start reads the target in place of the JUMP. A JUMP back to
+  // the program's first word is left to run, because it issues a read again.
+  logic [3:0]  init_step;
   logic        init_done;
   logic [29:0] first_instruction [4];
+  logic        second_end [4];
+  logic        second_jump [4];
+  logic [7:0]  second_target [4];
 
-  assign init_done = init_step == 3'd6;
+  assign init_done = init_step == 4'd10;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_step <= 3'd0;
+      init_step <= 4'd0;
     end else if (!init_done) begin
-      init_step <= init_step + 3'd1;
+      init_step <= init_step + 4'd1;
     end
   end
 
   for (genvar index = 0; index < 4; index++) begin : g_first
     logic        first_clk;
     logic [29:0] stored;
+    logic        second_clk;
+    logic        stored_end;
+    logic        stored_jump;
+    logic [7:0]  stored_target;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (init_step == 3'(index + 2)),
+      .enable      (init_step == 4'(index + 2)),
       .test_enable (test_mode),
       .gated_clk   (first_clk)
     );
@@ -110,6 +122,29 @@ module sequencer (
     end
 
     assign first_instruction[index] = stored;
+
+    clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (init_step == 4'(index + 6)),
+      .test_enable (test_mode),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_end <= 1'b0;
+        stored_jump <= 1'b0;
+        stored_target <= 8'd0;
+      end else begin
+        stored_end <= store_data[31:28] == OP_END;
+        stored_jump <= (store_data[31:28] == OP_JUMP) & (store_data[7:0] != 8'(64 * index));
+        stored_target <= store_data[7:0];
+      end
+    end
+
+    assign second_end[index] = stored_end;
+    assign second_jump[index] = stored_jump;
+    assign second_target[index] = stored_target;
   end
 
   // Next command header
@@ -151,6 +186,28 @@ module sequencer (
     end
   end
 
+  // Header of the command that starts next
+  // A header still at the stream head is used from there. After a read this is
+  // the usual case, because the read takes its last expected word only a cycle
+  // before its request word goes out.
+  logic        header_valid;
+  logic [1:0]  header_program;
+  logic        header_read;
+  logic        header_poll;
+  logic [2:0]  header_beats;
+  logic        header_data;
+  logic [7:0]  header_opcode;
+  logic [31:0] header_address;
+
+  assign header_valid = next_valid | fetch_valid;
+  assign header_program = next_valid ? next_program : fetch_data[1:0];
+  assign header_read = next_valid ? next_read : fetch_data[2];
+  assign header_poll = next_valid ? next_poll : fetch_data[3];
+  assign header_beats = next_valid ? next_beats : fetch_data[6:4];
+  assign header_data = next_valid ? next_data : fetch_data[7];
+  assign header_opcode = next_valid ? next_opcode : fetch_data[15:8];
+  assign header_address = next_valid ? next_address : fetch_data[63:32];
+
   // Current command header
   logic        start;
   logic [1:0]  current_program;
@@ -179,13 +236,13 @@ module sequencer (
       current_opcode <= 8'd0;
       current_address <= 32'd0;
     end else begin
-      current_program <= next_program;
-      current_read <= next_read;
-      current_poll <= next_poll;
-      current_beats <= next_beats;
-      current_data <= next_data;
-      current_opcode <= next_opcode;
-      current_address <= next_address;
+      current_program <= header_program;
+      current_read <= header_read;
+      current_poll <= header_poll;
+      current_beats <= header_beats;
+      current_data <= header_data;
+      current_opcode <= header_opcode;
+      current_address <= header_address;
     end
   end
 
@@ -195,6 +252,10 @@ module sequencer (
   logic        command_active;
   logic        execute_valid;
   logic        hold_valid;
+  logic        lookahead;
+  logic        first_step;
+  logic        end_next;
+  logic        fold_end;
   logic [29:0] hold;
   logic [29:0] instruction;
   logic [3:0]  opcode;
@@ -218,26 +279,38 @@ module sequencer (
   logic        issued;
   logic        rearm;
   logic        tag_wait;
+  logic        issue_now;
+  logic        issue_at_start;
   logic        execute;
   logic [4:0]  tag;
   logic [15:0] read_number;
 
+  // A read that starts in the last step of the command before it takes a free
+  // tag in that cycle, so its first expected word goes to the checker before
+  // its first instruction runs. Only a folded END (below) with the header in
+  // next_* counts, to keep this path into the reorder buffer short. The issue
+  // at start waits while the ending read has yet to issue, so that there is
+  // never more than one issue a cycle.
   assign tag_wait = command_active & current_read & ~issued;
-  assign issue_valid = tag_wait & tag_available & ~tx_lane_reset;
+  assign issue_now = tag_wait & tag_available & ~tx_lane_reset;
+  assign issue_at_start = fold_end & next_valid & next_read & tag_available & ~tag_wait;
+  assign issue_valid = issue_now | issue_at_start;
   assign execute = command_active & execute_valid & ~tx_lane_reset & (~tag_wait | tag_available);
 
-  assign issue_beats = current_beats;
-  assign issue_poll = current_poll;
-  assign issue_compare = current_data;
+  assign issue_beats = issue_at_start ? next_beats : current_beats;
+  assign issue_poll = issue_at_start ? next_poll : current_poll;
+  assign issue_compare = issue_at_start ? next_data : current_data;
   assign issue_expected_base = expected_write_address;
   assign issue_read_number = read_number;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issued <= 1'b0;
-    end else if (start | rearm) begin
+    end else if (start) begin
+      issued <= issue_at_start;
+    end else if (rearm) begin
       issued <= 1'b0;
-    end else if (issue_valid) begin
+    end else if (issue_now) begin
       issued <= 1'b1;
     end
   end
@@ -290,11 +363,16 @@ module sequencer (
   logic        beat_word_here;
   logic        beat_pop;
   logic        drain;
+  logic        start_write;
+  logic        expected_take;
   logic [3:0]  words_after_start;
 
   assign expected_left = current_read & (words_left != 4'd0);
   assign beat_word_here = ~current_read & (words_left != 4'd0);
-  assign expected_write_valid = current_read & (issued | issue_valid) & (words_left != 4'd0) & fetch_valid;
+  assign start_write = issue_at_start & next_data;
+  assign expected_write_valid = fetch_valid &
+                                ((current_read & (issued | issue_now) & (words_left != 4'd0)) | start_write);
+  assign expected_take = expected_write_valid & expected_write_ready;
   assign expected_write_data = fetch_data;
 
   // Words the program left unused are dropped at END, and so is the rest of a
@@ -306,12 +384,12 @@ module sequencer (
   logic [23:0] beat_bytes;
   logic        beat_byte_zero;
   logic        output_free;
+  logic [11:0] emit_word;
   logic        emit_step;
   logic [7:0]  word_data;
   logic [7:0]  beat_byte;
 
   assign beat_byte_zero = (source == SOURCE_BEAT_DATA) & (byte_index == 2'd0);
-  assign output_free = ~tx_word_valid | tx_word_ready;
   assign emit_step = execute & is_emit & output_free &
                      ~(instruction[17] & last_word & expected_left) &
                      ~(beat_byte_zero & beat_word_here & ~fetch_valid);
@@ -329,7 +407,7 @@ module sequencer (
   always_comb begin
     case (source)
       SOURCE_IMMEDIATE: word_data = instruction[7:0];
-      SOURCE_TAG:       word_data = {3'd0, issue_valid ? free_tag : tag};
+      SOURCE_TAG:       word_data = {3'd0, issue_now ? free_tag : tag};
       SOURCE_ADDRESS:   word_data = current_address[8 * byte_index +: 8];
       SOURCE_BEAT_DATA: word_data = beat_byte;
       SOURCE_OPCODE:    word_data = current_opcode;
@@ -338,29 +416,60 @@ module sequencer (
     endcase
   end
 
+  // Word marks: request, frame start, continues, strobe
+  assign emit_word = {instruction[17] & last_word,
+                      instruction[18] & ~in_repeat,
+                      last_word ? instruction[19] : instruction[20],
+                      instruction[21],
+                      word_data};
+
+  // Output queue
+  // Words wait here for the lane's FIFO, so no step depends on tx_word_ready,
+  // which comes late from the FIFO's pointers. The three words beyond the
+  // head also let the sequencer run further ahead of the lane, which then
+  // rides out a run of reads whose expected words wait behind the checker's
+  // retire reads.
+  localparam int SLOTS = 4;
+
+  logic [11:0] slot [SLOTS];
+  logic [1:0]  slot_read;
+  logic [1:0]  slot_write;
+  logic [2:0]  slots_used;
+  logic        pop;
+
+  assign pop = tx_word_valid & tx_word_ready;
+  assign output_free = slots_used != 3'(SLOTS);
+  assign tx_word_valid = slots_used != 3'd0;
+  assign tx_word = slot[slot_read];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_word_valid <= 1'b0;
+      slots_used <= 3'd0;
+      slot_read <= 2'd0;
+      slot_write <= 2'd0;
     end else if (tx_lane_reset) begin
-      tx_word_valid <= 1'b0;
-    end else if (emit_step) begin
-      tx_word_valid <= 1'b1;
-    end else if (tx_word_ready) begin
-      tx_word_valid <= 1'b0;
+      slots_used <= 3'd0;
+      slot_read <= 2'd0;
+      slot_write <= 2'd0;
+    end else begin
+      slots_used <= slots_used + 3'(emit_step) - 3'(pop);
+      slot_read <= slot_read + 2'(pop);
+      slot_write <= slot_write + 2'(emit_step);
     end
   end
 
-  // Word marks: request, frame start, continues, strobe
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tx_word <= 12'd0;
-    end else if (emit_step) begin
-      tx_word <= {instruction[17] & last_word,
-                  instruction[18] & ~in_repeat,
-                  last_word ? instruction[19] : instruction[20],
-                  instruction[21],
-                  word_data};
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
+    logic [11:0] stored;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= 12'd0;
+      end else if (emit_step & (slot_write == 2'(index))) begin
+        stored <= emit_word;
+      end
     end
+
+    assign slot[index] = stored;
   end
 
   logic beat_clk;
@@ -400,22 +509,40 @@ module sequencer (
   // A read without expected words that branches back to its first word reads
   // again under a new tag, which is how a poll repeats its status read.
   assign rearm = redirect & current_read & ~current_data & (redirect_address == {current_program, 6'd0});
-  assign end_step = execute & is_end & (words_left == 4'd0);
   assign other_step = execute & ~(is_end | is_emit | is_jump | is_poll | is_wait);
   assign squash = command_active & ~execute_valid & ~tx_lane_reset;
   assign advance = ((emit_step | wait_step) & last_word) | (poll_step & ~poll_jump) | other_step | squash;
+
+  // Folded END
+  // An END waiting behind the EMIT or WAIT in hold is taken with that
+  // instruction's last step, and the next command starts in the same cycle. A
+  // command with words left to drain or write ends at the END itself instead,
+  // which keeps the stream and checker handshakes off this path. The fold only
+  // sees the hold register, so it is decoded from there, off the instruction mux.
+  logic hold_emit;
+  logic hold_wait;
+  logic hold_last;
+
+  assign hold_emit = hold[29:26] == OP_EMIT;
+  assign hold_wait = hold[29:26] == OP_WAIT;
+  assign hold_last = in_repeat ? repeat_last
+                               : (hold_wait ? (hold[15:0] == 16'd0) : (~hold[16] & (hold[15:8] == 8'd0)));
+  assign end_next = lookahead ? (store_data[31:28] == OP_END) : (first_step & second_end[current_program]);
+  assign fold_end = end_next & (words_left == 4'd0) & execute & hold_last &
+                    ((hold_emit & output_free) | hold_wait);
+  assign end_step = (execute & is_end & (words_left == 4'd0)) | fold_end;
   assign poll_result_ack = poll_step;
 
-  assign start = next_valid & init_done & ~tx_lane_reset & (words_left == 4'd0) &
+  assign start = header_valid & init_done & ~tx_lane_reset & (words_left == 4'd0) &
                  (~command_active | end_step);
 
   always_comb begin
     if (!init_done) begin
-      engine_read = ~init_step[2];
-      engine_address = {init_step[1:0], 6'd0};
+      engine_read = ~init_step[3];
+      engine_address = {init_step[1:0], 5'd0, init_step[2]};
     end else if (start) begin
       engine_read = 1'b1;
-      engine_address = {next_program, 6'd1};
+      engine_address = second_jump[header_program] ? second_target[header_program] : {header_program, 6'd1};
     end else if (redirect) begin
       engine_read = 1'b1;
       engine_address = redirect_address;
@@ -477,6 +604,28 @@ module sequencer (
     end
   end
 
+  // First cycle of a command
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_step <= 1'b0;
+    end else begin
+      first_step <= start;
+    end
+  end
+
+  // While an instruction runs from hold, the store already holds the word that
+  // follows it, except in the first cycle of a command, when the program's
+  // second word is still being read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookahead <= 1'b0;
+    end else if (tx_lane_reset | start | advance | redirect | end_step) begin
+      lookahead <= 1'b0;
+    end else if (hold_valid | stall) begin
+      lookahead <= 1'b1;
+    end
+  end
+
   clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (hold_load),
@@ -488,7 +637,7 @@ module sequencer (
     if (!rst_n) begin
       hold <= 30'd0;
     end else if (start) begin
-      hold <= first_instruction[next_program];
+      hold <= first_instruction[header_program];
     end else begin
       hold <= {store_data[31:18], store_data[15:0]};
     end
@@ -515,10 +664,10 @@ module sequencer (
   end
 
   // Command stream
-  assign words_after_start = next_data ? {1'b0, next_beats} + 4'd1 : 4'd0;
+  assign words_after_start = header_data ? {1'b0, header_beats} + 4'd1 : 4'd0;
   assign header_pop = fetch_valid & ~next_valid & (words_left == 4'd0);
 
-  assign fetch_ready = header_pop | beat_pop | drain | (expected_write_valid & expected_write_ready);
+  assign fetch_ready = header_pop | beat_pop | drain | expected_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -534,8 +683,8 @@ module sequencer (
     if (!rst_n) begin
       words_left <= 4'd0;
     end else if (start) begin
-      words_left <= words_after_start;
-    end else if (beat_pop | (drain & fetch_valid) | (expected_write_valid & expected_write_ready)) begin
+      words_left <= words_after_start - {3'd0, expected_take};
+    end else if (beat_pop | (drain & fetch_valid) | expected_take) begin
       words_left <= words_left - 4'd1;
     end
   end

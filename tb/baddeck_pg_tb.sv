@@ -239,7 +239,7 @@ module baddeck_pg_tb;
     if (host_out_valid && host_out_ready) begin
       bench.collect_byte(host_out_data);
     end
-    host_out_ready <= bench.link_open && bench.random_percent() >= bench.host_out_stall_percent;
+    host_out_ready <= bench.link_open && bench.random_percent() >= bench.host_out_stall_percent && !bench.host_out_hold;
   end
 
   // Device pins: replies launched at the falling edge of rx_clkN, vector words taken at the rising edge of txN_clk

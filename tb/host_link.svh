@@ -63,6 +63,7 @@
     int           host_send_limit = -1;
     int           host_gap_percent = 0;
     int           host_out_stall_percent = 0;
+    bit           host_out_hold = 1'b0;
     int           next_seq = 0;
     int           responses_done = 0;
     realtime      packet_sent_time [int];

@@ -41,6 +41,7 @@
     bit [7:0]  mark_seen [2][$];
     bit [7:0]  marker_seen [2][$];
     int        short_seen [2] = '{0, 0};
+    bit        tag_frames [2] = '{1'b0, 1'b0};
     realtime   marker_time [2][$];
     int        branch_pending [2] = '{-1, -1};
 
@@ -114,7 +115,7 @@
                           port, data, expect_first_opcode[port]));
           expect_first_opcode[port] = -1;
         end
-        frame_expected[port] = frame_length(data);
+        frame_expected[port] = tag_frames[port] && data[7:5] == 3'b000 ? 1 : frame_length(data);
         frame_gaps[port] = 0;
         if (frame_expected[port] == 0) begin
           error($sformatf("lane %0d: word 0x%02x does not start a frame of the protocol", port, data));
@@ -135,6 +136,10 @@
       bit [7:0]  opcode;
       bit [31:0] address;
       opcode = frame[port][0];
+      if (tag_frames[port] && opcode[7:5] == 3'b000) begin
+        device_request(port, opcode, TAG_REQUEST_ADDRESS, 1, 1'b0);
+        return;
+      end
       case (opcode[7:4])
         4'h1: begin
           device_request(port, frame[port][1], frame_word(port, 2), int'(opcode[2:0]) + 1, 1'b0);
@@ -223,7 +228,10 @@
         realtime retired;
         retired = plans[previous].complete_time > 0.0 ? plans[previous].complete_time
                   : plans[previous].request_time - 10.0 + real'(timeout_cycles[port]) * core_period;
-        if ($realtime < retired + real'(quarantine_cycles[port]) * core_period) begin
+        if ($realtime < retired) begin
+          error($sformatf("lane %0d: tag %0d sent again while read %0d on it is outstanding", port, tag,
+                          plans[previous].read_number));
+        end else if ($realtime < retired + real'(quarantine_cycles[port]) * core_period) begin
           error($sformatf("lane %0d: tag %0d reused %0.0f ns after read %0d on it %s, inside its quarantine",
                           port, tag, $realtime - retired, plans[previous].read_number,
                           plans[previous].complete_time > 0.0 ? "took its last beat" : "could time out"));

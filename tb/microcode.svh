@@ -18,6 +18,8 @@
     //   status  opcode 0x30, tag, address bytes 0 to 3, a poll answered with one beat
     //   mark    opcode 0x40 + id, beats - 1, 0xA5, 0xA5, a pause of mark_wait cycles, 0x5A
     //   short   opcode 0x60 + n repeated n times (n = 1 to 3), in place of mark where loaded
+    //   tag     the tag alone, a one-beat read with no address, in place of mark where loaded;
+    //           also as a read that loops back to its first word, in place of write
     // A poll that matches ends with 0x50 twice, one that times out with 0x51 three times.
     localparam bit [7:0] OPCODE_READ    = 8'h10;
     localparam bit [7:0] OPCODE_WRITE   = 8'h20;
@@ -57,6 +59,8 @@
     bit        microcode_used [256];
     int        mark_wait = 1;
     int        short_words = 0;
+    bit        tag_request = 1'b0;
+    bit        tag_loop = 1'b0;
 
     function automatic void place(int address, bit [31:0] word);
       microcode[address] = word;
@@ -75,14 +79,20 @@
       place(2, emit(SOURCE_ADDRESS, 4, 1'b0, 1'b1, 1'b0, 1'b1, 8'h00));
       place(3, END);
 
-      // Write, with a taken jump right after the first word of the burst
-      place(64, emit(SOURCE_OPCODE, 1, 1'b1, 1'b1, 1'b1, 1'b0, 8'h00));
-      place(65, jump(68));
-      place(66, END);
-      place(67, END);
-      place(68, emit(SOURCE_ADDRESS, 4, 1'b0, 1'b1, 1'b1, 1'b0, 8'h00));
-      place(69, emit_beat_data(1'b1, 1'b0));
-      place(70, END);
+      // Write, with a taken jump right after the first word of the burst. A tag request
+      // that jumps back to itself takes its place where a test loads one.
+      if (tag_loop) begin
+        place(64, emit(SOURCE_TAG, 1, 1'b1, 1'b0, 1'b0, 1'b1, 8'h00));
+        place(65, jump(64));
+      end else begin
+        place(64, emit(SOURCE_OPCODE, 1, 1'b1, 1'b1, 1'b1, 1'b0, 8'h00));
+        place(65, jump(68));
+        place(66, END);
+        place(67, END);
+        place(68, emit(SOURCE_ADDRESS, 4, 1'b0, 1'b1, 1'b1, 1'b0, 8'h00));
+        place(69, emit_beat_data(1'b1, 1'b0));
+        place(70, END);
+      end
 
       // Poll. A mismatch branches back to the first word, which issues the status
       // read again under a new tag and read number.
@@ -96,8 +106,11 @@
       place(135, END);
 
       // Mark. A long WAIT leaves the burst open with no word, so the lane underruns.
-      // A short frame takes its place where a test loads short_words.
-      if (short_words > 0) begin
+      // A short frame or a tag request takes its place where a test loads one.
+      if (tag_request) begin
+        place(192, emit(SOURCE_TAG, 1, 1'b1, 1'b0, 1'b0, 1'b1, 8'h00));
+        place(193, END);
+      end else if (short_words > 0) begin
         place(192, emit(SOURCE_OPCODE, short_words, 1'b1, 1'b1, 1'b0, 1'b0, 8'h00));
         place(193, END);
       end else begin

@@ -220,6 +220,25 @@
       return plans.size() - 1;
     endfunction
 
+    // Reads of a program loaded as a tag request, without data. A program that loops
+    // back to its first word issues several reads from one command.
+    localparam bit [31:0] TAG_REQUEST_ADDRESS = 32'hFFFF_0100;
+
+    function automatic int add_tag_read(int port, int program_number = PROGRAM_MARK, int reads = 1);
+      read_plan_t plan;
+      bit [63:0]  words [$];
+      words.push_back(command_header(program_number, 1'b1, 1'b0, 1, 1'b0, 8'h00, TAG_REQUEST_ADDRESS));
+      add_command(port, words, 8'h00);
+      for (int read = 0; read < reads; read++) begin
+        plan = blank_plan(port);
+        plan.address = TAG_REQUEST_ADDRESS;
+        next_read_number[port]++;
+        expected_retired[port]++;
+        plans.push_back(plan);
+      end
+      return plans.size() - 1;
+    endfunction
+
     function automatic int add_poll(int port, int status_latency = 100);
       read_plan_t plan;
       bit [63:0]  words [$];

@@ -166,6 +166,26 @@
       host_gap_percent = 0;
       host_out_stall_percent = 0;
 
+      // host_out_valid must rise with host_out_ready low, and the byte must then wait
+      step("a response while host_out_ready is low");
+      host_out_hold = 1'b1;
+      post_read_check(REG_ID, CHIP_ID, 32'hFFFF_FFFF, STATUS_DONE, seq);
+      `UNTIL(packet_sent_time.exists(seq));
+      for (int cycle = 0; cycle < 100 && !host_out_valid; cycle++) begin
+        @(negedge hclk);
+      end
+      check(host_out_valid && host_out_data == 8'hA0,
+            $sformatf("with host_out_ready low, host_out_valid is %0d and host_out_data 0x%02x 100 hclk cycles after a register read",
+                      host_out_valid, host_out_data));
+      for (int cycle = 0; cycle < 20; cycle++) begin
+        @(negedge hclk);
+        check(host_out_valid && host_out_data == 8'hA0 && !host_out_ready,
+              $sformatf("with host_out_ready low, the response byte did not hold (valid %0d, data 0x%02x)", host_out_valid, host_out_data));
+      end
+      check(response_bytes.size() == 0, "a response byte moved while host_out_ready was low");
+      host_out_hold = 1'b0;
+      wait_all_responses();
+
       step("microcode access");
       register_write(REG_MICROCODE_ADDRESS, 32'h0000_0005);
       register_write(REG_MICROCODE_DATA, 32'h1234_5678, STATUS_PORT_ACTIVE);
@@ -395,7 +415,9 @@
       $display("error count %0d as predicted, host_in_ready low for at most %0d hclk cycles", value, ready_low_longest);
     endtask
 
-    // Bursts, branch after idle, issue at retire
+    // Bursts, branch after idle, issue at retire, back-to-back requests
+    localparam int BACK_TO_BACK_READS = 60;
+
     task automatic test_bursts();
       int        plan;
       int        frames [2];
@@ -490,6 +512,42 @@
           line = {line, $sformatf(" %0.0f", plans[second_reads[port][trial]].request_time - plans[first_reads[port][trial]].answer_end)};
         end
         $display("%s", line);
+      end
+
+      // The read program has no branch, so the next command and its first instruction are
+      // prefetched and the six-word frames must follow one another without a gap
+      step("six-word read requests back to back");
+      reply_latency_min = '{20.0, 20.0};
+      reply_latency_max = '{60.0, 60.0};
+      for (int port = 0; port < 2; port++) begin
+        for (int read = 0; read < BACK_TO_BACK_READS; read++) begin
+          void'(add_read(port, 32'h0000_7000 + 32'(read), 1));
+        end
+        send_batch(port);
+      end
+      frames = frames_seen;
+      gaps = gaps_seen;
+      clear_samples();
+      measuring = 1'b1;
+      pulse_start();
+      wait_frames(0, frames[0] + BACK_TO_BACK_READS);
+      wait_frames(1, frames[1] + BACK_TO_BACK_READS);
+      measuring = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        $display("lane %0d: %0d read requests in %0d vclk cycles, %0d of them idle", port, BACK_TO_BACK_READS,
+                 BACK_TO_BACK_READS * 6 + idle_inside(port), idle_inside(port));
+        check(idle_inside(port) == 0, $sformatf("lane %0d: %0d idle vclk cycles between back-to-back read requests", port,
+                                                idle_inside(port)));
+        check(gaps_seen[port] == gaps[port], $sformatf("lane %0d: %0d underruns inside read requests", port,
+                                                       gaps_seen[port] - gaps[port]));
+      end
+      clear_samples();
+      settle_both();
+      check_log();
+      check_retired(0);
+      check_retired(1);
+      for (int port = 0; port < 2; port++) begin
+        check_counter(port, PORT_UNDERRUN_COUNT, gaps_seen[port]);
       end
     endtask
 
@@ -818,6 +876,259 @@
       read_log(5, records);
       check(records == 0, $sformatf("an empty fail log returned %0d records", records));
       log_records.delete();
+
+      late_copy_after_retire();
+      beat_in_timeout_cycle();
+      read_into_empty_queue();
+      reads_in_consecutive_cycles();
+    endtask
+
+    // Every other tag is held by an outstanding read, so the two-beat read behind the
+    // one-beat read can only take its tag, and only once the quarantine has ended
+    localparam int CE1_QUARANTINE = 400;
+
+    task automatic late_copy_after_retire();
+      int  first;
+      int  second;
+      int  plan;
+      real waited;
+
+      step("copies of a one-beat reply after its read retired");
+      set_port_timing(0, 6000, CE1_QUARANTINE);
+      reply_shuffle[0] = 1'b0;
+      for (int round = 0; round < 2; round++) begin
+        first = add_read(0, 32'hE00 + 32'(64 * round), 1);
+        plans[first].latency = 50.0;
+        for (int read = 1; read < TAGS; read++) begin
+          plan = add_read(0, 32'hE00 + 32'(64 * round + read), 1);
+          plans[plan].hold = 1'b1;
+        end
+        second = add_read(0, 32'hE20 + 32'(64 * round), 2);
+        plans[second].latency = 50.0;
+        void'(add_read(0, 32'hE30 + 32'(64 * round), 2));
+        send_batch(0);
+        pulse_start();
+        `UNTIL(plans[first].complete_time > 0.0);
+
+        // Beat 0 again with beat 1 behind it in the first round, beat 0 alone in the second
+        wait_until(plans[first].complete_time + 100.0 * core_period);
+        inject_frame(0, plans[first].tag, 2 - round, KIND_LATE, 0.0, 0, plans[first].read_number);
+        replies[0][replies[0].size() - 1].data[0] = plans[first].sent[0];
+        `UNTIL(plans[second].requested);
+        waited = (plans[second].request_time - plans[first].complete_time) / core_period;
+        $display("tag %0d: retired read's last beat to the next request on the tag %0.0f cycles, QUARANTINE %0d",
+                 plans[first].tag, waited, CE1_QUARANTINE);
+        check(plans[second].tag == plans[first].tag,
+              $sformatf("the read waiting for a tag took tag %0d, while only tag %0d was not held", plans[second].tag,
+                        plans[first].tag));
+        check(waited >= real'(CE1_QUARANTINE) && waited <= real'(CE1_QUARANTINE + 150),
+              $sformatf("tag %0d was taken again %0.0f cycles after its read's last beat, expected QUARANTINE (%0d) and at most 150 more",
+                        plans[first].tag, waited, CE1_QUARANTINE));
+        release_port(0);
+        settle(0);
+      end
+      check_log();
+      check_retired(0);
+      reply_shuffle[0] = 1'b1;
+    endtask
+
+    // Outcome of a lone read from the fail log: 0 compared clean, 1 timeout alone,
+    // 2 timeout and a late beat
+    function automatic int trial_outcome(int plan, ref string text);
+      int timeouts;
+      int lates;
+      int others;
+      timeouts = 0;
+      lates = 0;
+      others = 0;
+      foreach (log_records[index]) begin
+        if (log_records[index][59] == 1'b0 && log_records[index][47:32] == 16'(plans[plan].read_number)) begin
+          case (int'(log_records[index][58:56]))
+            KIND_TIMEOUT: timeouts++;
+            KIND_LATE:    lates++;
+            default:      others++;
+          endcase
+        end
+      end
+      text = $sformatf("%0d timeout, %0d late and %0d other records", timeouts, lates, others);
+      if (others == 0 && timeouts == 0 && lates == 0) begin
+        return 0;
+      end
+      if (others == 0 && timeouts == 1 && lates == 0) begin
+        return 1;
+      end
+      if (others == 0 && timeouts == 1 && lates == 1) begin
+        return 2;
+      end
+      return -1;
+    endfunction
+
+    // Each trial sends a lone read and launches its reply a chosen time after the request,
+    // with the start strobe moved by up to five core_clk cycles from a vclk edge. The time
+    // walks toward the point where the beat meets the timeout, narrowing at each turn. A
+    // beat in the cycle of the timeout leaves one timeout record and no late one, and the
+    // walk then creeps through that window for a few more. The next lone read usually
+    // reuses the tag, and the held reads at the end must.
+    localparam int TIMEOUT_TRIALS = 40;
+    localparam int TIMEOUT_HITS = 4;
+
+    task automatic beat_in_timeout_cycle();
+      int        plan;
+      int        outcome;
+      int        previous;
+      int        hit;
+      int        hits;
+      int        count;
+      int        records;
+      int        reads [$];
+      bit [31:0] status;
+      real       offset;
+      real       stride;
+      string     text;
+      string     line;
+
+      step("last beat in the cycle of the head read's timeout");
+      set_port_timing(0, 64, 100);
+      reply_shuffle[0] = 1'b0;
+      offset = 480.0;
+      stride = 40.0;
+      previous = -1;
+      hit = -1;
+      hits = 0;
+      line = "reply offsets (ns) and outcomes:";
+      for (int trial = 0; trial < TIMEOUT_TRIALS && hits < TIMEOUT_HITS; trial++) begin
+        plan = add_read(0, 32'hF00 + 32'(trial), 1);
+        plans[plan].latency = offset;
+        send_batch(0);
+        @(posedge vclk);
+        core_cycles(trial % 6);
+        pulse_start();
+        `UNTIL(plans[plan].complete_time > 0.0);
+        wait_until(plans[plan].complete_time + 150.0 * core_period);
+        register_read(REG_LOG_STATUS, status);
+        count = status[9:0];
+        while (count > 0) begin
+          read_log(count, records);
+          if (records == 0) begin
+            break;
+          end
+          count -= records;
+        end
+        outcome = trial_outcome(plan, text);
+        line = {line, $sformatf(" %0.1f:%0d", offset, outcome)};
+        if (outcome < 0) begin
+          error($sformatf("a lone read answered %0.1f ns after its request left %s in the fail log", offset, text));
+          break;
+        end
+        plans[plan].timeout = outcome > 0;
+        if (outcome == 2) begin
+          expect_drop(0, plans[plan].sent[0], plans[plan].read_number, plans[plan].tag, 0, KIND_LATE);
+        end
+        if (outcome == 1) begin
+          hit = plan;
+          hits++;
+          offset += 2.5;
+        end else begin
+          if (previous >= 0 && outcome != previous && stride > 2.5) begin
+            stride = stride / 2.0;
+          end
+          offset += outcome == 0 ? stride : -stride;
+          previous = outcome;
+        end
+      end
+      $display("%s", line);
+      check(hits > 0, $sformatf("no reply in %0d trials reached the chip in the cycle of its read's timeout", TIMEOUT_TRIALS));
+      settle(0);
+      check_log();
+      check_retired(0);
+
+      // Every tag is taken by a held read, so one of them reuses the tag of the timeout
+      step("the tag of that read taken again");
+      set_port_timing(0, 6000, 100);
+      for (int read = 0; read < TAGS; read++) begin
+        plan = add_read(0, 32'hF80 + 32'(read), 1);
+        plans[plan].hold = 1'b1;
+        reads.push_back(plan);
+      end
+      send_batch(0);
+      pulse_start();
+      foreach (reads[index]) begin
+        `UNTIL(plans[reads[index]].requested);
+      end
+      if (hit >= 0) begin
+        count = 0;
+        foreach (reads[index]) begin
+          count += plans[reads[index]].tag == plans[hit].tag ? 1 : 0;
+        end
+        check(count == 1, $sformatf("%0d of %0d held reads took tag %0d", count, TAGS, plans[hit].tag));
+      end
+      release_port(0);
+      settle(0);
+      check_log();
+      check_retired(0);
+      reply_shuffle[0] = 1'b1;
+    endtask
+
+    // TIMEOUT at its minimum, so a read that retires on anything but its own beat times out
+    task automatic read_into_empty_queue();
+      int plan;
+      step("reads into an empty queue, answered at once");
+      set_port_timing(0, 64, 100);
+      for (int trial = 0; trial < 6; trial++) begin
+        wait_ns(1000.0 + 10.0 * real'(trial));
+        plan = add_read(0, 32'hFC0 + 32'(trial), 1 + trial % 2);
+        plans[plan].latency = 0.0;
+        if (trial == 5) begin
+          plans[plan].corrupt_beat = 1;
+          plans[plan].corrupt_xor = 32'h0000_0200;
+        end
+        send_batch(0);
+        pulse_start();
+        settle(0);
+      end
+      check_log();
+      check_retired(0);
+    endtask
+
+    // Program 3 becomes a read whose whole request is its tag, one word. A change of command
+    // costs no cycle, so these go out at one word per core_clk cycle, faster than the lane
+    // takes them, and a tag is taken in the cycle after the one before. The first TAGS of
+    // them find every tag free and must leave no idle vclk cycle.
+    task automatic reads_in_consecutive_cycles();
+      int        plan;
+      int        base;
+      bit [31:0] value;
+      step("one-word read requests back to back");
+      set_control(control_value | 6'b000001);
+      tag_request = 1'b1;
+      load_microcode(0);
+      tag_request = 1'b0;
+      set_port_timing(0, 6000, 100);
+      device_port_reset(0, 1'b0);
+      cancel_plans(0);
+      release_port_resets(control_value & ~6'b000001);
+      tag_frames[0] = 1'b1;
+      register_read(port_register(0, PORT_RETIRED_COUNT), value);
+      expected_retired[0] = int'(value);
+      wait_ns(300.0 * core_period);
+      for (int read = 0; read < 2 * TAGS; read++) begin
+        plan = add_tag_read(0);
+      end
+      send_batch(0);
+      base = requests_seen[0];
+      clear_samples();
+      measuring = 1'b1;
+      pulse_start();
+      wait_requests(0, base + TAGS);
+      measuring = 1'b0;
+      $display("lane 0: %0d one-word requests with %0d idle vclk cycles between them", TAGS, idle_inside(0));
+      check(idle_inside(0) == 0, $sformatf("lane 0: %0d idle vclk cycles between one-word read requests with tags free",
+                                           idle_inside(0)));
+      clear_samples();
+      settle(0);
+      check_log();
+      check_retired(0);
+      tag_frames[0] = 1'b0;
     endtask
 
     // Polls and stopped receive clocks
@@ -1128,6 +1439,8 @@
       int        plan;
       int        position;
       int        base;
+      int        frames;
+      int        marks;
       bit [31:0] value;
       bit [63:0] words [$];
       watchdog_limit = 500000.0;
@@ -1207,6 +1520,111 @@
         check(expect_first_opcode[port] < 0, $sformatf("lane %0d sent nothing after the port reset", port));
         check_log();
         check_retired(port);
+      end
+
+      // Half A holds more reads than there are tags, so it is still being fetched when
+      // half B is committed behind it
+      step("port 0 reset with half A running and half B committed");
+      add_mark(0, 8);
+      send_batch(0);
+      frames = frames_seen[0];
+      pulse_start();
+      wait_frames(0, frames + 1);
+      wait_ns(300.0);
+      register_check(REG_HALF_STATUS, 32'h0, 32'h0000_130F);
+      for (int read = 0; read < TAGS + 12; read++) begin
+        plan = add_read(0, 32'hD00 + 32'(read), 1);
+        plans[plan].hold = 1'b1;
+      end
+      send_batch(0);
+      base = requests_seen[0];
+      pulse_start();
+      wait_requests(0, base + TAGS);
+      add_mark(0, 9);
+      add_mark(0, 10);
+      send_batch(0);
+      register_check(REG_HALF_STATUS, 32'h0000_000B, 32'h0000_130F);
+      set_control(control_value | 6'b000001);
+      device_port_reset(0, 1'b0);
+      cancel_plans(0);
+      post_read_check(REG_HALF_STATUS, 32'h0, 32'h0000_130F, STATUS_DONE, seq);
+      post_command(0, mark_command(11), STATUS_PORT_RESET, seq);
+      post_commit(0, STATUS_PORT_RESET, seq);
+      words.delete();
+      post_raw_command(0, 0, words, STATUS_PORT_RESET, seq);
+      post_command(0, mark_command(11), STATUS_PORT_RESET, seq);
+      post_read_check(REG_HALF_STATUS, 32'h0, 32'h0000_130F, STATUS_DONE, seq);
+      wait_all_responses();
+
+      step("port 0 released, a new batch in half A waits for a strobe");
+      marks = mark_seen[0].size();
+      frames = frames_seen[0];
+      expect_first_opcode[0] = OPCODE_MARK | 8'd12;
+      release_port_resets(control_value & ~6'b000001);
+      post_command(0, mark_command(12), STATUS_DONE, seq);
+      post_read_check(REG_HALF_STATUS, 32'h0000_0001, 32'h0000_130F, STATUS_DONE, seq);
+      post_command(0, mark_command(13), STATUS_DONE, seq);
+      post_commit(0, STATUS_DONE, seq);
+      post_read_check(REG_HALF_STATUS, 32'h0000_0102, 32'h0000_130F, STATUS_DONE, seq);
+      post_read(port_register(0, PORT_RETIRED_COUNT), STATUS_DONE, seq);
+      wait_all_responses();
+      expected_retired[0] = int'(response_data[seq]);
+      wait_ns(2000.0);
+      check(frames_seen[0] == frames, "port 0 ran a half after its reset without a start strobe");
+      pulse_start();
+      wait_frames(0, frames + 2);
+      wait_ns(500.0);
+      check(frames_seen[0] == frames + 2, $sformatf("port 0 sent %0d frames after its reset, expected the 2 marks of half A",
+                                                    frames_seen[0] - frames));
+      check(mark_seen[0].size() == marks + 2 && mark_seen[0][marks] == mark_code(12) && mark_seen[0][marks + 1] == mark_code(13),
+            "port 0 did not run exactly the batch committed after its reset");
+      check(expect_first_opcode[0] < 0, "lane 0 sent nothing after the port reset");
+      register_check(REG_HALF_STATUS, 32'h0000_0300, 32'h0000_130F);
+      settle(0);
+      check_log();
+      check_retired(0);
+
+      // Program 1 becomes a one-word read whose second word jumps back to the first. Each
+      // pass is a new read under a new tag, so the command stalls once every tag is out,
+      // with its replies held, and only the port reset ends it.
+      for (int port = 0; port < 2; port++) begin
+        step($sformatf("port %0d read program that jumps back to its first word", port));
+        set_control(control_value | 6'(1 << port));
+        tag_loop = 1'b1;
+        load_microcode(port);
+        tag_loop = 1'b0;
+        set_port_timing(port, 6000, 100);
+        device_port_reset(port, 1'b0);
+        cancel_plans(port);
+        release_port_resets(control_value & ~6'(1 << port));
+        tag_frames[port] = 1'b1;
+        wait_ns(200.0 * core_period);
+        plan = add_tag_read(port, PROGRAM_WRITE, TAGS);
+        for (int read = 0; read < TAGS; read++) begin
+          plans[plan - read].hold = 1'b1;
+        end
+        send_batch(port);
+        base = requests_seen[port];
+        pulse_start();
+        wait_requests(port, base + TAGS);
+        wait_ns(1000.0);
+        check(requests_seen[port] == base + TAGS, $sformatf("lane %0d: %0d passes of the loop with %0d tags", port,
+                                                            requests_seen[port] - base, TAGS));
+        register_check(port_register(port, PORT_STATUS), 32'(TAGS), 32'h0000_003F);
+        for (int read = 1; read < TAGS; read++) begin
+          for (int other = 0; other < read; other++) begin
+            check(plans[plan - read].tag != plans[plan - other].tag,
+                  $sformatf("lane %0d: two passes of the loop sent tag %0d", port, plans[plan - read].tag));
+          end
+        end
+
+        set_control(control_value | 6'(1 << port));
+        device_port_reset(port, 1'b0);
+        cancel_plans(port);
+        tag_frames[port] = 1'b0;
+        load_microcode(port);
+        release_port_resets(control_value & ~6'(1 << port));
+        check_log();
       end
     endtask
 

@@ -186,7 +186,9 @@ module sequencer_tb;
   int          model_issue_total = 0;
   int          model_time = 0;
   int          model_last_emit = 0;
-  int          model_header_ready = 0;
+  int          model_end_time = 0;
+  int          model_words_zero = 0;
+  bit          model_folded = 0;
   bit          model_gap_known = 0;
 
   function automatic int header_beats(input logic [63:0] header);
@@ -194,7 +196,13 @@ module sequencer_tb;
   endfunction
 
   // Appends a command to the stream and its expected words, issues and expected
-  // writes to the model. Gaps assume that every input is always ready.
+  // writes to the model. Cycle times assume that every input is always ready.
+  // A command starts in the cycle that the previous one ends, once that one's
+  // words are all taken (the header is then used straight from the stream).
+  // An END after an EMIT or WAIT that runs from the hold register is taken in
+  // that instruction's last cycle, and a read that starts there with its header
+  // already registered is issued in its start cycle. A JUMP in a program's
+  // second word is read through at the start and costs nothing.
   task automatic add_command(input logic [63:0] header);
     int index;
     int program_number;
@@ -202,11 +210,14 @@ module sequencer_tb;
     bit data;
     int beats;
     int pc;
+    int next_pc;
     int issue_ordinal;
     int issue_time;
+    int start_time;
     int beat_taken;
     int outcome_index;
     int steps;
+    int executed;
     int words_zero_time;
     logic [31:0] instruction;
     logic [31:0] beat_value;
@@ -229,21 +240,24 @@ module sequencer_tb;
       end
     end
 
-    // The command starts once the previous one has ended and its header is in.
-    if (model_header_ready > model_time) begin
-      model_time = model_header_ready;
-    end
-    model_time++;
+    start_time = model_end_time > model_words_zero ? model_end_time : model_words_zero;
+    model_time = start_time + 1;
     issue_ordinal = -1;
     issue_time = 0;
     beat_taken = 0;
-    words_zero_time = model_time - 1;
+    words_zero_time = start_time + 1;
+    if (!read && data) begin
+      words_zero_time = 1 << 30;
+    end
     if (read) begin
       issue_ordinal = model_issue_total;
       model_issue_total++;
       model_issue_command.push_back(index);
       model_issue_words.push_back(data ? beats : 0);
-      issue_time = model_time;
+      issue_time = start_time + 1;
+      if (model_folded && start_time == model_end_time && start_time > model_words_zero) begin
+        issue_time = start_time;
+      end
       if (data) begin
         words_zero_time = issue_time + beats;
         for (int k = 0; k < beats; k++) begin
@@ -255,9 +269,13 @@ module sequencer_tb;
     outcome_index = 0;
     beat_value = 32'd0;
     steps = 0;
+    executed = 0;
+    model_folded = 0;
     while (steps < 200) begin
+      int began;
       steps++;
       instruction = ucode[pc];
+      began = model_time;
       case (instruction[31:28])
         4'd0: begin
           if (read) begin
@@ -272,7 +290,7 @@ module sequencer_tb;
               model_time = words_zero_time;
             end
           end
-          model_header_ready = data ? words_zero_time + 1 : 0;
+          model_end_time = model_time;
           break;
         end
         4'd1: begin
@@ -322,7 +340,12 @@ module sequencer_tb;
           pc++;
         end
         4'd2: begin
-          model_time += 2;
+          bit read_through;
+          read_through = executed == 1 && pc == 64 * program_number + 1 &&
+                         int'(instruction[7:0]) != 64 * program_number;
+          if (!read_through) begin
+            model_time += 2;
+          end
           pc = int'(instruction[7:0]);
         end
         4'd3: begin
@@ -347,6 +370,21 @@ module sequencer_tb;
           pc++;
         end
       endcase
+      // The END after an EMIT or WAIT folds when that instruction ran from hold
+      // in its last cycle: it took two cycles or more, or it is the first one
+      // and the program's second word is the END.
+      next_pc = pc;
+      if (executed == 0 && ucode[pc][31:28] == 4'd2 && int'(ucode[pc][7:0]) != 64 * program_number) begin
+        next_pc = int'(ucode[pc][7:0]);
+      end
+      if ((instruction[31:28] == 4'd1 || instruction[31:28] == 4'd4) && ucode[next_pc][31:28] == 4'd0 &&
+          (model_time - began >= 2 || (executed == 0 && ucode[64 * program_number + 1][31:28] == 4'd0)) &&
+          words_zero_time <= model_time - 1) begin
+        model_end_time = model_time - 1;
+        model_folded = 1;
+        break;
+      end
+      executed++;
       // A read without data that branches back to its first word takes a new tag.
       if (read && !data && instruction[31:28] inside {4'd2, 4'd3} && pc == 64 * program_number) begin
         issue_ordinal = model_issue_total;
@@ -354,14 +392,15 @@ module sequencer_tb;
         model_issue_command.push_back(index);
         model_issue_words.push_back(0);
         issue_time = model_time;
+        // The program runs again from the store, without the copies of its
+        // first two words.
+        executed = 2;
       end
     end
     if (steps >= 200) begin
       fail($sformatf("model of command %0d does not end", index));
     end
-    if (!data) begin
-      model_header_ready = model_time;
-    end
+    model_words_zero = words_zero_time;
   endtask
 
   // Command stream
@@ -661,7 +700,9 @@ module sequencer_tb;
     #1;
     rst_n = 1'b1;
     model_time = 0;
-    model_header_ready = 0;
+    model_end_time = 0;
+    model_words_zero = 0;
+    model_folded = 0;
     model_gap_known = 0;
   endtask
 
@@ -852,6 +893,32 @@ module sequencer_tb;
     add_mix(20);
     wait_drained(5000);
     $display("port reset run done: %0d issues since the reset", issues);
+
+    // Short programs: a one-word tag request, and a WAIT behind a JUMP in the
+    // second word, both with exact gaps
+    ucode[128] = emit(SOURCE_TAG, 1, 0, 0, 1, 1, 0, 0, 0);
+    ucode[129] = op_end();
+    ucode[192] = emit(SOURCE_IMMEDIATE, 1, 1, 1, 1, 0, 0, 0, 8'h5A);
+    ucode[193] = op_jump(196);
+    ucode[196] = op_wait(1);
+    ucode[197] = emit(SOURCE_IMMEDIATE, 1, 1, 0, 0, 0, 0, 1, 8'hA5);
+    ucode[198] = op_end();
+    port_reset_and_load(1);
+    check_gaps = 1;
+    for (int n = 0; n < 60; n++) begin
+      int beats;
+      beats = $urandom_range(1, 8);
+      case ($urandom_range(4))
+        0: add_command(make_header(2, 1, 0, 1, 0, $urandom_range(255), $urandom()));
+        1: add_command(make_header(3, 0, 0, beats, $urandom_range(1), $urandom_range(255), $urandom()));
+        2: add_command(make_header(1, 1, 0, beats, 1, $urandom_range(255), $urandom()));
+        3: add_command(make_header(0, 0, 0, beats, 1, $urandom_range(255), $urandom()));
+        default: add_command(make_header(2, 1, 0, 1, 0, $urandom_range(255), $urandom()));
+      endcase
+    end
+    wait_drained(5000);
+    check_gaps = 0;
+    $display("short program run done: %0d words, %0d issues", got_words, issues);
 
     if (got_words < 1000) begin
       fail($sformatf("only %0d words checked", got_words));
