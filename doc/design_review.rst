@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work began by readers who had no part in
-it and had only the requirements and the plan. They worked concrete cases
-through it, recomputed its budgets and kept only faults that they could show
-with a failing case. Each one was then fixed or decided in the plan, and the
-specification states the result. Runs marked planned do not exist yet.
+The plan was reviewed against the requirements before design work began.
+Concrete cases were worked through it and its budgets recomputed, and only
+faults that a failing case shows are kept here. Each one was then fixed or
+decided in the plan, and the specification states the result. Runs marked
+planned do not exist yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -25,7 +25,8 @@ specification states the result. Runs marked planned do not exist yet.
      - The poll keeps P's tag and matches only beat 0 of that tag, not
        quarantined. It branches on match and on mismatch, takes its timeout
        branch when P times out, and poll reads are never compared.
-     - test=poll (planned), with the 8-cycle bound asserted in every run
+     - test=poll (other reads meeting the mask, busy, busy, ready, rx_clk0
+       stopped during a poll; the branch bounded at the pins)
    * - DR-2
      - Port 0 has 32 reads out at 2 us DUT latency. A port reset clears the
        tag table and is released 250 ns later, tags 0 to 2 are issued again,
@@ -34,8 +35,8 @@ specification states the result. Runs marked planned do not exist yet.
      - high
      - The port reset also resets both lanes and both sides of their FIFOs,
        and on release every tag is quarantined for QUARANTINE cycles.
-     - test=resets, port reset with 32 tags out and a DUT latency longer than
-       the reset (planned)
+     - test=port_reset, each port reset with 28 tags out and a DUT latency
+       longer than the reset
    * - DR-3
      - Lane 0 is reset with words 10 to 25 of a 33-word write burst in its
        FIFO. Depending on which pointer resets, the DUT takes write data as a
@@ -45,8 +46,8 @@ specification states the result. Runs marked planned do not exist yet.
      - A lane reset resets both FIFO pointers together. The sequencer drops
        the rest of the command and resumes at the next one, and the lane
        starts again only on a frame-start word.
-     - test=resets, transmit lane reset and port reset at word 10, first
-       strobed word after release is a header (planned)
+     - test=lane_reset and test=port_reset, the reset at word 11 of a
+       33-word write, first strobed word after release is a frame start
    * - DR-4
      - Port 0 runs half A0 behind a slow DUT and the host commits B0. The
        host's next command for port 0 has no half to go to. Writing A0 or B0
@@ -56,7 +57,8 @@ specification states the result. Runs marked planned do not exist yet.
      - Each half is free, filling, committed or running, readable in
        HALF_STATUS. A command or commit with no free or filling half gets an
        error response and is counted, and the link is never held.
-     - test=halves (planned)
+     - test=registers (a commit ahead of a slow port while the host streams
+       the next batch)
    * - DR-5
      - R1, R2 and R3 have expected words at 0 to 7, 8 to 15 and 16 to 23.
        R1's reply is lost and it times out. A checker pointer that moves only
@@ -66,7 +68,7 @@ specification states the result. Runs marked planned do not exist yet.
      - The tag table keeps each read's expected base and beat count, the
        checker addresses base plus beat, and every retire, timeout included,
        releases the read's words.
-     - test=tags, 40 reads with one reply dropped (planned)
+     - test=tags, 40 reads with one reply dropped
    * - DR-6
      - The sequencer writes w0 to w2, takes a two-bubble branch and writes
        w3 at 44.7 ns. The lane pops w0 to w2 at 20, 30 and 40 ns and sees w3
@@ -75,8 +77,8 @@ specification states the result. Runs marked planned do not exist yet.
      - high
      - The lane starts a burst only with four words visible or the burst's
        last word in.
-     - test=burst_phase at several phase offsets (planned), tx_word_pct in
-       test=workload (planned)
+     - test=bursts (seeds 2 and 7), writes started after idle at six
+       core_clk phases with no underrun; tx_word_pct 100 in test=workload
    * - DR-7
      - The die was the core plus 60 um of ring and 180 um of IO cell a side.
        The IHP platform places the IO cells 140 um in from the die edge (70 um
@@ -107,7 +109,7 @@ specification states the result. Runs marked planned do not exist yet.
      - medium
      - A tag's timer starts when its request word leaves the lane, from a
        Gray-coded sent-request count returned from vclk.
-     - test=vclk_stop (planned)
+     - test=clocks, vclk stopped for 1.5 times TIMEOUT plus QUARANTINE
    * - DR-10
      - TopMetal1 runs vertical, as do the SRAMs' Metal4 supply columns
        (2.81 um wide at 11.24 um pitch), so TopMetal1 straps cross none of
@@ -123,7 +125,8 @@ specification states the result. Runs marked planned do not exist yet.
      - medium
      - Gray-coded counts in their own domains, sampled through two-flop
        synchronizers and listed as crossings.
-     - sign-off crossings, test=counters (planned)
+     - test=clocks (counts read while counting), sign-off crossings
+       (planned)
    * - DR-12
      - The size check allows 1.5 times the cells setting, so cells = 66,000
        would have allowed 99,000 cells, three times the estimate.
@@ -143,7 +146,8 @@ specification states the result. Runs marked planned do not exist yet.
        in the cycle of a retire leaves the next-head register stale.
      - low
      - A bypass for that case.
-     - retire pipeline model (planned), test=issue_at_retire (planned)
+     - retire pipeline model (CE-2), test=bursts (a sweep of reply latencies
+       across the retire cycle)
 
 The review also recomputed, and found held, the receive capture setup and
 hold, the SRAM read paths, the one-cycle retire loop, the poll at about 5 of
@@ -175,22 +179,22 @@ specification and the interface document.
      - The sent count returns to zero on both sides, and the timer of every
        outstanding unsent read starts at once, so each retires in order as a
        timeout.
-     - tag protocol model (transmit lane reset), test=resets with requests
-       still in the FIFO (planned)
+     - tag protocol model (transmit lane reset), test=clocks (a lane reset
+       while reads wait behind a stopped vclk)
    * - DR-16
      - The port reset did not say what becomes of the port's command halves,
        so a half could be left running or committed across the reset.
      - medium
      - The port reset frees both halves and restarts the port at bank A.
        Command and commit packets for a port in reset get an error.
-     - test=resets and test=halves (planned)
+     - test=port_reset (half A running and half B committed at the reset)
    * - DR-17
      - The start strobe had no defined effect.
      - medium
      - A strobe starts an idle port's committed half. Later committed halves
        follow without another strobe, and a strobe with nothing committed or
        during a run is ignored.
-     - test=halves (planned)
+     - test=registers (start-strobe rules, a change of half with no pause)
    * - DR-18
      - With two bubbles for the branch between commands, six-word requests
        with a jump after each take 8 core cycles (66.7 ns) against 60 ns of
@@ -201,7 +205,8 @@ specification and the interface document.
        still cost up to two cycles and are left to the programs. A program
        that branches inside a burst after every second word can still
        underrun, and the burst-start rule does not cover it.
-     - test=bursts, back-to-back six-word requests (planned)
+     - test=bursts, six-word read requests back to back with no idle vclk
+       cycle
    * - DR-19
      - After a rejected command the rest of the batch was accepted and ran
        without it (a rejected write ahead of a read of the same address),
@@ -210,4 +215,4 @@ specification and the interface document.
      - A command that does not fit its half is rejected. After any rejected
        command or commit, the port discards its filling half and rejects its
        packets up to and including the next commit.
-     - test=halves (planned)
+     - test=registers (the discarded batch, the 256-word boundary and 0x03)

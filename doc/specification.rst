@@ -777,55 +777,62 @@ Verification plan
 -----------------
 
 The self-checking chip-level testbench is written from this specification and
-the interface document by someone other than the RTL's author. It checks
+the interface document, independently of the RTL. It checks
 every response, vector word and fail record against its own model of the
-interface, and asserts the 8-cycle poll bound in every run. The sign-off
-command takes at most twelve runs, so each run below groups several cases.
-All runs are planned.
+interface. The 8-cycle poll bound cannot be seen at the pins, so the
+testbench bounds the branch there (250 ns from the status beat to the marker
+that follows the branch) and the unit testbenches check the cycle counts.
+The sign-off command takes at most twelve runs, so each run below groups
+several cases.
 
 .. list-table:: Testbench runs
    :header-rows: 1
 
    * - run
      - covers
-   * - test=host
-     - every packet and status code, registers, ERROR_COUNT, unknown bytes,
-       microcode access in and out of port reset
-   * - test=bursts
-     - read and write bursts on both lanes, burst marks, forwarded clocks,
-       back-to-back six-word requests with no underrun
+   * - test=registers
+     - register reset values and access, unknown bytes, ERROR_COUNT,
+       microcode access in and out of port reset, every status code and
+       their priority, a rejected command and its discarded batch, the
+       256-word half, start strobe rules, a change of half with no pause, a
+       commit ahead of a slow port, host_out_valid held while the host is
+       not ready
+   * - test=bursts (two seeds)
+     - bursts of 1 to 8 beats on both ports, masked compares and injected
+       mismatches read from the fail log, writes started after idle at six
+       core_clk phases with no underrun, six-word read requests back to back
+       with no idle vclk cycle, a sweep of reply latencies across the retire
+       cycle
    * - test=workload
-     - sustained traffic on both ports, prints FIGURE tx_word_pct and
-       FIGURE rx_beat_pct, gives the activity for power
+     - 8-beat writes and compare reads on both ports with replies out of
+       order, prints FIGURE tx_word_pct and FIGURE rx_beat_pct and gives the
+       activity for power
    * - test=tags
-     - out-of-order replies, unexpected, late, overrun and duplicate beats,
-       40 reads with one reply dropped
+     - every tag outstanding, duplicate, overrun, cut, late and unexpected
+       beats, quarantine, 40 reads with one reply lost, copies of a reply
+       after its read retired, the last beat in the timeout cycle, reads
+       into an empty queue, the fail log full and its lost count
    * - test=poll
-     - a poll with other reads outstanding whose data meet the mask, a DUT
-       that answers busy, busy, ready, and rx_clk0 stopped during a poll
-   * - test=halves
-     - a commit ahead of a slow port while the next batch streams in, start
-       strobe cases, a rejected command and its discarded batch, a command
-       that does not fit
-   * - test=resets
-     - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends, a port reset with 32 tags out and a DUT latency longer
-       than the reset, transmit lane and port resets at word 10 of a burst,
-       and a transmit lane reset with requests still in the FIFO
-   * - test=burst_phase
-     - a branch in the first three words after idle, at several vclk phase
-       offsets, with zero underruns
-   * - test=vclk_stop
-     - vclk stopped mid-traffic for longer than TIMEOUT plus QUARANTINE
-   * - test=counters
-     - UNDERRUN_COUNT and DROPPED_COUNT read while they count
-   * - test=issue_at_retire
-     - a new issue into the slot after the head in the cycle of a retire
-   * - test=log_full
-     - fail log full, lost records counted in LOG_STATUS
+     - a poll with other reads outstanding whose data meet the mask, a device
+       that answers busy, busy, ready, rx_clk0 stopped during a poll, rx_clk1
+       stopped inside a frame
+   * - test=chip_reset
+     - rst_n inside a command packet and during a log read, release with a
+       packet waiting
+   * - test=port_reset
+     - each port reset with every tag out and a device latency longer than
+       the reset, at word 11 of a 33-word write, the halves freed, and a new
+       batch in the first cycles after release
+   * - test=lane_reset
+     - each transmit lane reset at word 11 of a write burst, each receive
+       lane reset inside a frame, and the first frame taken after release
+   * - test=clocks
+     - vclk stopped for longer than TIMEOUT plus QUARANTINE, a transmit lane
+       reset while reads wait behind the stopped vclk, UNDERRUN_COUNT and
+       DROPPED_COUNT read while they count
 
 The tag protocol is model-checked in Murphi before its RTL is written, and
-``make model`` (planned) runs the models outside CI. The tag protocol document gives
+``make model`` runs the models outside CI. The tag protocol document gives
 the models, what they found and what they leave out, and each counterexample
 becomes a testbench case.
 
