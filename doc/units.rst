@@ -8,6 +8,16 @@ named, and every valid/ready pair moves one item at a rising edge where both
 are high. A unit's rst_n is asynchronous in assertion and synchronous in
 release, and test_mode goes to the test enable of every clock gate.
 
+Most of these signals cross the floorplan, and a wire across the die costs
+well over a nanosecond at the slow corner. Every unit output must therefore
+come straight from a register, so that a path holds one long wire and the
+logic of one unit only. The exceptions are cmd_request_status and
+commit_status, which cmd_buffer answers in the same cycle, and so far the
+sequencer's handshakes (issue_valid, expected_write_valid, fetch_ready,
+poll_result_ack, tx_word_valid) and cmd_buffer's fetch_valid and
+fetch_data, which still come through logic. Placement timing meets with
+them, and they are the first to register if routing takes the margin.
+
 Resets (clock_reset)
 --------------------
 
@@ -62,6 +72,11 @@ out_byte/out_byte_valid/out_byte_ready the core side of the output FIFO.
 host_in_ready is low while either side of the input FIFO is in reset, and
 host_out_valid is low while either side of the output FIFO is in reset.
 
+The input FIFO ends in an output register that holds in_byte, so the
+crossing ends at a register and the link holds nine bytes in all.
+out_byte_ready is a register too. It is decided a cycle ahead from the read
+pointer seen then, so it can rise a cycle later than the FIFO has room.
+
 Packet parser and registers (host_ctrl)
 ---------------------------------------
 
@@ -93,6 +108,9 @@ LOG_STATUS.
 
 soft_reset is register CONTROL[5:0]. start_pulse is one cycle long on a write
 of START with bit 0 set.
+
+Every strobe and handshake above is registered from the parser's next state,
+so it is high in the same cycle as the state it belongs to.
 
 Command buffer (cmd_buffer)
 ---------------------------
@@ -157,14 +175,22 @@ on a lane reset. underrun_count is the lane's underrun count, synchronized the
 same way. lane_reset_core is high while the lane is in reset as seen from the
 core (core_rst_n low, or the vclk side not yet out of reset).
 
+The counts are registered once more after the conversion, so they are a
+cycle older than the synchronizer. tx_word_ready and lane_reset_core are
+registers that change on the same edge. tx_word_ready is decided a cycle
+ahead from the read pointer seen then, so it can rise a cycle later than the
+FIFO has room.
+
 Receive lane (rx_lane)
 ----------------------
 
 rx_lane holds the capture registers, the deframer and the 8-entry
 asynchronous FIFO (rx_clk to core_clk). Its core side is
-beat_valid/beat_tag/beat_index/beat_data/beat_ready. A beat is dropped and
-counted in dropped_count (synchronized like the transmit counts) when the FIFO
-is full, when the core side is in reset, and when a frame is cut.
+beat_valid/beat_tag/beat_index/beat_data/beat_ready, which come from an
+output register behind the FIFO's read port, so the lane holds nine beats
+in all. A beat is dropped and counted in dropped_count (synchronized and
+registered like the transmit counts) when the FIFO is full, when the core
+side is in reset, and when a frame is cut.
 
 Reorder buffer (reorder_buffer)
 -------------------------------
@@ -195,12 +221,38 @@ When beat 0 of the current poll read is filed, or the poll read times out, it
 raises poll_result_valid with poll_result_match ((data xor poll_value) and
 poll_mask is zero) or poll_result_timeout, until poll_result_ack.
 
+The poll bound of the interface allows 8 cycles from the cycle that beat 0
+is at the receive FIFO's read port to the cycle that POLL takes its branch.
+The pipeline uses them as follows, counting from that cycle (0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where the beat is
+   * - 0
+     - receive FIFO's read port in rx_lane
+   * - 1
+     - rx_lane's output register (beat_valid)
+   * - 2
+     - the reorder buffer's filing register, where tag, beat and match are
+       decided
+   * - 3
+     - poll_result_valid
+   * - 3 to 7
+     - the sequencer takes the branch, at most 4 cycles after
+       poll_result_valid
+
+The poll beat does not wait for the filing decision. While the poll is
+pending its tag is outstanding and has no beat 0 yet, so that beat is always
+filed.
+
 port_status is {running, quarantined[5:0], outstanding[5:0]}; the running bit
 is zero here and set by host_ctrl from half_status. retired_count counts
 retired reads.
 
 Checker (beat_checker)
------------------
+----------------------
 
 The checker owns the 512x64 expected store. It writes expected words at its
 write address, which advances by one for each word, and reads the word at
@@ -210,6 +262,17 @@ each failing beat, or a timeout record for each check_timeout. check_release
 advances its release pointer, which bounds the write address so that unreleased
 words are never overwritten (expected_write_ready low). Reads of the store have
 priority over writes.
+
+A word taken on expected_write waits in a two-word queue, and each cycle
+without a read moves the oldest one to the registers at the macro's pins.
+The retire stream keeps the reorder buffer's spacing, so a word is in the
+store at most 12 cycles after it was taken, long before any reply to its
+read can come back. expected_write_ready is a register. It counts a word as
+taken whenever it was high, so it does not depend on expected_write_valid,
+and it stays high while words come one a cycle with no read. A check reads
+the store through the same pin registers, so its expected word is out three
+cycles after check_valid. check_data is registered once to meet it, and any
+fail record follows 4 cycles after check_valid.
 
 Fail log (fail_log)
 -------------------

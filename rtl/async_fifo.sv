@@ -5,7 +5,9 @@
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int ADDRESS_BITS = 3,
-  parameter int PEEK = 1
+  parameter int PEEK = 1,
+  parameter bit REGISTERED_READY = 0,
+  parameter bit REGISTERED_OUTPUT = 0
 ) (
   input  logic                  test_mode,
   input  logic                  write_clk,
@@ -36,8 +38,25 @@ module async_fifo #(
 
   // Write side
   assign write_level = write_count - read_count_seen;
-  assign write_ready = write_open && !write_level[ADDRESS_BITS];
   assign push = write_valid && write_ready;
+
+  // A registered ready is decided from the read pointer seen a cycle early,
+  // which can only be behind. It may rise a cycle late but never overfills.
+  if (REGISTERED_READY) begin : g_ready_register
+    logic [ADDRESS_BITS:0] level_next;
+
+    assign level_next = write_level + (ADDRESS_BITS + 1)'(push);
+
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_ready <= 1'b0;
+      end else begin
+        write_ready <= write_open && !level_next[ADDRESS_BITS];
+      end
+    end
+  end else begin : g_ready
+    assign write_ready = write_open && !write_level[ADDRESS_BITS];
+  end
 
   gray_count_sync #(
     .WIDTH (ADDRESS_BITS + 1)
@@ -92,16 +111,53 @@ module async_fifo #(
     assign storage[i] = entry;
   end
 
-  // Read side, with the head and the PEEK-1 entries after it in read_data
+  // Read side, with the head and the PEEK-1 entries after it
+  logic                  head_valid;
+  logic [PEEK*WIDTH-1:0] head_data;
+
   assign read_level = write_count_seen - read_count;
-  assign read_valid = write_count_seen != read_count;
-  assign pop = read_valid && read_ready;
+  assign head_valid = write_count_seen != read_count;
 
   for (genvar k = 0; k < PEEK; k++) begin : g_peek
     logic [ADDRESS_BITS-1:0] peek_address;
 
     assign peek_address = read_count[ADDRESS_BITS-1:0] + ADDRESS_BITS'(k);
-    assign read_data[k*WIDTH +: WIDTH] = storage[peek_address];
+    assign head_data[k*WIDTH +: WIDTH] = storage[peek_address];
+  end
+
+  // With REGISTERED_OUTPUT the head moves into an output register, which
+  // read_level does not count, and the reader sees flops only.
+  if (REGISTERED_OUTPUT) begin : g_output_register
+    logic data_clk;
+
+    assign pop = head_valid && (!read_valid || read_ready);
+
+    always_ff @(posedge read_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        read_valid <= 1'b0;
+      end else if (!read_valid || read_ready) begin
+        read_valid <= head_valid;
+      end
+    end
+
+    clock_gate u_data_gate (
+      .clk         (read_clk),
+      .enable      (pop),
+      .test_enable (test_mode),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge read_rst_n) begin
+      if (!read_rst_n) begin
+        read_data <= '0;
+      end else begin
+        read_data <= head_data;
+      end
+    end
+  end else begin : g_output
+    assign pop = head_valid && read_ready;
+    assign read_valid = head_valid;
+    assign read_data = head_data;
   end
 
   gray_count_sync #(

@@ -1,6 +1,7 @@
 // Counter in one clock domain, read as a binary count in another through a Gray code
 module gray_count_sync #(
-  parameter int WIDTH = 4
+  parameter int WIDTH = 4,
+  parameter bit REGISTERED_OUTPUT = 0
 ) (
   input  logic             test_mode,
   input  logic             source_clk,
@@ -47,11 +48,25 @@ module gray_count_sync #(
     .q     (synced_gray)
   );
 
-  // Gray to binary
+  // Gray to binary, registered once more for a count that leaves the unit
+  logic [WIDTH-1:0] synced_count;
+
   always_comb begin
     for (int i = 0; i < WIDTH; i++) begin
-      destination_count[i] = ^(synced_gray >> i);
+      synced_count[i] = ^(synced_gray >> i);
     end
+  end
+
+  if (REGISTERED_OUTPUT) begin : g_output_register
+    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+      if (!destination_rst_n) begin
+        destination_count <= '0;
+      end else begin
+        destination_count <= synced_count;
+      end
+    end
+  end else begin : g_output
+    assign destination_count = synced_count;
   end
 
 endmodule

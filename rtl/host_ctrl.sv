@@ -103,7 +103,6 @@ module host_ctrl (
   logic [7:0]  head_byte;
   logic        packet_port;
   logic        known_opcode;
-  logic [3:0]  expected_words;
 
   logic        chip_register;
   logic        port_register;
@@ -113,6 +112,7 @@ module host_ctrl (
   logic        microcode_allowed;
   logic        microcode_access;
   logic [2:0]  access_status;
+  logic        write_allowed;
   logic [31:0] read_value;
   logic [31:0] microcode_read_data;
   logic [7:0]  records;
@@ -121,9 +121,11 @@ module host_ctrl (
   logic        load;
   logic [63:0] load_value;
   logic [3:0]  load_length;
+  logic [7:0]  field_next;
   logic        shifter_clk;
 
   logic        register_write;
+  logic        register_write_next;
   logic        error_event;
   logic        error_clear;
   logic [31:0] error_count;
@@ -146,16 +148,7 @@ module host_ctrl (
   logic [1:0]  running;
 
   // Byte handshakes
-  assign in_byte_ready = state == IDLE
-                      || state == REG_ADDRESS
-                      || state == REG_DATA
-                      || state == CMD_LENGTH
-                      || state == CMD_HEADER
-                      || state == CMD_DATA
-                      || state == LOG_COUNT;
   assign take = in_byte_valid && in_byte_ready;
-
-  assign out_byte_valid = state == RESPOND;
   assign out_byte = shifter[7:0];
   assign emit = out_byte_valid && out_byte_ready;
 
@@ -175,17 +168,13 @@ module host_ctrl (
 
   // Command request
   // The header word sits in the shifter's 64 bits while the buffer answers.
-  assign expected_words = shifter[7] ? 4'(shifter[6:4]) + 4'd2 : 4'd1;
+  function automatic logic [7:0] header_words(input logic [3:0] header_top);
+    return header_top[3] ? 8'(header_top[2:0]) + 8'd2 : 8'd1;
+  endfunction
 
-  assign cmd_request_valid = state == CMD_REQUEST;
   assign cmd_request_port = packet_port;
-  assign cmd_request_words = field[7:4] == 4'd0 ? field[3:0] : 4'hF;
-  assign cmd_request_bad_length = field != 8'(expected_words);
-
   assign cmd_word_port = packet_port;
   assign cmd_word_data = shifter;
-
-  assign commit_valid = state == COMMIT;
   assign commit_port = packet_port;
 
   // Register decode
@@ -215,6 +204,19 @@ module host_ctrl (
       end
     end else begin
       access_status = STATUS_NO_REGISTER;
+    end
+  end
+
+  // The same decode for a write, a cycle ahead of REG_WRITE
+  always_comb begin
+    if (microcode_data) begin
+      write_allowed = microcode_allowed;
+    end else if (chip_register) begin
+      write_allowed = register_offset != 3'd0 && register_offset != 3'd3;
+    end else if (port_register) begin
+      write_allowed = !register_offset[2];
+    end else begin
+      write_allowed = 1'b0;
     end
   end
 
@@ -411,6 +413,8 @@ module host_ctrl (
   end
 
   // Parser state and counts
+  assign field_next = ((state == REG_ADDRESS || state == CMD_LENGTH) && take) ? in_byte : field;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -429,9 +433,7 @@ module host_ctrl (
         first_byte <= in_byte[6:0];
       end
 
-      if ((state == REG_ADDRESS || state == CMD_LENGTH) && take) begin
-        field <= in_byte;
-      end
+      field <= field_next;
 
       if (load) begin
         byte_count <= load_length;
@@ -463,19 +465,52 @@ module host_ctrl (
     end
   end
 
-  // Register write strobes
+  // Strobes and handshakes to other units
+  // Each is registered from the next state, in the same cycle as its state.
+  // Field, the microcode address and CONTROL hold across the edge into
+  // REG_WRITE, and all but field across the edge into REG_READ. On the edge
+  // into CMD_REQUEST or REG_WRITE the last byte of the word shifts in, so the
+  // header byte and the START bit are still one byte up the shifter. A
+  // request without a header is bad whatever the shifter holds.
+  function automatic logic takes_bytes(input state_t value);
+    return value inside {IDLE, REG_ADDRESS, REG_DATA, CMD_LENGTH, CMD_HEADER, CMD_DATA, LOG_COUNT};
+  endfunction
+
   assign register_write = state == REG_WRITE && access_status == STATUS_DONE;
-  assign start_pulse = register_write && field == ADDRESS_START && shifter[32];
-  assign log_lost_clear = register_write && field == ADDRESS_LOG_STATUS;
+  assign register_write_next = next_state == REG_WRITE && write_allowed;
   assign ucode_write_data = shifter[63:32];
   assign ucode_address = microcode_address[7:0];
 
-  for (genvar p = 0; p < 2; p++) begin : g_microcode
-    assign ucode_write[p] = register_write && microcode_data && microcode_port == 1'(p);
-    assign ucode_read[p] = state == REG_READ && microcode_access && microcode_port == 1'(p);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_byte_ready <= 1'b1;
+      out_byte_valid <= 1'b0;
+      cmd_request_valid <= 1'b0;
+      cmd_request_words <= '0;
+      cmd_request_bad_length <= 1'b0;
+      commit_valid <= 1'b0;
+      start_pulse <= 1'b0;
+      log_lost_clear <= 1'b0;
+      log_pop <= 1'b0;
+      ucode_write <= '0;
+      ucode_read <= '0;
+    end else begin
+      in_byte_ready <= takes_bytes(next_state);
+      out_byte_valid <= next_state == RESPOND;
+      cmd_request_valid <= next_state == CMD_REQUEST;
+      cmd_request_words <= field_next[7:4] == 4'd0 ? field_next[3:0] : 4'hF;
+      cmd_request_bad_length <= field_next != header_words(shifter[15:12]);
+      commit_valid <= next_state == COMMIT;
+      start_pulse <= register_write_next && field == ADDRESS_START && shifter[40];
+      log_lost_clear <= register_write_next && field == ADDRESS_LOG_STATUS;
+      log_pop <= next_state == LOG_POP;
+      for (int p = 0; p < 2; p++) begin
+        ucode_write[p] <= register_write_next && microcode_data && microcode_port == 1'(p);
+        ucode_read[p] <= next_state == REG_READ && field_next == ADDRESS_MICROCODE_DATA
+                      && microcode_allowed && microcode_port == 1'(p);
+      end
+    end
   end
-
-  assign log_pop = state == LOG_POP;
 
   // Error count
   assign error_event = (state == IDLE && take && !known_opcode)

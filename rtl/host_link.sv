@@ -52,10 +52,13 @@ module host_link (
   end
 
   // Input FIFO
+  // The byte reaches host_ctrl from the FIFO's output register, which also
+  // ends the hclk to core_clk path through the entries.
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
-    .WIDTH        (8),
-    .ADDRESS_BITS (3)
+    .WIDTH             (8),
+    .ADDRESS_BITS      (3),
+    .REGISTERED_OUTPUT (1)
   ) u_input_fifo (
     .test_mode   (test_mode),
     .write_clk   (hclk),
@@ -75,8 +78,9 @@ module host_link (
 
   // Output FIFO
   async_fifo #(
-    .WIDTH        (8),
-    .ADDRESS_BITS (3)
+    .WIDTH            (8),
+    .ADDRESS_BITS     (3),
+    .REGISTERED_READY (1)
   ) u_output_fifo (
     .test_mode   (test_mode),
     .write_clk   (core_clk),

@@ -182,11 +182,9 @@ module reorder_buffer #(
   // Tag states
   logic [TAGS-1:0] outstanding_next;
   logic [TAGS-1:0] quarantined_next;
-  logic [TAGS-1:0] free_next;
 
   assign outstanding_next = (outstanding | issue_hit) & ~retire_hit;
   assign quarantined_next = (quarantined | retire_hit) & ~release_hit;
-  assign free_next = (~(outstanding | quarantined) | release_hit) & ~issue_hit;
 
   // Every tag starts in quarantine, so replies to reads sent before a reset
   // are dropped as late.
@@ -222,25 +220,34 @@ module reorder_buffer #(
     end
   end
 
-  // Free list, lowest free tag first
-  logic [4:0] lowest_free;
-
-  always_comb begin
-    lowest_free = '0;
+  // Free list, lowest free tag first. issue_valid comes late from the
+  // sequencer, so the next free tag is found both with and without this
+  // cycle's issue, and issue_valid only picks one.
+  function automatic logic [4:0] lowest_tag(input logic [TAGS-1:0] free);
+    lowest_tag = '0;
     for (int t = TAGS - 1; t >= 0; t--) begin
-      if (free_next[t]) begin
-        lowest_free = 5'(t);
+      if (free[t]) begin
+        lowest_tag = 5'(t);
       end
     end
-  end
+  endfunction
+
+  logic [TAGS-1:0] free_kept;
+  logic [TAGS-1:0] free_issued;
+
+  assign free_kept = ~(outstanding | quarantined) | release_hit;
+  assign free_issued = free_kept & ~(TAGS'(1) << free_tag);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_available <= 1'b0;
       free_tag <= '0;
+    end else if (issue_valid) begin
+      tag_available <= |free_issued;
+      free_tag <= lowest_tag(free_issued);
     end else begin
-      tag_available <= |free_next;
-      free_tag <= lowest_free;
+      tag_available <= |free_kept;
+      free_tag <= lowest_tag(free_kept);
     end
   end
 
@@ -650,7 +657,9 @@ module reorder_buffer #(
   logic       poll_beat;
   logic       poll_timeout;
 
-  assign poll_beat = file_beat && poll_pending && filing_tag == poll_tag && filing_index == 3'd0;
+  // A poll beat needs no filing decision. While the poll is pending its tag
+  // is outstanding and has no beat 0 yet, so that beat is always filed.
+  assign poll_beat = filing_valid && poll_pending && filing_tag == poll_tag && filing_index == 3'd0;
   assign poll_timeout = retired_timeout && poll_pending && retired_tag == poll_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -98,10 +98,13 @@ module rx_lane (
   end
 
   // Receive FIFO
+  // The beat leaves through the FIFO's output register, so that the reorder
+  // buffer sees flops only.
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
-    .WIDTH        (40),
-    .ADDRESS_BITS (3)
+    .WIDTH             (40),
+    .ADDRESS_BITS      (3),
+    .REGISTERED_OUTPUT (1)
   ) u_fifo (
     .test_mode   (test_mode),
     .write_clk   (rx_clk),
@@ -121,7 +124,8 @@ module rx_lane (
 
   // Dropped beats
   gray_count_sync #(
-    .WIDTH (16)
+    .WIDTH             (16),
+    .REGISTERED_OUTPUT (1)
   ) u_dropped_count (
     .test_mode         (test_mode),
     .source_clk        (rx_clk),

@@ -42,9 +42,10 @@ module tx_lane (
   // Transmit FIFO
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
-    .WIDTH        (12),
-    .ADDRESS_BITS (4),
-    .PEEK         (3)
+    .WIDTH            (12),
+    .ADDRESS_BITS     (4),
+    .PEEK             (3),
+    .REGISTERED_READY (1)
   ) u_fifo (
     .test_mode   (test_mode),
     .write_clk   (core_clk),
@@ -63,7 +64,14 @@ module tx_lane (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign lane_reset_core = !lane_open;
+  // Registered like tx_word_ready, which changes on the same edge
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lane_reset_core <= 1'b1;
+    end else begin
+      lane_reset_core <= !lane_open;
+    end
+  end
 
   // Burst start rule
   assign head = window[11:0];
@@ -119,7 +127,8 @@ module tx_lane (
   // Sent requests and underruns
   /* verilator lint_off PINCONNECTEMPTY */
   gray_count_sync #(
-    .WIDTH (6)
+    .WIDTH             (6),
+    .REGISTERED_OUTPUT (1)
   ) u_sent_count (
     .test_mode         (test_mode),
     .source_clk        (vclk),
@@ -132,7 +141,8 @@ module tx_lane (
   );
 
   gray_count_sync #(
-    .WIDTH (16)
+    .WIDTH             (16),
+    .REGISTERED_OUTPUT (1)
   ) u_underrun_count (
     .test_mode         (test_mode),
     .source_clk        (vclk),

@@ -65,6 +65,7 @@ module beat_checker_tb;
   bit          read_compare [MAX_READS];
   bit          read_lost [MAX_READS];
   int          read_base [MAX_READS];
+  longint      read_written [MAX_READS];
   logic [63:0] read_expected [MAX_READS][8];
   logic [31:0] read_received [MAX_READS][8];
   int          reads_issued = 0;
@@ -85,7 +86,16 @@ module beat_checker_tb;
   int  full_seen = 0;
   bit  wrote = 0;
 
-  // Retire stream state
+  // The checker's write queue and its registered ready, as the bench expects them
+  int  queued = 0;
+  bit  ready_expected = 0;
+  bit  reading = 0;
+
+  // Retire stream state. A read's replies come back long after its last
+  // expected word was taken, and the word may still be queued for the store
+  // for up to STORE_DELAY cycles.
+  localparam int STORE_DELAY = 12;
+
   int  check_percent = 100;
   int  stream_read = -1;
   int  stream_beat = 0;
@@ -125,22 +135,23 @@ module beat_checker_tb;
 
   // Expected writes, one word a cycle when the checker is ready
   task automatic observe_write();
-    if (!wrote) begin
-      return;
-    end
-    wrote = 0;
-    if (expected_write_ready) begin
+    bit taken;
+    taken = wrote && expected_write_ready;
+    if (taken) begin
       store[write_pointer % 512] = expected_write_data;
       write_pointer++;
       words_written++;
       writing_beat++;
       if (writing_beat == read_beats[reads_written]) begin
         writing_beat = 0;
+        read_written[reads_written] = cycle;
         reads_written++;
       end
-    end else begin
+    end else if (wrote) begin
       refused++;
     end
+    wrote = 0;
+    step_queue(taken);
   endtask
 
   task automatic drive_write();
@@ -148,6 +159,7 @@ module beat_checker_tb;
     expected_write_valid <= 1'b0;
     while (reads_written < reads_issued && !read_compare[reads_written]) begin
       read_base[reads_written] = write_pointer % 512;
+      read_written[reads_written] = cycle;
       reads_written++;
     end
     if (reads_written >= reads_issued || $urandom_range(1, 100) > write_percent) begin
@@ -165,18 +177,35 @@ module beat_checker_tb;
   // Ready and address against the pointers
   task automatic observe_status();
     bit store_full;
-    bit reading;
     store_full = write_pointer - release_pointer == 512;
     if (store_full) begin
       full_seen++;
     end
     reading = check_valid && check_compare && !check_timeout;
-    if (expected_write_ready != (!store_full && !reading)) begin
-      fail($sformatf("write ready %0b with %0d words held", expected_write_ready, write_pointer - release_pointer));
+    if (expected_write_ready != ready_expected) begin
+      fail($sformatf("write ready %0b with %0d words held and %0d queued", expected_write_ready,
+                     write_pointer - release_pointer, queued));
+    end
+    if (store_full && expected_write_ready) begin
+      fail("write ready with the store full");
     end
     if (expected_write_address != 9'(write_pointer % 512)) begin
       fail($sformatf("write address %0d, expected %0d", expected_write_address, write_pointer % 512));
     end
+  endtask
+
+  // A queued word goes to the store in every cycle without a read. Ready
+  // for the next cycle needs a free place in the queue and in the store,
+  // counting a word as taken whenever ready was high.
+  task automatic step_queue(input bit taken);
+    int stored;
+    int queued_bound;
+    int held_bound;
+    stored = (queued > 0 && !reading) ? 1 : 0;
+    queued_bound = queued + (ready_expected ? 1 : 0) - stored;
+    held_bound = write_pointer - (taken ? 1 : 0) + (ready_expected ? 1 : 0) - (release_pointer + release_pending);
+    queued = queued + (taken ? 1 : 0) - stored;
+    ready_expected = queued_bound < 2 && held_bound < 512;
   endtask
 
   // Retire stream as the reorder buffer sends it, with its pacing
@@ -190,7 +219,8 @@ module beat_checker_tb;
         pace--;
         return;
       end
-      if (reads_checked >= reads_written || $urandom_range(1, 100) > check_percent) begin
+      if (reads_checked >= reads_written || cycle < read_written[reads_checked] + STORE_DELAY
+          || $urandom_range(1, 100) > check_percent) begin
         return;
       end
       stream_read = reads_checked;

@@ -200,13 +200,14 @@ module host_link_tb;
     host_take_percent = 100;
     drain();
 
-    // Core side stopped: the input FIFO fills and holds the host off, with no byte lost
+    // Core side stopped: the input FIFO fills and holds the host off, with no byte lost. The
+    // eight entries and the output register hold nine bytes.
     core_take_percent = 0;
     host_send_percent = 100;
     host_to_send = 20;
     repeat (40) @(posedge hclk);
     if (host_in_ready) fail("host_in_ready high with the input FIFO full");
-    if (inbound.size() != 8) fail($sformatf("%0d bytes taken into an 8-entry FIFO", inbound.size()));
+    if (inbound.size() != 9) fail($sformatf("%0d bytes taken into the 8-entry FIFO and its output register", inbound.size()));
     core_take_percent = 100;
     drain();
 

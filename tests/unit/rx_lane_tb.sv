@@ -160,10 +160,12 @@ module rx_lane_tb;
     if (expected.size() != 0) fail("beats missing around cut frames");
     expect_dropped(2, "cut frames");
 
-    // A full FIFO drops and counts the beats that find it full
+    // A full FIFO drops and counts the beats that find it full. The eight
+    // entries and the output register hold nine beats.
     ready_percent = 0;
     repeat (4) @(posedge core_clk);
     frame(13, 8, 104);
+    frame(14, 1, 105);
     frame(14, 4, 105, -1, 0);
     settle_line();
     ready_percent = 100;
@@ -210,7 +212,7 @@ module rx_lane_tb;
       last = 0;
       ready_percent = 0;
       for (int i = 0; i < 60; i++) begin
-        frame(i % 32, 1, 200 + i, -1, i < 8);
+        frame(i % 32, 1, 200 + i, -1, i < 9);
       end
       while (line_queue.size() > 0) begin
         @(posedge core_clk);
@@ -221,7 +223,7 @@ module rx_lane_tb;
       end
       ready_percent = 100;
       settle_line();
-      expect_dropped(52, "counting while read");
+      expect_dropped(51, "counting while read");
     end
 
     if (expected.size() != 0) fail("beats left over");
