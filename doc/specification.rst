@@ -308,60 +308,82 @@ and tie cells as the sign-off size check does. Each reorder buffer costs about
 
 TAGS is therefore 28, the value nearest the planned 33,000 cells. The
 silicon has 28 tags a port, and the rest of the documents use that figure.
-At TAGS = 28 the cells fall into the units as follows.
+
+Two later changes grew the chip. The sequencer's throughput change (eight-word
+command queues and a four-word output queue) and the registered unit outputs
+added 3,727 cells and 1,426 registers, so the RTL at commit f22b7de has 37,230
+cells and 11,368 registers, 13% over the plan. We kept TAGS at 28, because
+at 24 the chip would still be about 2,600 cells over and each port would lose
+four tags of read rate. The counts by unit are:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
-     - registers
+     - first synthesis
+     - at f22b7de
+     - registers at f22b7de
      - estimate
    * - host_link
      - 701
-     - 214
+     - 717
+     - 224
      - 1,200
    * - host_ctrl
      - 1,860
-     - 383
+     - 1,906
+     - 399
      - 3,800
    * - cmd_buffer
      - 2,380
-     - 750
+     - 3,578
+     - 1,268
      - 1,400
    * - sequencer (each)
      - 1,404 and 1,346
-     - 374
+     - 1,877 and 1,913
+     - 459
      - 4,000
    * - tx_lane (each)
      - 1,293
-     - 331
+     - 1,390
+     - 355
      - 1,000
    * - rx_lane (each)
      - 1,270
-     - 463
+     - 1,328
+     - 520
      - 1,800
    * - reorder_buffer (each)
      - 8,383
+     - 8,526 and 8,484
      - 2,378
      - 4,800
    * - beat_checker (each)
      - 460
-     - 194
+     - 895
+     - 469
      - 1,400
    * - fail_log
      - 2,820
+     - 2,822
      - 1,096
      - 700
    * - clock_reset and scan_out_mux
      - 94
+     - 94
      - 19
      - 300
+   * - chip
+     - 33,503
+     - 37,230
+     - 11,368
+     - 33,000
 
 The reorder buffer is the largest unit because its tag table (beat count,
 flags, expected base, read number, received bits and a 24-bit start time a
 tag) is about 2,400 registers at 28 tags. The fail log's source FIFOs take
-most of its cells. The registers (9,942) are about 40% more than the 7,000
+most of its cells. The first synthesis had 9,942 registers, about 40% more than the 7,000
 first estimated, so the core area was fixed again from this synthesis (see
 Floorplan).
 
