@@ -635,25 +635,27 @@ area.
    * - macros (five 512x64 at 0.150, two 256x32 at 0.049, two two-port
        256x32 at 0.096 mm2)
      - 1.042 mm2
-   * - standard cells at the first synthesis (TAGS = 28), ABC's buffers
-       removed and every register counted as its scan flop
-     - 0.905 mm2
+   * - standard cells at synthesis (TAGS = 28, commit f22b7de), ABC's
+       buffers removed and every register counted as its scan flop
+     - 1.026 mm2
    * - standard cells after clock trees and repair (17% more)
-     - 1.058 mm2
-   * - core at 53% utilization, (1.042 + 1.058) / 0.53
-     - 3.96 mm2, 1,990.56 x 1,992.06 um on the site and row grid
+     - 1.200 mm2
+   * - core at 53% utilization, (1.042 + 1.200) / 0.53
+     - 4.23 mm2, 2,056.80 x 2,056.32 um on the site and row grid
    * - each side: core ring 60 um, IO cell 180 um, bond pad and seal-ring
        offset 140 um
      - 380 um
-   * - die, 1,991 + 2 x 380, rounded up to an even micron
-     - 2,752 um square
+   * - die, 2,057 + 2 x 380, rounded up to an even micron
+     - 2,818 um square
    * - pad slots a side, 80 um pads between 180 um corner cells,
-       (2,752 - 2 x 140 - 2 x 180) / 80
-     - 26, against at most 22 used
+       (2,818 - 2 x 140 - 2 x 180) / 80
+     - 27, against at most 22 used
 
 The plan's first estimate was a 1,905 um core and a 2,665 um die, from about
-7,000 scan flops. The first synthesis has 9,942 registers, so the outline in
-flow/outline.tcl was fixed from that synthesis's cell area instead.
+7,000 scan flops. The first synthesis had 9,942 registers and set a 1,991 um
+core. The sequencer's queues and the registered unit outputs then took the
+cells to 0.55 mm2 more than that core allowed at 53%, so flow/outline.tcl was
+fixed again from the synthesis at commit f22b7de (11,368 registers).
 
 Utilization is standard cells and macros over the core area, measured on the
 final layout without fill. The outline is fixed again from the first
@@ -685,7 +687,7 @@ synthesis's cell area.
 An SRAM has all its pins on one long edge, which faces the logic that uses
 them. Macros keep a 40 um halo and channels of at least 60 um between them.
 The widest row, the two 784 um expected stores with their halos, takes about
-1,730 um of the 1,991 um core. The floorplan script finds macros, pads and
+1,730 um of the 2,057 um core. The floorplan script finds macros, pads and
 pins by query from this table, and the placement density map and layout
 picture refine it.
 

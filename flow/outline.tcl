@@ -1,11 +1,13 @@
 # Die and core outline
 
 namespace eval outline {
-  # Standard-cell area of the first synthesis of the full RTL at TAGS = 28,
-  # fixed once and not followed after. It counts 742,358 um2 of cells without
-  # ABC's buffers, and 9,942 registers that scan turns from sg13g2_dfrbp_1
-  # into sg13g2_sdfrbp_1 at 16.33 um2 more each.
-  variable cell_area 904711.0
+  # Standard-cell area of the synthesized RTL at TAGS = 28, at commit
+  # f22b7de, not followed after. It counts 840,121 um2 of cells without ABC's
+  # buffers, and 11,368 registers that scan turns from sg13g2_dfrbp_1 into
+  # sg13g2_sdfrbp_1 at 16.33 um2 more each. The first synthesis (904,711 um2)
+  # set a smaller core, which the sequencer's queues and the registered unit
+  # outputs outgrew.
+  variable cell_area 1025760.0
 
   # Clock trees, hold buffers and repair add 15 to 20 percent.
   variable growth 1.17
