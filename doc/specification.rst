@@ -469,8 +469,11 @@ From the cycle that beat 0 of the poll's tag is at the receive FIFO's read
 port to the cycle that the POLL instruction takes its branch is at most 8 core
 cycles. The read port, the tag and value match and the branch condition
 therefore sit in one pipeline of fixed depth, and neither end can be
-pipelined away. The planned pipeline takes about 5 of the 8 cycles, and the
-testbench asserts the bound.
+pipelined away. The pipeline raises poll_result_valid in cycle 3 (the
+receive lane's output register, the filing register and the match), and the
+sequencer branches within 4 cycles of it, so the branch comes by cycle 7.
+The unit testbenches check these counts, and the chip testbench bounds the
+branch at the pins.
 
 Start strobe
 ~~~~~~~~~~~~
