@@ -41,6 +41,19 @@ capture and the start strobe, see the records).
      - not run
      - 2,055,330 (52%)
      - placement-timing.rst
+   * - 3
+     - f22b7de (registered unit outputs, sequencer at full rate), outline
+       of e319042
+     - setup and hold repair after placement
+     - -0.04 (core_clk)
+     - -0.08
+     - 0.003
+     - not run
+     - not run
+     - 2,134,413 (50%)
+     - placement-timing.rst
 
-The layout picture of run 2's placed design is placed.png, with the cell
-density map in placed_density.png and a small copy in placed_small.png.
+The layout picture of run 3's placed design is placed.png, with the cell
+density map in placed_density.png and a small copy in placed_small.png. The
+floorplan check gives 53.3% utilization for run 3 once the 17% that clock
+trees and repair add is counted.

@@ -1,5 +1,5 @@
-Placement timing, runs 1 and 2
-==============================
+Placement timing, runs 1 to 3
+=============================
 
 These runs took the full chip (TAGS = 28, outline fixed from the first
 synthesis) through global placement, design repair, detailed placement and,
@@ -87,3 +87,41 @@ Not run: clock tree, routing, extraction, the fast corner, DRC. The RTL of
 both runs was the working tree at ea96ab0 while the sequencer's throughput
 change was being made, so they show the floorplan and the timing structure,
 not a landed netlist.
+
+Run 3
+-----
+
+Run 3 is the landed RTL (commit f22b7de) on the outline that was fixed again
+from its synthesis (commit e319042: core 2,056.80 x 2,056.32 um, die 2,818
+um), built by ``make timing`` from a clean build folder. The unit outputs
+that crossed the floorplan now come from registers, and the sequencer keeps
+one word per vclk. Before repair the worst path was sequencer 1's fetch
+address (-7.77 ns, through cmd_buffer's combinational fetch outputs). The
+flow's repair removed 15 buffers, resized 234 cells and added 52 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - run 3 worst slack (ns)
+   * - core_clk, register to register
+     - -0.04 (cmd_word_valid in host_ctrl), three endpoints below zero
+   * - hclk to core_clk and other bounds (path delay)
+     - +2.82
+   * - vclk
+     - +2.42
+   * - hclk
+     - +3.83
+   * - asynchronous (recovery)
+     - +1.56
+   * - hold, slow corner
+     - +0.003
+
+core_clk misses its 8.333 ns period by 0.04 ns, within 1%. The start strobe
+(-2.83 ns), the receive capture (-0.61 ns) and the transmit windows (-4.22
+ns) are the groups that only the built clock tree can judge, as in run 2.
+Their totals make up the run's TNS except for 0.08 ns.
+
+Placement spread the cells over 50% of the core before the tree (the floorplan
+check projects 53.3% with the 17% the tree and repair add). The north-east
+corner, where the transmit lanes sit, holds only their pin cells.
