@@ -4,7 +4,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at OpenROAD-flow-scripts' flow folder)
 endif
 
-FLOW_WORK := build/flow
+FLOW_WORK ?= build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/baddeck_pg/base
 FLOW_CORES ?= 4
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))

@@ -7,3 +7,4 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behaviora
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 tests/models/sg13g2_slgcp_1.v
 tests/models/sg13g2_dlygate4sd3_1.v
+tests/models/sg13g2_mux2_1.v

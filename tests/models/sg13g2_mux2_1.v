@@ -1,0 +1,9 @@
+// Behavioural two-input multiplexer for the project's own simulations
+module sg13g2_mux2_1 (X, A0, A1, S);
+  output X;
+  input A0;
+  input A1;
+  input S;
+
+  assign X = S ? A1 : A0;
+endmodule
