@@ -3,9 +3,14 @@ include = "signoff/baddeck_pg.limits.toml"
 design = "design.json"
 patience = 4
 
+# The layout under judgement, final by default; -D stage=placed and the like
+# judge an earlier database of the same flow while it runs.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]
@@ -37,3 +42,39 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Scan
+# The chains are stitched after placement, onto the scan_en pin and the host
+# pins under test_mode. Functional comparison holds both test pins low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched after global placement, and reach host_out_data only in test_mode"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.*.source_gray", "u_core.*.source_count"]
+reason = "Gray-coded FIFO pointers and event counts, each read through a two-flop synchronizer (the count's top bit is merged with the Gray code's)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.*.read_up"]
+reason = "a FIFO's read side out of reset, a level flag into the write side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_clock_reset.rx_run", "u_core.u_clock_reset.tx_run"]
+modes = ["func"]
+reason = "the chip reset pin and the lane run flags, each released in its domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.*.g_entry[*].entry"]
+reason = "FIFO words, read only from entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "other"
+from = ["host_in_data", "host_in_valid", "host_out_ready", "rx0_data", "rx0_strobe", "rx1_data", "rx1_strobe", "start"]
+modes = ["shift"]
+reason = "in shift the tester moves data pins half a period away from each domain's clock edge, and only the scan inputs among them are shifted in"
