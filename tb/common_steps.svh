@@ -19,6 +19,23 @@
         port_release_time[port] = $realtime;
         quarantine_cycles[port] = 12000;
       end
+      check_clock_start($realtime);
+    endtask
+
+    // Both transmit lanes run on vclk behind reset synchronizers of the same depth, so a
+    // release that reaches both lanes in one core_clk cycle must start their forwarded
+    // clocks on the same vclk edge. A lane that starts a cycle early has lost a stage.
+    task automatic check_clock_start(realtime released);
+      realtime deadline;
+      deadline = released + 2000.0;
+      `UNTIL((clock_start[0] > released && clock_start[1] > released) || $realtime > deadline);
+      if (clock_start[0] <= released || clock_start[1] <= released) begin
+        error($sformatf("the forwarded clocks did not both start within 2 us of the release at %0.1f ns", released));
+      end else begin
+        check(clock_start[0] - clock_start[1] < 1.0 && clock_start[1] - clock_start[0] < 1.0,
+              $sformatf("after one release of both lanes, tx0_clk started at %0.3f ns and tx1_clk at %0.3f ns",
+                        clock_start[0], clock_start[1]));
+      end
     endtask
 
     task automatic configure_ports(int timeout, int quarantine);

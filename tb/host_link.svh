@@ -265,6 +265,7 @@
       response_bytes.delete();
       host_posted = host_accepted;
       host_send_limit = -1;
+      lane_reset_seq = '{-1, -1};
       responses_done = next_seq;
       predicted_errors = 0;
     endfunction
@@ -309,7 +310,32 @@
       byte unsigned bytes [$];
       bytes = '{8'h10, address, data[7:0], data[15:8], data[23:16], data[31:24]};
       post_packet(bytes, blank_packet(PACKET_WRITE, 8'h10, address, status), seq);
+      if (address == REG_CONTROL) begin
+        note_lane_resets(data[5:0], seq);
+      end
     endtask
+
+    // A lane reset is asserted at once, in the middle of a vclk cycle, so the transmit
+    // pins may change then. The pin timing check skips changes from the moment that the
+    // CONTROL write holding the lane in reset has been taken.
+    int lane_reset_seq [2] = '{-1, -1};
+
+    function automatic void note_lane_resets(bit [5:0] value, int seq);
+      for (int port = 0; port < 2; port++) begin
+        if (value[port] || value[2 + port]) begin
+          if (lane_reset_seq[port] < 0) begin
+            lane_reset_seq[port] = seq;
+          end
+        end else begin
+          lane_reset_seq[port] = -1;
+        end
+      end
+    endfunction
+
+    function automatic bit lane_reset_at(int port, realtime moment);
+      return lane_reset_seq[port] >= 0 && packet_sent_time.exists(lane_reset_seq[port])
+             && moment >= packet_sent_time[lane_reset_seq[port]];
+    endfunction
 
     task automatic post_read(input bit [7:0] address, input int status, output int seq);
       byte unsigned bytes [$];

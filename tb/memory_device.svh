@@ -380,13 +380,14 @@
     realtime tx_change [2] = '{0.0, 0.0};
     realtime tx_fall [2] = '{0.0, 0.0};
     realtime tx_rise [2] = '{0.0, 0.0};
+    realtime clock_start [2] = '{0.0, 0.0};
 
     function automatic void tx_edge(int port, bit rising);
       realtime now;
       realtime previous;
       now = $realtime;
       previous = rising ? tx_rise[port] : tx_fall[port];
-      if (rst_n && link_open && now - previous < 1.5 * VCLK_PERIOD) begin
+      if (rst_n && link_open && now - previous < 1.5 * VCLK_PERIOD && !lane_reset_at(port, tx_change[port])) begin
         if (rising && tx_change[port] > tx_fall[port]) begin
           error($sformatf("lane %0d: data or strobe changed at %0.3f ns, after the falling edge of tx%0d_clk", port, tx_change[port], port));
         end
@@ -397,6 +398,9 @@
       if (rising) begin
         tx_rise[port] = now;
       end else begin
+        if (now - tx_fall[port] > 1.5 * VCLK_PERIOD) begin
+          clock_start[port] = now;
+        end
         tx_fall[port] = now;
       end
     endfunction

@@ -121,6 +121,17 @@
       add_write_data(port, address, data, update_model);
     endfunction
 
+    // A write with data clear runs the write program without beat words, so its beat
+    // data bytes go out as 0x00
+    function automatic void add_empty_write(int port, bit [31:0] address, int beats);
+      bit [63:0] words [$];
+      words.push_back(command_header(PROGRAM_WRITE, 1'b0, 1'b0, beats, 1'b0, write_opcode(beats), address));
+      for (int beat = 0; beat < beats; beat++) begin
+        shadow[{1'(port), address + 32'(beat)}] = 32'h0;
+      end
+      add_command(port, words, write_opcode(beats));
+    endfunction
+
     // Command words alone, for packets that are expected to be rejected
     typedef bit [63:0] word_queue_t [$];
 

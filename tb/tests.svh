@@ -118,7 +118,10 @@
       host_out_stall_percent = 20;
       register_write(REG_CONTROL, 32'hFFFF_FFFF);
       register_check(REG_CONTROL, 32'h0000_003F);
-      register_write(REG_CONTROL, 32'h0000_0000);
+      post_write(REG_CONTROL, 32'h0000_0000, STATUS_DONE, seq);
+      `UNTIL(packet_sent_time.exists(seq));
+      check_clock_start(packet_sent_time[seq]);
+      wait_response(seq);
       for (int port = 0; port < 2; port++) begin
         register_write(port_register(port, PORT_TIMEOUT), 32'hFFFF_FFFF);
         register_check(port_register(port, PORT_TIMEOUT), 32'h00FF_FFFF);
@@ -447,6 +450,8 @@
         plans[plan].corrupt_beat = 2;
         plans[plan].corrupt_xor = 32'h0000_0100;
         void'(add_read(port, 32'h0000_1030, 3, 1'b0));
+        add_empty_write(port, 32'h0000_10A0, 1 + port * 4);
+        void'(add_read(port, 32'h0000_10A0, 1 + port * 4));
         send_batch(port);
       end
       pulse_start();
@@ -1915,6 +1920,94 @@
       check(gaps_seen[0] - gap_base > 256 && dropped_times[1].size() - cut_base > 256,
             "the counters did not pass 0x100 while they were read");
       check_log();
+
+      reply_before_request();
+    endtask
+
+    // A beat for an outstanding read is filed even before the core has seen its request's
+    // sent count. Here the request never leaves before the beat arrives: vclk is stopped
+    // with the read issued, and every other tag is in quarantine, so the device knows the
+    // tag that the read took. When vclk runs again the request goes out, and the device's
+    // answer to it finds the tag in quarantine.
+    localparam int EARLY_QUARANTINE = 3000;
+
+    task automatic reply_before_request();
+      int        plan;
+      int        early;
+      int        free_tag;
+      bit        used [32];
+      bit [31:0] value;
+      realtime   deadline;
+
+      step("a reply that arrives before its request leaves the lane");
+      set_port_timing(0, 6000, 300);
+      wait_ns(400.0 * core_period);
+      register_check(port_register(0, PORT_STATUS), 32'h0, 32'h0000_1FFF);
+      for (int tag = 0; tag < 32; tag++) begin
+        tag_plan[0][tag] = -1;
+        used[tag] = 1'b0;
+      end
+      set_port_timing(0, 6000, EARLY_QUARANTINE);
+
+      for (int read = 0; read < TAGS - 1; read++) begin
+        plan = add_read(0, 32'hE100 + 32'(read), 1);
+        plans[plan].latency = 20.0;
+      end
+      send_batch(0);
+      pulse_start();
+      settle(0);
+      register_check(port_register(0, PORT_STATUS), 32'(TAGS - 1) << 6, 32'h0000_1FFF);
+      foreach (plans[index]) begin
+        if (plans[index].port == 0 && !plans[index].reported && !plans[index].cancelled && plans[index].tag >= 0) begin
+          used[plans[index].tag] = 1'b1;
+        end
+      end
+      free_tag = -1;
+      for (int tag = 0; tag < TAGS; tag++) begin
+        if (!used[tag]) begin
+          free_tag = tag;
+        end
+      end
+      check(free_tag >= 0, "no tag is left out of quarantine");
+
+      vclk_enable = 1'b0;
+      wait_ns(3.0 * VCLK_PERIOD);
+      early = add_read(0, 32'hE180, 1);
+      plans[early].hold = 1'b1;
+      send_batch(0);
+      pulse_start();
+      deadline = $realtime + 5000.0;
+      forever begin
+        register_read(port_register(0, PORT_STATUS), value);
+        if (value[5:0] == 6'd1 || $realtime > deadline) begin
+          break;
+        end
+      end
+      check(value[5:0] == 6'd1 && value[11:6] == 6'(TAGS - 1),
+            $sformatf("with vclk stopped, PORT_STATUS is 0x%08x after a read was started", value));
+
+      inject_frame(0, free_tag, 1, KIND_FILED, 0.0);
+      replies[0][replies[0].size() - 1].data[0] = device_read(0, 32'hE180);
+      `UNTIL(replies_waiting(0) == 0);
+      plans[early].complete_time = $realtime;
+      wait_ns(500.0);
+      register_check(port_register(0, PORT_STATUS), 32'(TAGS) << 6, 32'h0000_1FFF);
+      check_retired(0);
+      check(!plans[early].requested, "the read's request left the lane while vclk was stopped");
+
+      vclk_enable = 1'b1;
+      `UNTIL(plans[early].requested);
+      check(plans[early].tag == free_tag, $sformatf("the read went out with tag %0d, while only tag %0d was free",
+                                                    plans[early].tag, free_tag));
+      foreach (replies[0][index]) begin
+        if (replies[0][index].plan == early) begin
+          replies[0][index].kind[0] = KIND_LATE;
+        end
+      end
+      release_reply(early);
+      settle(0);
+      check_log();
+      check_retired(0);
     endtask
 
     task automatic run(string name);
