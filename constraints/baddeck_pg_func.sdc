@@ -88,6 +88,14 @@ set_input_delay -clock core_clk -min 2.0 [get_ports start]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Scan inputs
+# host_in_data[k] also drives the scan data pin of chain k's first register,
+# which is read only while scan_en is high. The kit's scan flop checks that
+# pin's setup in every state, so the paths from these hclk pins into the
+# core_clk, vclk and receive chains would be timed as crossings. In this mode
+# they are false. Functionally host_in_data reaches only hclk registers.
+set_false_path -from [get_ports {host_in_data[*]}] -to [get_clocks {core_clk vclk rx_clk0 rx_clk1}]
+
 # Reset
 # rst_n is asserted asynchronously and released through a reset_sync in each
 # domain, so only its delay to those flops is bounded and hold is not checked.

@@ -1,4 +1,4 @@
-// Chain of kit delay cells, six by default until the timing report sizes it
+// Chain of kit delay cells
 module delay_line #(
   parameter int STAGES = 6
 ) (
