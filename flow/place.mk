@@ -11,3 +11,7 @@ export DONT_BUFFER_PORTS = 1
 # kit, which stitches the chains between the two global placements.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains are stitched by location between the two global placements, so
+# the second one sees the scan nets.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -237,6 +237,26 @@ foreach side {west south east north} {
   }
 }
 
+# Scan heads
+# A chain's first flop takes host_in_data only at the 25 MHz shift clock, so
+# it may lie anywhere in its region, as may the buffers that repair puts in
+# front of it.
+proc scan_head_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$inst findITerm X] getNet] eq "NULL"} {
+    return 0
+  }
+  foreach load [[[$inst findITerm X] getNet] getITerms] {
+    if {$load ne [$inst findITerm X] && ![scan_head_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Pin cells
 # The register or gate on the core side of each data pad sits beside it, that
 # is the loads of an input pad and the driver of an output pad.
@@ -253,6 +273,7 @@ foreach pad $pads {
       set cell [$other getInst]
       if {$cell eq $pad || [[$cell getMaster] getType] ne "CORE"} continue
       if {$pin eq "c2p" && ![$other isOutputSignal]} continue
+      if {$pin eq "p2c" && [scan_head_only $other]} continue
       set distance [expr {abs([centre_x [$cell getBBox]] - $pad_x) + abs([centre_y [$cell getBBox]] - $pad_y) - $outline::io_length / 2}]
       if {$distance > $reach} {
         lappend far_cells [format "%s %.0f um from %s" [$cell getName] $distance [$pad getName]]
@@ -277,6 +298,192 @@ if {[llength $plain]} {
   fail "[llength $plain] registers are not sg13g2_sdfrbp scan flops, such as [lindex $plain 0]"
 } else {
   pass "[llength $registers] registers, all sg13g2_sdfrbp"
+}
+
+# Scan chains
+# Each chain is traced back from the multiplexer in front of host_out_data[k]
+# through the flops' SCD pins to host_in_data[k]. Buffers and delay cells
+# that repair may add on the way are looked through.
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      return [driver_of [[$inst findITerm A] getNet]]
+    }
+    return $iterm
+  }
+  return NULL
+}
+
+proc port_of_pad {inst} {
+  set iterm [$inst findITerm pad]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach bterm [[$iterm getNet] getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+# Clock domain of a net: the port behind the input pad reached through
+# buffers, inverters and clock gates, with the count of inversions
+set clock_cache [dict create]
+proc clock_domain {net} {
+  global clock_cache
+  if {$net eq "NULL"} {
+    return {}
+  }
+  if {[dict exists $clock_cache $net]} {
+    return [dict get $clock_cache $net]
+  }
+  set domain {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    switch -glob -- [[$inst getMaster] getName] {
+      sg13g2_IOPadIn {
+        set domain [list [port_of_pad $inst] 0]
+      }
+      sg13g2_buf_* - sg13g2_dlygate* - sg13g2_dlyb_* {
+        set domain [clock_domain [[$inst findITerm A] getNet]]
+      }
+      sg13g2_inv_* {
+        set domain [clock_domain [[$inst findITerm A] getNet]]
+        if {[llength $domain]} {
+          set domain [list [lindex $domain 0] [expr {[lindex $domain 1] + 1}]]
+        }
+      }
+      sg13g2_slgcp_* - sg13g2_lgcp_* {
+        set domain [clock_domain [[$inst findITerm CLK] getNet]]
+      }
+    }
+  }
+  dict set clock_cache $net $domain
+  return $domain
+}
+
+set pad_of [dict create]
+foreach inst $pads {
+  set port [port_of_pad $inst]
+  if {$port ne ""} {
+    dict set pad_of $port $inst
+  }
+}
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+    dict set scan_flops $inst 1
+  }
+}
+set scan_enable "NULL"
+if {[dict exists $pad_of scan_en]} {
+  set scan_enable [[dict get $pad_of scan_en] findITerm p2c]
+}
+
+set chain_domains {core_clk core_clk core_clk core_clk vclk rx_clk0 rx_clk1 hclk}
+set in_chain [dict create]
+set enable_source [dict create]
+set chain_findings $findings
+for {set chain 0} {$chain < [llength $chain_domains]} {incr chain} {
+  set in_port "host_in_data\[$chain\]"
+  set out_port "host_out_data\[$chain\]"
+  if {![dict exists $pad_of $in_port] || ![dict exists $pad_of $out_port]} {
+    fail "chain $chain: no pad for $in_port or $out_port"
+    continue
+  }
+  set scan_in [[dict get $pad_of $in_port] findITerm p2c]
+  set mux_pin [driver_of [[[dict get $pad_of $out_port] findITerm c2p] getNet]]
+  if {$mux_pin eq "NULL" || ![string match *scan_out_mux* [[$mux_pin getInst] getName]]} {
+    fail "chain $chain: $out_port is not driven by the scan_out_mux"
+    continue
+  }
+
+  set source [driver_of [[[$mux_pin getInst] findITerm A1] getNet]]
+  set length 0
+  set domains {}
+  set broken ""
+  set tail ""
+  set previous [$mux_pin getInst]
+  while {$source ne $scan_in} {
+    if {$source eq "NULL"} {
+      set broken "the scan input of [$previous getName] has no driver, $length flops from the tail"
+      break
+    }
+    set inst [$source getInst]
+    if {![dict exists $scan_flops $inst] || [[$source getMTerm] getName] ne "Q"} {
+      set broken "[$inst getName]/[[$source getMTerm] getName] drives the scan path, not a scan flop's Q, $length flops from the tail"
+      break
+    }
+    if {[dict exists $in_chain $inst]} {
+      set broken "[$inst getName] is already in chain [dict get $in_chain $inst]"
+      break
+    }
+    dict set in_chain $inst $chain
+    if {$length == 0} {
+      set tail $inst
+    }
+    incr length
+
+    set domain [clock_domain [[$inst findITerm CLK] getNet]]
+    if {[llength $domain] == 0} {
+      fail "chain $chain: no clock domain for [$inst getName]"
+    } else {
+      if {[lindex $domain 1] % 2} {
+        fail "chain $chain: [$inst getName] is clocked by inverted [lindex $domain 0]"
+      }
+      if {[lindex $domain 0] ni $domains} {
+        lappend domains [lindex $domain 0]
+      }
+    }
+    set enable [[$inst findITerm SCE] getNet]
+    if {![dict exists $enable_source $enable]} {
+      dict set enable_source $enable [driver_of $enable]
+    }
+    if {[dict get $enable_source $enable] ne $scan_enable} {
+      fail "chain $chain: SCE of [$inst getName] is not on scan_en"
+    }
+    set source [driver_of [[$inst findITerm SCD] getNet]]
+    set previous $inst
+  }
+
+  if {$broken ne ""} {
+    fail "chain $chain: broken, $broken"
+    continue
+  }
+  if {$length == 0} {
+    fail "chain $chain: $in_port reaches $out_port through no flop"
+    continue
+  }
+  if {$domains ne [list [lindex $chain_domains $chain]]} {
+    fail "chain $chain: clocked by [join $domains {, }], the plan gives [lindex $chain_domains $chain]"
+  }
+  if {[string match meta* [lindex [split [$tail getName] /] end]]} {
+    fail "chain $chain: ends on the synchronizer stage [$tail getName]"
+  }
+  set recorded [odb::dbIntProperty_find $block "scan_chain_$chain"]
+  if {$recorded ne "NULL" && [$recorded getValue] != $length} {
+    fail "chain $chain: $length flops, the stitcher recorded [$recorded getValue]"
+  }
+  pass "chain $chain: $length flops on [join $domains {, }], $in_port to $out_port"
+}
+set outside [expr {[dict size $scan_flops] - [dict size $in_chain]}]
+if {$outside} {
+  set example ""
+  foreach inst [dict keys $scan_flops] {
+    if {![dict exists $in_chain $inst]} {
+      set example [$inst getName]
+      break
+    }
+  }
+  fail "$outside of [dict size $scan_flops] scan flops are in no chain, such as $example"
+} elseif {$findings == $chain_findings} {
+  pass "all [dict size $scan_flops] scan flops in chains, SCE on scan_en"
 }
 
 # Routing layers
