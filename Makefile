@@ -6,7 +6,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/baddeck_pg.toml
 UNITS := host_link host_ctrl cmd_buffer sequencer tx_lane rx_lane reorder_buffer beat_checker fail_log clock_reset
 
-.PHONY: help lint unit model model-test bench ci ci-function ci-flow ci-early ci-floorplan
+.PHONY: help lint unit model model-test bench ci ci-function ci-flow ci-early ci-floorplan signoff measure
 
 help:
 	@echo "make ci          the checks that CI runs (README)"
@@ -15,6 +15,8 @@ help:
 	@echo "make model-test  reference model tests"
 	@echo "make model       Murphi models of the tag protocol (outside CI)"
 	@echo "make synth floorplan place   flow through global placement"
+	@echo "make gds         the whole flow to the final GDS"
+	@echo "make signoff     the whole flow, the sign-off run and the own measurements (outside CI)"
 
 include flow/flow.mk
 
@@ -51,3 +53,41 @@ ci-early: place
 
 ci-floorplan: place
 	scripts/check_floorplan.sh build/flow/placed.odb
+
+# Full sign-off (outside CI)
+# Every check of the sign-off configuration, recorded into runs/signoff.csv,
+# then the project's own measurements. A failure of the first does not stop
+# the second.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FLAGS ?= --record -j 8
+
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) measure || status=1; \
+	exit $$status
+
+# Own measurements of the final layout
+# Clock insertion and skews and the lane tables at both corners, on the
+# parasitics that the sign-off run extracted; the core's shape; a scan shift
+# through every chain; the four-state reset simulation of the final netlist.
+MEASURE_DB := build/flow/final.odb
+MEASURE_OUT := build/measure/final
+
+measure:
+	mkdir -p $(MEASURE_OUT)
+	status=0; \
+	for corner in slow fast; do \
+	  spef=$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
+	  for script in clock_insertion lane_tables; do \
+	    MEASURE_DB=$(MEASURE_DB) MEASURE_SPEF=$$spef MEASURE_CORNER=$$corner MEASURE_OUT=$(MEASURE_OUT) \
+	      openroad -no_init -exit scripts/measure/$$script.tcl > $(MEASURE_OUT)/$${script}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/$${script}_$$corner.log; \
+	  done; \
+	done; \
+	MEASURE_DB=$(MEASURE_DB) openroad -no_init -exit scripts/measure/core_shape.tcl > $(MEASURE_OUT)/core_shape.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/core_shape.log; \
+	scripts/scan_shift_sim.sh $(MEASURE_DB) || status=1; \
+	scripts/measure/reset_x_sim.sh build/flow/results/ihp-sg13g2/baddeck_pg/base/6_final.v || status=1; \
+	echo "measure: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
+	exit $$status

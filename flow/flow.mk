@@ -19,7 +19,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
   flow/floorplan.mk flow/keep.tcl flow/outline.tcl flow/ring.tcl flow/pads.tcl flow/tracks.tcl \
   flow/scan.tcl flow/macros.tcl flow/pin_cells.tcl flow/rows.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk
+FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl
 
 .PHONY: synth floorplan place resize timing place-pictures flow-clean flow-force
 
@@ -78,6 +78,63 @@ $(FLOW_WORK)/timing.done: $(FLOW_WORK)/timing.hash
 	$(FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_placed \
 	  TIMING_DB=$(CURDIR)/$(FLOW_WORK)/resized.odb TIMING_REPORT=$(CURDIR)/$(FLOW_WORK)/timing_placed.rpt \
 	  TIMING_SDC=$(CURDIR)/constraints/baddeck_pg_func.sdc
+	touch $@
+
+# Clock tree, routing and finishing
+# These stages read flow/backend.mk, which adds the clock tree and routing
+# settings to those of the stages before.
+FLOW_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_CORES) "FLOW_RTL=$(abspath $(FLOW_RTL))"
+
+.PHONY: cts grt route finish gds
+
+cts: $(FLOW_WORK)/cts.done
+grt: $(FLOW_WORK)/grt.done
+route: $(FLOW_WORK)/route.done
+finish: $(FLOW_WORK)/finish.done
+gds: $(FLOW_WORK)/gds.done
+
+FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/cts_post.tcl $(FLOW_SDC)
+$(eval $(call flow_hash,cts,$(FLOW_WORK)/resize.done,$$(FLOW_CTS_INPUTS)))
+
+# The clock tree starts from the database repaired after placement.
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.hash
+	cp $(FLOW_WORK)/resized.odb $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_BACKEND) do-4_1_cts do-4_cts
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
+	touch $@
+
+FLOW_GRT_INPUTS = $(FLOW_WORK)/cts.odb flow/route.mk flow/fastroute.tcl flow/macro_antenna.tcl
+$(eval $(call flow_hash,grt,$(FLOW_WORK)/cts.done,$$(FLOW_GRT_INPUTS)))
+
+$(FLOW_WORK)/grt.done: $(FLOW_WORK)/grt.hash
+	$(FLOW_BACKEND) do-5_1_grt
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt.odb
+	touch $@
+
+FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/fillers.tcl
+$(eval $(call flow_hash,route,$(FLOW_WORK)/grt.done,$$(FLOW_ROUTE_INPUTS)))
+
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
+	$(FLOW_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/routed.odb
+	touch $@
+
+FLOW_FINISH_INPUTS = $(FLOW_WORK)/routed.odb
+$(eval $(call flow_hash,finish,$(FLOW_WORK)/route.done,$$(FLOW_FINISH_INPUTS)))
+
+$(FLOW_WORK)/finish.done: $(FLOW_WORK)/finish.hash
+	$(FLOW_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
+	touch $@
+
+FLOW_GDS_INPUTS = $(FLOW_WORK)/final.odb
+$(eval $(call flow_hash,gds,$(FLOW_WORK)/finish.done,$$(FLOW_GDS_INPUTS)))
+
+$(FLOW_WORK)/gds.done: $(FLOW_WORK)/gds.hash
+	$(FLOW_BACKEND) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
 	touch $@
 
 # Stage gates

@@ -1,0 +1,4 @@
+# Filler cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement

@@ -1,0 +1,16 @@
+# Routing
+
+# Metal2 is crowded by pin access, so global routing leaves it more room than
+# the layers above.
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# SRAM pins have no antenna figures in their abstracts, so their nets are
+# protected by diodes before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Filler cells go in before detailed routing, which keeps Metal1 clean next to
+# them. Decap cells are left out.
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fillers.tcl
+export DETAILED_ROUTE_END_ITERATION = 64
