@@ -484,79 +484,14 @@ next edge. Our insertion is 2.5 to 3.5 ns and the input pad's rising delay is
 only 0.13 ns at slow corner. Without help, hold at the 3.5 ns insertion
 ceiling fails by about 1.4 ns (2.0 + 0.13 - 3.5 - 0.05).
 
-A delay of about 2.5 ns at slow corner is therefore placed between the start
-pad and its capture register.
-
-.. list-table:: Start capture at slow corner, with 5% OCV
-   :header-rows: 1
-
-   * - case
-     - slack
-   * - hold at 3.5 ns insertion
-     - 2.0 + 0.13 + 2.5 - 3.5 - 0.05 = 1.08 ns, about 0.77 ns with OCV
-   * - setup at 2.5 ns insertion
-     - 8.333 + 2.5 - (4.0 + 0.13 + 2.5) - 0.25 = 3.95 ns, about 3.69 ns with
-       OCV
-
-The window is 6.33 ns wide at the register. With 2.5 ns its centre lies about
-1.5 ns ahead of the mean capture edge (3.0 ns insertion), so setup keeps more
-margin than hold, and a delay near 4 ns would centre it exactly. The delay is
-sized from the timing report, not from this estimate. No register is added,
-so the strobe is still taken on the same edge as in the timing generators.
-
-Pads and ports
---------------
-
-There are 67 signal pads and 17 supply pads: four core VDD and VSS pairs, four
-IOVDD and five IOVSS. Each forwarded clock pad sits in the middle of its
-lane's data pads, and rx_clk0 and rx_clk1 sit in the middle of theirs. The
-integration notes give the order of the ring.
-
-.. list-table:: Pads per side
-   :header-rows: 1
-
-   * - side
-     - pads
-     - signal pads
-     - supply pads
-   * - west
-     - 22
-     - host link in and out (20)
-     - IOVDD, IOVSS
-   * - south
-     - 22
-     - receive lane 1 in the west half, receive lane 0 in the east half (20)
-     - a core pair
-   * - east
-     - 19
-     - transmit lane 0 in the north half (10), rst_n, test_mode and scan_en in
-       the south half
-     - a core pair, two IOVDD, two IOVSS
-   * - north
-     - 21
-     - hclk at the west end, core_clk and start near the centre, transmit
-       lane 1 in the east half (10), vclk at the north-east corner
-     - two core pairs, one IOVDD, two IOVSS
-
-.. list-table:: Pad cells
-   :header-rows: 1
-
-   * - pads
-     - cell
-   * - txN_data, txN_strobe, txN_clk
-     - sg13g2_IOPadOut30mA
-   * - host_in_ready, host_out_data, host_out_valid
-     - sg13g2_IOPadOut16mA
-   * - every input
-     - sg13g2_IOPadIn
-   * - core supply
-     - sg13g2_IOPadVdd, sg13g2_IOPadVss
-   * - IO supply
-     - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
-
-The scan data pins share the host link. In test_mode scan input k is
-host_in_data[k], and scan output k replaces host_out_data[k] through a
-multiplexer in the RTL (scan_out_mux).
+A delay line is therefore placed between the start pad and its capture
+register. Six sg13g2_dlygate4sd3_1 cells were planned from this estimate. With
+the built tree (2.7 to 3.2 ns of insertion) the timing report gave setup
+-0.80 ns at slow corner with six cells and hold slack of 3.5 ns, so the line
+was cut to three cells (rtl/clock_reset.sv). Each cell takes about 1.1 ns at
+slow corner and 0.3 to 0.6 ns at fast, which leaves at least 1.5 ns of setup
+and of hold slack at either corner. The strobe is still taken on the same
+edge as in the timing generators, since no register is added.
 
 Timing windows at the pins
 --------------------------
@@ -718,9 +653,52 @@ Clock trees
      - capture skew 0.5 ns per lane, branch under about 2.2 ns
      - local tree in the receive strip
 
-core_clk feeds about 6,000 registers and nine SRAM clock pins spread over the
-die, and its insertion window is a floor as well as a ceiling. The SRAM clock
-pins hang on the same tree as the registers.
+core_clk feeds about 10,300 registers and eleven SRAM clock pins (nine
+SRAMs, two of them with two ports) spread over the die, and its insertion
+window is a floor as well as a ceiling. The tree is built in four steps
+(flow/cts.mk and flow/cts_post.tcl):
+
+1. Clock tree synthesis builds every tree with leaf clusters of 8 sinks (the
+   kit's fanout limit), 100 um cluster diameter and trunk buffers every
+   200 um. At 100 um the tree was 16 levels deep and reached 3.69 ns.
+2. The tree builder balances each gated subtree on its own, and the SRAMs
+   on a tree of their own, so after it core_clk spreads over about 1 ns
+   (2.04 to 3.29 ns). A balancing pass then walks the tree from the root and
+   puts a delay cell (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1 or
+   sg13g2_buf_2) ahead of the highest clock gate, buffer or SRAM clock pin
+   whose whole subtree is early, until every pin is within 0.45 ns of the
+   latest one.
+3. Delay cells go between the core_clk pad and the tree's root until the
+   middle of the window is within 0.15 ns of 3.0 ns. After balancing the
+   window already sits there, so the count can be zero.
+4. Each transmit lane's forwarded-clock gate is moved onto a leaf net that
+   clocks its launch registers, and three sg13g2_buf_2 between the gate and
+   its inverter centre the window (see Transmit lanes).
+
+Only then are the constraints read again and timing repaired, so that port
+budgets count from the built tree.
+
+.. list-table:: Clock trees after clock tree synthesis (placement parasitics, no derate)
+   :header-rows: 1
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - core_clk insertion
+     - 2.658 to 3.180 ns, mean 2.908 ns, skew 0.522 ns
+     - skew 0.369 ns
+   * - vclk
+     - 1.388 to 1.658 ns, skew 0.270 ns
+     - skew 0.156 ns
+   * - hclk
+     - 1.339 to 1.489 ns, skew 0.150 ns
+     - skew 0.123 ns
+   * - rx_clk0, rx_clk1 capture registers
+     - skew 0.040 and 0.034 ns
+     - skew 0.024 and 0.027 ns
+
+These figures come from scripts/measure/clock_insertion.tcl on the database
+after the tree of run 4, before routing. The routed figures are in runs/.
 
 Modes and test
 --------------
