@@ -92,9 +92,13 @@ set_case_analysis 0 [get_ports scan_en]
 # host_in_data[k] also drives the scan data pin of chain k's first register,
 # which is read only while scan_en is high. The kit's scan flop checks that
 # pin's setup in every state, so the paths from these hclk pins into the
-# core_clk, vclk and receive chains would be timed as crossings. In this mode
-# they are false. Functionally host_in_data reaches only hclk registers.
-set_false_path -from [get_ports {host_in_data[*]}] -to [get_clocks {core_clk vclk rx_clk0 rx_clk1}]
+# core_clk, vclk and receive chains appear as crossings. Functionally the
+# pins reach only hclk registers, so these paths carry no data here. They are
+# bounded by one hclk period like any asynchronous input, and hold is not
+# checked.
+set scan_in_clocks [get_clocks {core_clk vclk rx_clk0 rx_clk1}]
+set_max_delay 20 -ignore_clock_latency -from [get_ports {host_in_data[*]}] -to $scan_in_clocks
+set_false_path -hold -from [get_ports {host_in_data[*]}] -to $scan_in_clocks
 
 # Reset
 # rst_n is asserted asynchronously and released through a reset_sync in each

@@ -528,6 +528,13 @@ setup uncertainty.
      - 4.47 ns
      - about 195 ps
 
+The constraints compare each output with the falling edge that the same vclk
+edge produces, by a multicycle of 0 for setup and -1 for hold from vclk to the
+transmit outputs. The chip testbench asserts the same relation in every run:
+a transmit data or strobe pin may change only at a falling edge of its lane's
+forwarded clock, and a change at any other time (except while the lane is
+held in reset) fails the run (tx_edge in tb/memory_device.svh).
+
 The check compares the data with the forwarded clock that the same vclk edge
 produced, so jitter and duty cycle are common to both and no clock period is
 in the check. The forwarded clocks therefore carry 50 ps of uncertainty each

@@ -51,8 +51,9 @@ foreach lane {0 1} {
   }
   set gate_clock [$gate findITerm CLK]
   puts "tx lane $lane: launch leaf nets $leaf_sinks, gate moves from [[$gate_clock getNet] getName] to $chosen"
-  odb::dbITerm_disconnect $gate_clock
-  odb::dbITerm_connect $gate_clock [$block findNet $chosen]
+  set gate_pin [get_pins [$gate getName]/CLK]
+  disconnect_pin [get_nets -of_objects $gate_pin] $gate_pin
+  connect_pin [get_nets $chosen] $gate_pin
 
   # Measured with one corner loaded, the window then still leans to the data
   # side: at slow corner setup slack -0.27 ns against hold slack +0.32 ns,
