@@ -9,10 +9,11 @@ export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 
 # Port budgets count from the built tree, so timing is repaired only after the
-# constraints are read again in the hook below.
+# constraints are read again, in flow/cts_post.tcl, which runs as a step of its
+# own after the tree (flow/cts_finish.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export CTS_SDC = $(PROJECT_DIR)/constraints/baddeck_pg_func.sdc
+export CTS_TREE_DB = 4_1_cts.odb
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 0.05

@@ -54,26 +54,21 @@ foreach lane {0 1} {
   set gate_pin [get_pins [$gate getName]/CLK]
   disconnect_pin [get_nets -of_objects $gate_pin] $gate_pin
   connect_pin [get_nets $chosen] $gate_pin
+  estimate_parasitics -placement
 
   # Measured with one corner loaded, the window then still leans to the data
   # side: at slow corner setup slack -0.27 ns against hold slack +0.32 ns,
   # since the launch register's clock-to-output (0.59 ns) outweighs the gate
   # and inverter. Three small buffers between the gate and the inverter move
   # the clock edge about 0.29 ns later, to the middle of the window.
-  set inverter [[[$gate findITerm GCLK] getNet] getITerms]
-  foreach iterm $inverter {
-    if {[$iterm isInputSignal]} {
-      set inverter_input $iterm
-    }
-  }
-  lassign [$inverter_input getAvgXY] found x y
+  set gate_output [get_pins [$gate getName]/GCLK]
+  set inverter_input [get_pins -of_objects [get_nets -of_objects $gate_output] -filter "direction == input"]
   foreach stage {0 1 2} {
     set name "tx${lane}_clock_delay_$stage"
-    insert_buffer -buffer_cell sg13g2_buf_2 \
-      -load_pins [get_pins [[$inverter_input getInst] getName]/A] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $inverter_input \
       -buffer_name $name -net_name ${name}_net
   }
+  estimate_parasitics -placement
 }
 estimate_parasitics -placement
 

@@ -95,13 +95,15 @@ route: $(FLOW_WORK)/route.done
 finish: $(FLOW_WORK)/finish.done
 gds: $(FLOW_WORK)/gds.done
 
-FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/cts_post.tcl $(FLOW_SDC)
+FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/cts_post.tcl flow/cts_finish.tcl $(FLOW_SDC)
 $(eval $(call flow_hash,cts,$(FLOW_WORK)/resize.done,$$(FLOW_CTS_INPUTS)))
 
 # The clock tree starts from the database repaired after placement.
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.hash
 	cp $(FLOW_WORK)/resized.odb $(FLOW_RESULTS)/3_place.odb
-	$(FLOW_BACKEND) do-4_1_cts do-4_cts
+	$(FLOW_BACKEND) do-4_1_cts
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/4_1_cts.sdc
+	$(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_post
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
 	touch $@
 
