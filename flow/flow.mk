@@ -63,7 +63,7 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.hash
 
 # Design repair, detailed placement and setup repair, for timing judged
 # before the clock tree
-FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk flow/flow.mk
+FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk flow/flow.mk flow/test_pins_free.tcl flow/test_pins_held.tcl
 $(eval $(call flow_hash,resize,$(FLOW_WORK)/place.checked,$$(FLOW_RESIZE_INPUTS)))
 
 $(FLOW_WORK)/resize.done: $(FLOW_WORK)/resize.hash
@@ -102,7 +102,6 @@ $(eval $(call flow_hash,cts,$(FLOW_WORK)/resize.done,$$(FLOW_CTS_INPUTS)))
 $(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.hash
 	cp $(FLOW_WORK)/resized.odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_BACKEND) do-4_1_cts
-	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_RESULTS)/4_1_cts.sdc
 	$(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_finish.tcl RUN_LOG_NAME_STEM=4_2_cts_post
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
 	touch $@

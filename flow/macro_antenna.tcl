@@ -5,7 +5,7 @@
 # cells are skipped, since the tie cell's own diffusion sits next to the pin.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
+set ::diode_count 0
 
 proc place_diode {block master net x y} {
   set name "macro_diode_$::diode_count"
@@ -47,7 +47,7 @@ foreach macro [$block getInsts] {
     }
   }
 }
-puts "macro_antenna: $diode_count diodes on SRAM nets"
+puts "macro_antenna: $::diode_count diodes on SRAM nets"
 
 global_connect
 detailed_placement

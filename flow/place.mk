@@ -15,3 +15,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Scan chains are stitched by location between the two global placements, so
 # the second one sees the scan nets.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Design repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/test_pins_free.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/test_pins_held.tcl
