@@ -43,6 +43,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Output pads
+# Every output drives the board's 10 pF, which is above the pads' own Liberty
+# limits (0.6 to 2.6 pF) but inside their timing tables.
+[[timing.macro_pin]]
+name = ["u_pad_tx0_data_*/pad", "u_pad_tx0_strobe/pad", "u_pad_tx0_clk/pad",
+        "u_pad_tx1_data_*/pad", "u_pad_tx1_strobe/pad", "u_pad_tx1_clk/pad",
+        "u_pad_host_out_data_*/pad", "u_pad_host_out_valid/pad", "u_pad_host_in_ready/pad"]
+reason = "the board loads every output pin with 10 pF, above the pad's Liberty limit and inside its tables"
+
 # Scan
 # The chains are stitched after placement, onto the scan_en pin and the host
 # pins under test_mode. Functional comparison holds both test pins low.
@@ -75,6 +84,5 @@ reason = "FIFO words, read only from entries that the synchronized write pointer
 
 [[crossing]]
 scheme = "other"
-from = ["host_in_data", "host_in_valid", "host_out_ready", "rx0_data", "rx0_strobe", "rx1_data", "rx1_strobe", "start"]
-modes = ["shift"]
-reason = "in shift the tester moves data pins half a period away from each domain's clock edge, and only the scan inputs among them are shifted in"
+from = ["host_in_data"]
+reason = "host_in_data[k] is also scan input k, and reaches the first register of a chain in another clock only at its scan data pin, which is read while scan_en is high"
