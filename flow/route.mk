@@ -4,6 +4,12 @@
 # the layers above.
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
+# Timing is repaired after the tree, where setup and hold are met. At global
+# route the estimate reads worse than the extracted layout will, and repair
+# there takes longer than the routing itself, so what is left after
+# extraction goes to the ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # SRAM pins have no antenna figures in their abstracts, so their nets are
 # protected by diodes before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antenna.tcl
