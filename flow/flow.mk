@@ -63,7 +63,7 @@ $(FLOW_WORK)/place.done: $(FLOW_WORK)/place.hash
 
 # Design repair, detailed placement and setup repair, for timing judged
 # before the clock tree
-FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk flow/flow.mk flow/test_pins_free.tcl flow/test_pins_held.tcl
+FLOW_RESIZE_INPUTS = $(FLOW_WORK)/placed.odb flow/place.mk flow/test_pins_free.tcl flow/test_pins_held.tcl
 $(eval $(call flow_hash,resize,$(FLOW_WORK)/place.checked,$$(FLOW_RESIZE_INPUTS)))
 
 $(FLOW_WORK)/resize.done: $(FLOW_WORK)/resize.hash
@@ -125,18 +125,30 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 FLOW_FINISH_INPUTS = $(FLOW_WORK)/routed.odb
 $(eval $(call flow_hash,finish,$(FLOW_WORK)/route.done,$$(FLOW_FINISH_INPUTS)))
 
+# Metal fill is left to the GDS fill step below, which fills every layer that
+# the density rules count.
 $(FLOW_WORK)/finish.done: $(FLOW_WORK)/finish.hash
-	$(FLOW_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW_BACKEND) USE_FILL=0 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/final.odb
 	touch $@
 
-FLOW_GDS_INPUTS = $(FLOW_WORK)/final.odb
+FLOW_GDS_INPUTS = $(FLOW_WORK)/final.odb flow/fill.py
 $(eval $(call flow_hash,gds,$(FLOW_WORK)/finish.done,$$(FLOW_GDS_INPUTS)))
+
+# Density fill
+# The flow's own fill covers only the metals, and the kit's filler script
+# takes far too long on this die, so Activ, GatPoly, Metal1 to Metal5 and both
+# top metals are filled in tiles by flow/fill.py. A 70 um band at the chip
+# edge is left for the seal ring.
+FILL_THREADS ?= 4
 
 $(FLOW_WORK)/gds.done: $(FLOW_WORK)/gds.hash
 	$(FLOW_BACKEND) do-gds
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/final.gds
+	set -o pipefail; klayout -b -r flow/fill.py -rd input=$(FLOW_RESULTS)/6_final.gds \
+	  -rd output=$(FLOW_WORK)/final.gds -rd topcell=baddeck_pg -rd threads=$(FILL_THREADS) \
+	  -rd edge=70 2>&1 | tee $(FLOW_WORK)/fill.log
 	touch $@
+
 
 # Stage gates
 # Each saved database is read in a fresh session per mode. A gate fails on a
