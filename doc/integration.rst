@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Baddeck-PG is handed over as a complete padded die, ``baddeck_pg``, about
-2,665 um square, for the channel card's package and board. These notes give
+2,818 um square, for the channel card's package and board. These notes give
 what the card and the chip integration team need. The pin functions and the
 register map are in the interface document, and the budgets behind the
 figures here are in the specification.
@@ -10,8 +10,9 @@ figures here are in the specification.
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database. The target is
-planned and does not exist yet.
+``make views`` builds every view from the routed database into build/views/.
+The LEF and each corner's Liberty are abstracts that the flow writes in one
+session per corner.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,7 @@ planned and does not exist yet.
    * - netlist
      - the final Verilog netlist, pads included
    * - SPEF
-     - parasitics extracted from the final layout, one file per corner
+     - parasitics extracted from the final layout by the flow's rules
    * - SDC
      - one file per mode, func and shift
 

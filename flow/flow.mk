@@ -149,6 +149,23 @@ $(FLOW_WORK)/gds.done: $(FLOW_WORK)/gds.hash
 	  -rd edge=70 2>&1 | tee $(FLOW_WORK)/fill.log
 	touch $@
 
+# Hand-off views
+# Each corner's Liberty and LEF abstract is written in a session of its own,
+# since with both corners loaded the fast view takes the slow corner's delays.
+VIEWS := build/views
+
+.PHONY: views
+views: $(FLOW_WORK)/gds.done
+	mkdir -p $(VIEWS)
+	cp $(FLOW_WORK)/final.gds $(VIEWS)/baddeck_pg.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/baddeck_pg.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/baddeck_pg.spef
+	cp constraints/baddeck_pg_func.sdc constraints/baddeck_pg_shift.sdc $(VIEWS)/
+	for corner in slow fast; do \
+	  $(FLOW_BACKEND) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(FLOW_RESULTS)/baddeck_pg.lib $(VIEWS)/baddeck_pg_$$corner.lib; \
+	done
+	cp $(FLOW_RESULTS)/baddeck_pg.lef $(VIEWS)/baddeck_pg.lef
 
 # Stage gates
 # Each saved database is read in a fresh session per mode. A gate fails on a
