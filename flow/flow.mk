@@ -87,11 +87,12 @@ FLOW_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) "FLOW_RTL=$(abspath $(FLOW_RTL))"
 
-.PHONY: cts grt route finish gds
+.PHONY: cts grt route eco finish gds
 
 cts: $(FLOW_WORK)/cts.done
 grt: $(FLOW_WORK)/grt.done
 route: $(FLOW_WORK)/route.done
+eco: $(FLOW_WORK)/eco.done
 finish: $(FLOW_WORK)/finish.done
 gds: $(FLOW_WORK)/gds.done
 
@@ -122,8 +123,21 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/routed.odb
 	touch $@
 
-FLOW_FINISH_INPUTS = $(FLOW_WORK)/routed.odb
-$(eval $(call flow_hash,finish,$(FLOW_WORK)/route.done,$$(FLOW_FINISH_INPUTS)))
+# Timing ECO on the routed database
+# It starts from the routed copy each time and leaves its result where the
+# finishing steps read it.
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/eco.tcl
+$(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done,$$(FLOW_ECO_INPUTS)))
+
+$(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
+	cp $(FLOW_WORK)/routed.odb $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_WORK)/eco.odb
+	cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
+FLOW_FINISH_INPUTS = $(FLOW_WORK)/eco.odb
+$(eval $(call flow_hash,finish,$(FLOW_WORK)/eco.done,$$(FLOW_FINISH_INPUTS)))
 
 # Metal fill is left to the GDS fill step below, which fills every layer that
 # the density rules count.

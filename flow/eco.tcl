@@ -1,0 +1,41 @@
+# Timing ECO on the routed database
+# Reads the routed design with parasitics extracted from its wires, repairs
+# what setup and hold misses remain with the slow and fast corners loaded,
+# and reroutes only the nets that the repair touched. The transmit windows
+# stay out of repair, as after the tree (flow/cts_post.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
+  return
+}
+
+# Repair
+# Filler cells come out so that buffers can be placed, and go back after.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+global_route -end_incremental
+
+# Routing of the touched nets
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
