@@ -853,16 +853,39 @@ command runs the chip-level testbench on the RTL and on both netlists, and
 scores it against mutants from the first landing whose testbench passes and
 for coverage from RTL freeze on.
 
-The project's own scripts cover what the sign-off command does not measure:
+The project's own scripts cover what the sign-off command does not measure.
+``make measure`` runs all but the last on the final layout.
 
-* a scan shift simulation through all eight chains in shift mode
-* a short four-state reset simulation (Icarus) in which no control output is
-  unknown after reset
-* the core_clk insertion spread at every flop and SRAM clock pin, at both
-  corners
-* the lane skew tables for each lane at both corners, with each transmit
-  pin's skew against its forwarded clock and the receive setup and hold
-  margins at the capture flops
-* the floorplan check in CI, which holds the placed design and the flow
-  settings to utilization, keep-outs, pin sides, macro orientation, scan
-  chains and routing layers
+.. list-table:: Own checks
+   :header-rows: 1
+
+   * - check
+     - script
+   * - scan shift through all eight chains of a database's netlist
+     - scripts/scan_shift_sim.sh
+   * - no control output unknown after reset, four-state in Icarus, on the
+       RTL or a netlist
+     - scripts/measure/reset_x_sim.sh
+   * - core_clk insertion spread at every flop and SRAM clock pin, vclk and
+       hclk skew, receive capture skew, at either corner
+     - scripts/measure/clock_insertion.tcl
+   * - each transmit pin's offset from its forwarded clock and each receive
+       pin's setup and hold margin at its capture register, per lane and
+       corner
+     - scripts/measure/lane_tables.tcl
+   * - core squareness and utilization
+     - scripts/measure/core_shape.tcl
+   * - floorplan, pin sides, macro orientation, scan chains and routing
+       layers of the placed design (in CI)
+     - scripts/check_floorplan.sh
+
+Each was seen to fail on a bad input kept under tests/cases/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ea99705, after the start delay line was cut to
+three stages from the timing report of the first clock tree. Line and branch
+coverage are 99.7% and 98.7%, and coverage runs in CI from here on. A later
+change to rtl/ needs a reason from a timing or layout report, a review or a
+failing test, and is recorded with that reason in runs/ or the review table.

@@ -2,11 +2,11 @@ Runs
 ====
 
 Every flow run that decided something has a record here. Figures are at the
-slow corner (1.08 V, 125 C) with 5% OCV and the specified uncertainty, from
-parasitics estimated on the placement and ideal clocks, since no clock tree is
-built yet. WNS and TNS are setup slack over all path groups except the ones
-that only a built clock tree can judge (the transmit windows, the receive
-capture and the start strobe, see the records).
+slow corner (1.08 V, 125 C) with 5% OCV and the specified uncertainty. Runs 1
+to 3 used parasitics estimated on the placement and ideal clocks, so WNS and
+TNS there leave out the path groups that only a built clock tree can judge
+(the transmit windows, the receive capture and the start strobe). From run 4
+on, clocks are propagated through the built tree.
 
 .. list-table::
    :header-rows: 1

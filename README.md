@@ -53,11 +53,12 @@ The test command is
     make ci
 
 which CI runs through `.ci/run` on a clean clone. It runs the sign-off
-command's lock, design, bench and mutant checks on the RTL, the reference
-model's tests, the flow through global placement (each stage gated on
-unmatched constraints, unconstrained endpoints, illegal macros and
-unconnected supplies), `signoff run --early` on the placed database, and the
-project's floorplan check (`scripts/check_floorplan.sh`).
+command's lock, design, bench, coverage and mutant checks on the RTL, the
+reference model's tests, the flow through global placement with the scan
+chains stitched (each stage gated on unmatched constraints, unconstrained
+endpoints, illegal macros and unconnected supplies), `signoff run --early` on
+the placed database, and the project's floorplan and scan chain check
+(`scripts/check_floorplan.sh`).
 
 Other targets:
 
@@ -68,7 +69,11 @@ Other targets:
 | `make model-test` | the reference model's tests (`model/baddeck_model.py`) |
 | `make model` | the Murphi models of the tag protocol (needs the Debian package rumur; outside CI) |
 | `make synth floorplan place` | the flow through global placement, in `build/flow/` |
-| `make timing` | design repair, detailed placement and setup repair, then a slow-corner timing report |
+| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global and detailed routing, the timing ECO on the routed database, finishing and the filled GDS |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode |
+| `make signoff` | the whole flow from a clean checkout, `signoff run` with `--record`, then `make measure` (takes hours; outside CI) |
+| `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, the scan shift simulation and the four-state reset simulation |
+| `make timing` | a slow-corner timing report of the placement after repair |
 | `make place-pictures` | layout and density pictures of the placed design |
 
 Stages depend on the content of their inputs, so a change restarts the flow
