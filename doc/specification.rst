@@ -542,9 +542,20 @@ way, the same as the hold uncertainty, while 3% of the period applies to every
 check that spans a clock period. Even so the margin is a few hundred
 picoseconds, because the pads' rise and fall differ by 0.17 ns (0.35 ns at
 fast) and OCV on the two pads alone takes about 0.4 ns of each side. The launch registers and the
-forwarded-clock gate sit beside their pads on one short local branch of vclk,
-data and clock use the same pad type and matched wires, and a delay cell trims
-the clock path into its range.
+forwarded-clock gate sit beside their pads, and after the tree the gate is
+moved onto a leaf net of its launch registers. Three sg13g2_buf_2 between the
+gate and its inverter trim the clock path into its range.
+
+As built, the margin is not there at slow corner. After the tree of run 6,
+measured one corner at a time (scripts/measure/lane_tables.tcl, placement
+parasitics), every bit meets setup (+0.000 to +0.164 ns) but misses hold by
+0.006 to 0.188 ns, and setup and hold slack of each bit add up to -0.02 to
+-0.06 ns, so no trim centres it. The pads' 5% OCV on about 4.1 ns each
+(0.41 ns per pad) and the 30 mA pad's rise and fall at 10 pF (about 4.17 ns
+rising against 3.91 ns falling at slow corner before derating, 0.26 ns apart
+against the 0.17 ns estimated above) take more of the 1.3 ns window than
+planned. The fast corner passes
+(offsets -0.41 to +0.64 ns).
 
 Receive lanes
 ~~~~~~~~~~~~~

@@ -9,8 +9,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
 
 if {$setup_before >= 0.0 && $hold_before >= 0.0} {
@@ -35,7 +35,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
