@@ -22,10 +22,37 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 
 # Repair
 # Filler cells come out so that buffers can be placed, and go back after.
+set block [ord::get_db_block]
 remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 global_route -start_incremental
 repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
 detailed_placement
+
+# Every net of a new, moved or resized cell loses its wires, so that the
+# incremental routers route it again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
 filler_placement $::env(FILL_CELLS)
 global_connect
 global_route -end_incremental
