@@ -53,6 +53,38 @@ on, clocks are propagated through the built tree.
      - 2,134,413 (50%)
      - placement-timing.rst
 
+   * - 4
+     - 3009924, scan chains stitched
+     - clock trees, several settings, from one repaired placement
+     - met after repair, except the transmit windows and the start strobe
+       (-0.80)
+     - not judged
+     - met after repair
+     - not run
+     - not run
+     - 53.8% after the tree
+     - clock-trees.rst
+   * - 5
+     - ea99705 (frozen)
+     - global route (scan_en unbuffered)
+     - +0.057 after the tree
+     - 0.0
+     - met after repair
+     - 0
+     - not run
+     - not measured
+     - routing.rst
+   * - 6
+     - ea99705 (frozen), flow of 672b534 to 9286278
+     - detailed route, then ECO, finishing and GDS
+     - +0.000 (transmit window), all else met, after the tree
+     - 0.0
+     - -0.188 at slow (transmit windows only), +0.056 at fast
+     - 0
+     - 53,991 after the first pass, 4 after 15 iterations
+     - 53.7% after the tree
+     - routing.rst
+
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
 floorplan check gives 53.3% utilization for run 3 once the 17% that clock

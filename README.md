@@ -19,32 +19,36 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from commit f22b7de (RTL) with the outline of e319042, in
-the runs named; runs/ holds their records. Timing is at the slow corner with
-5% OCV and the specified uncertainty, on parasitics estimated from the
-placement with ideal clocks, since no clock tree is built yet.
+Figures come from run 6 (RTL ea99705, frozen; flow at the commit named in
+runs/README.rst) unless the row names another run; runs/ holds the records.
+Timing is at the slow corner with 5% OCV and the specified uncertainty, and
+hold also at the fast corner, one corner loaded at a time, with clocks
+propagated through the built tree and parasitics estimated from the
+placement. The routed design's extracted figures are not in yet (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 37,230 cells, 11,368 registers, buffers and ties aside; TAGS = 28 | synthesis, `scripts/unit_cells.py` |
-| core_clk setup | 8.333 ns | -0.04 ns worst slack after repair at placement (3 endpoints) | run 3 |
-| vclk, hclk setup | 10 ns, 20 ns | +2.42 ns, +3.83 ns | run 3 |
-| crossings | bounded by set_max_delay | +2.82 ns worst | run 3 |
-| hold | 50 ps uncertainty | +0.003 ns at slow corner; fast corner not judged | run 3 |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | not judged: needs the built tree (-4.22 ns with ideal clocks) | run 3 |
-| receive window | 2.5 ns either side, capture skew 0.5 ns | not judged: needs the built tree (-0.61 ns with ideal clocks) | run 3 |
-| start strobe | valid 4.0 ns after core_clk, hold 2 ns | not judged: needs the 2.5 to 3.5 ns insertion (-2.83 ns with ideal clocks) | run 3 |
-| host link | inputs 9 ns / 2 ns, outputs 12 ns | hclk group +3.83 ns with ideal clocks | run 3 |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | no clock tree yet | |
-| vclk, hclk skew | 0.5 ns | no clock tree yet | |
-| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core, 2,818 um die, 53.3% projected past the tree (50% placed) | run 3, `scripts/check_floorplan.sh` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), order checked | run 3 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 for signals, TopMetal1 and TopMetal2 for the grid | flow settings |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
-| tx_word_pct | 100 | 100 | bench, workload run |
-| rx_beat_pct | 100 | 100 | bench, workload run |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | CI run of e319042 |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 37,230 of them logic, 11,368 registers | run 6, `signoff --only size` |
+| setup, every clock | 8.333, 10, 20 ns | met: worst +0.000 ns (tx1_data[0] window), start strobe +2.03, host inputs +7.04, host outputs +3.62 | run 6 after the tree |
+| hold | 50 ps uncertainty | fast corner met (+0.056 ns worst); slow corner met except the transmit windows | run 6 after the tree |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | 2.884 to 3.439 ns, mean 3.140, skew 0.555 at slow; skew 0.409 at fast | run 6 after the tree, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.382, hclk 0.148 at slow (0.229, 0.110 at fast) | same |
+| receive capture skew | 0.5 ns per lane | 0.061 and 0.050 ns at slow | same |
+| receive window | 2.5 ns either side | setup +0.179 ns, hold +1.828 ns worst at slow; +0.324, +2.160 at fast | run 6 after the tree, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.41 to +0.64 ns); slow corner misses hold by 0.006 to 0.188 ns on 16 of 18 pins (offsets -0.950 to +0.776 ns) | same |
+| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +2.03 ns, hold +0.97 ns at slow; +2.34, +1.36 at fast | run 6 after the tree |
+| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs hold +0.75 ns, outputs setup +3.62 ns at slow | run 6 after the tree |
+| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core, 2,818 um die, 53.3% projected; `check_floorplan.sh` passes with the chains | run 6, `scripts/check_floorplan.sh` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north) | run 6 |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains (4 x 2,565 to 2,566 on core_clk, 152 vclk, 417 and 417 rx, 119 hclk); shift simulation passes on the placed netlist | run 6, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | global route: no overflow, Metal2 21.95%, Metal3 20.92%; detailed route: 13 violations left after 12 iterations when this was written | run 6 |
+| static IR drop | 3% per rail | not run (needs the routed layout) | |
+| DRC, LVS | clean | not run (needs the GDS) | |
+| equivalence, RTL match, structure, crossings | pass | pass on the netlist after the tree | run 6, `signoff --only equiv,rtl,structure,crossings` |
+| gate-level bench | pass on both netlists | pass, synthesised netlist and the netlist after the tree | run 6, `signoff --only gatesim` |
+| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff --only coverage`, in CI |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | `signoff --only mutants`, in CI |
+| tx_word_pct, rx_beat_pct | 100 | 100, 100 | bench, workload run |
 
 ## Building and testing
 
