@@ -115,7 +115,7 @@ $(FLOW_WORK)/grt.done: $(FLOW_WORK)/grt.hash
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt.odb
 	touch $@
 
-FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/fillers.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/route.mk
 $(eval $(call flow_hash,route,$(FLOW_WORK)/grt.done,$$(FLOW_ROUTE_INPUTS)))
 
 $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash

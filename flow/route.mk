@@ -15,8 +15,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/macro_antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
-# Filler cells go in before detailed routing, which keeps Metal1 clean next to
-# them. Decap cells are left out.
+# Filler cells go in after detailed routing. Placed before it, they left no
+# room for the diodes of the antenna repair that follows the router, and
+# detailed placement failed there (DPL-0036, run 6). Decap cells are left out.
 export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fillers.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
