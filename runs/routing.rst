@@ -47,3 +47,65 @@ Run 6
      - 53,991 violations after 23 minutes on 12 threads, mostly Metal2
        shorts (21,967) and spacing (10,108), and Metal3 shorts (8,067);
        4.62 m of wire, 89% of it on Metal2 and Metal3
+   * - detailed route, iterations 1 to 16
+     - 22,315 violations after iteration 2, 892 after 3, 94 after 6, 23
+       after 8, 4 after 14 and none after 16, in 2 h 5 min of routing
+       (18 h of processor time on 12 threads)
+   * - antenna repair after the router
+     - stopped the run: 123 antenna violations on the routed wires, and the
+       234 diodes for them could not be placed, because the filler cells
+       were already in every free site::
+
+         [INFO GRT-0012] Found 123 antenna violations.
+         [INFO DPL-0034] Detailed placement failed on the following 234 instances:
+         [ERROR DPL-0036] Detailed placement failed.
+
+The router writes its database only after the antenna repair, so run 6 left
+no routed database, and no GDS or sign-off run of the layout followed.
+
+Fix and what comes next
+-----------------------
+
+Filler cells now go in after detailed routing and its antenna repair (the
+flow's own fill step), so the repair has room for its diodes, with up to
+three rounds. Global routing was run again with this setting (run 7), so the
+next run starts at detailed routing.
+
+Detailed routing is the longest step by far. The first pass leaves most of
+its violations on Metal2 (shorts and spacing), where 1.9 m of the 4.6 m of
+wire runs, while Metal4 and Metal5 carry under 0.5 m between them. Moving
+more of the long nets to Metal4 and Metal5 (a larger global-route adjustment
+on Metal2 and Metal3) is the first thing to try for a shorter run.
+
+What was measured on run 6 before routing, one corner at a time with
+placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - worst setup slack, all paths
+     - +0.000 ns (tx1_data[0] window)
+     - +0.066 ns
+   * - worst hold slack, all paths
+     - -0.188 ns (tx1_data[3] window), all else met
+     - +0.056 ns
+   * - core_clk insertion
+     - 2.884 to 3.439 ns, mean 3.140, skew 0.555
+     - skew 0.409
+   * - start strobe setup, hold
+     - +2.029, +0.970 ns
+     - +2.344, +1.356 ns
+   * - transmit offsets against ±0.7 ns
+     - -0.950 to +0.776 ns (16 pins miss hold)
+     - -0.405 to +0.643 ns
+   * - receive setup, hold
+     - +0.179, +1.828 ns
+     - +0.324, +2.160 ns
+
+The scan shift simulation (8 chains, 3,066 shifts each) and the four-state
+reset simulation (2,032 samples, none unknown) pass on the netlist after the
+tree, as do equiv, rtl, structure, crossings and gatesim of the sign-off
+command.
