@@ -89,3 +89,6 @@ The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
 floorplan check gives 53.3% utilization for run 3 once the 17% that clock
 trees and repair add is counted.
+
+run6_tree.png is run 6 after the clock tree, drawn from its database by
+flow/picture.tcl, with the cell density map in run6_tree_density.png.

@@ -9,7 +9,7 @@ under a mask. Fails go to a log that the host reads back. The chip runs a
 120 MHz core clock and four more clocks, has about 33,500 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Placed design, run 2](runs/placed_small.png)
+![Run 6 after the clock tree: pad ring, nine SRAMs and the placed cells](runs/run6_tree.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -24,7 +24,8 @@ runs/README.rst) unless the row names another run; runs/ holds the records.
 Timing is at the slow corner with 5% OCV and the specified uncertainty, and
 hold also at the fast corner, one corner loaded at a time, with clocks
 propagated through the built tree and parasitics estimated from the
-placement. The routed design's extracted figures are not in yet (see Status).
+placement. There is no routed layout yet, so no figure here is extracted from
+routed wires (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,9 +42,9 @@ placement. The routed design's extracted figures are not in yet (see Status).
 | floorplan | square core at 53% | 2,056.80 x 2,056.32 um core, 2,818 um die, 53.3% projected; `check_floorplan.sh` passes with the chains | run 6, `scripts/check_floorplan.sh` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north) | run 6 |
 | scan | full scan, chains by domain | 11,368 flops in 8 chains (4 x 2,565 to 2,566 on core_clk, 152 vclk, 417 and 417 rx, 119 hclk); shift simulation passes on the placed netlist | run 6, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | global route: no overflow, Metal2 21.95%, Metal3 20.92%; detailed route: 13 violations left after 12 iterations when this was written | run 6 |
-| static IR drop | 3% per rail | not run (needs the routed layout) | |
-| DRC, LVS | clean | not run (needs the GDS) | |
+| routing | Metal1 to Metal5 for signals | global route: no overflow, Metal2 21.95%, Metal3 20.92%; detailed route: no violation after 16 iterations, then the antenna repair stopped the run (no room for its diodes), so no routed database was saved | run 6, runs/routing.rst |
+| static IR drop | 3% per rail | not run: no routed layout yet | |
+| GDS, DRC, LVS | clean | not run: no routed layout yet | |
 | equivalence, RTL match, structure, crossings | pass | pass on the netlist after the tree | run 6, `signoff --only equiv,rtl,structure,crossings` |
 | gate-level bench | pass on both netlists | pass, synthesised netlist and the netlist after the tree | run 6, `signoff --only gatesim` |
 | coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff --only coverage`, in CI |
@@ -94,32 +95,49 @@ rumur.
 
 ## Status
 
+The design is not signed off: no routed database, GDS or full sign-off run
+exists yet.
+
 Closed: the specification and interface documents, the review table, the
 reference model and its tests, the Murphi models of the tag protocol, the
-whole RTL at full size with its nine SRAMs and the 84-pad ring, the unit
-testbenches, the chip testbench (ten runs, both workload figures at 100,
-mutants above the bars), the constraints for both modes, and the flow through
-placement with its own floorplan, pad ring, macro placement and power grid
-scripts. `signoff run --only lock,design,bench,mutants` passes, and
-`signoff run --early` passes on the placed database.
+whole RTL at full size with its nine SRAMs and the 84-pad ring, frozen at
+ea99705 (see the specification), the unit testbenches, the chip testbench
+(ten runs, both workload figures at 100, line and branch coverage 99.7% and
+98.7%, mutants 100% and 90%, all in CI), the constraints for both modes, the
+flow through placement with its own floorplan, pad ring, macro placement,
+power grid and scan stitching scripts, the clock trees with their own
+balancing, root delay and lane branch scripts, global routing, and the
+project's own checks (scan shift, four-state reset, clock insertion and
+skew, lane tables, core shape, floorplan). After the tree of run 6 the logic
+checks of the sign-off command (size, structure, crossings, equiv, rtl,
+gatesim) pass, and every clock target holds at both corners.
 
 Open, in the order they come:
 
-- Scan chains are not stitched. Every register is a scan flop, but the
-  chains, the shift-mode simulation and the scan outputs are still to do.
-- No clock tree, routing, GDS or full sign-off run yet, so the transmit and
-  receive windows, the start strobe, clock insertion and skew, hold at the
-  fast corner, IR drop, DRC and LVS are not measured. The design is not
-  signed off.
-- The chip has 37,230 cells against the planned 33,000. The sequencer's
-  queues and the registered unit outputs added 3,727 after TAGS was set at
-  28 from the first synthesis (33,503).
-- The sequencer's handshakes and cmd_buffer's fetch outputs still come
-  through logic (doc/units.rst). Placement timing meets with them; they are
-  the first to register if routing takes the margin.
-- Coverage is not measured yet, and three mutants survive (a reset
-  synchronizer's first stage, and two registers without reset whose value
-  only matters in the first cycles after reset).
-- The forwarded transmit clocks' window and the multicycle paths that check
-  it (setup 0, hold -1) need a proof or a testbench assertion besides the
-  reasoning in the specification.
+- Detailed routing of run 6 converged to no violation in 16 iterations
+  (2 h 5 min on 12 threads), but the antenna repair after it found no room
+  for its diodes because the filler cells were already placed, and the run
+  stopped before it saved the database. The fillers now go in after the
+  router, and global routing is redone (run 7). The next step is detailed
+  routing, then the ECO stage, finishing, the filled GDS, `signoff run` in
+  both modes at both corners with `--record`, and `make measure` on the
+  final layout. The ECO stage, the fill step and `make views` have not run
+  on a routed design yet.
+- The transmit windows miss hold at the slow corner by up to 0.188 ns on 16
+  of 18 pins (signoff/pending). Setup and hold of each pin cannot both be
+  met with 5% OCV on the two 4 ns pads and their rise and fall difference.
+  The fast corner passes.
+- core_clk's latest register is at 3.44 ns against the 3.5 ns ceiling after
+  the tree (placement parasitics), so the routed figure must be checked.
+- The chip has 39,835 cells against the planned 33,000 (sign-off ceiling
+  66,000).
+- Two mutants survive, the lost resets of sequencer0.slot_write and
+  reorder_buffer0.pick_scan: the register is loaded in the first cycle after
+  its reset ends, before anything reads it, so no test at the pins sees the
+  difference. The bars pass.
+- The specification does not yet say what the transmit pins do while a lane
+  or port reset is asserted (the data may change mid-cycle and one more
+  forwarded-clock edge follows).
+- The density fill stacks GatPoly filler over Activ filler as the kit's
+  rule GFil.j allows; the kit's density deck has not been run on a filled
+  full-chip GDS.
