@@ -601,8 +601,9 @@ of reset is served normally.
        outstanding read whose request was not sent starts its timer at once,
        so each one retires in order as a timeout and its tag is quarantined.
        The lane sends nothing until it sees a word with the frame-start mark.
-The same holds after rst_n and after a port reset, so every program must
-put the frame-start mark on the first word that it emits for a command.
+       The same holds after rst_n and after a port reset, so every program
+       must put the frame-start mark on the first word that it emits for a
+       command.
    * - rx lane N
      - resets the lane's rx_clkN side and both pointers of its FIFO together.
        The frame in progress is lost, and its reads time out. After any reset
@@ -611,6 +612,13 @@ put the frame-start mark on the first word that it emits for a command.
 
 Each soft reset lasts while its bit is set. The lanes come out of reset a few
 cycles of their own clock after the bit is cleared.
+
+A transmit lane's launch registers are cleared as soon as its reset is
+asserted, whether by rst_n, a port reset or its own bit. txN_data and
+txN_strobe therefore go low at once, in the middle of a vclk cycle, and
+txN_clk gives at most one more rising edge before it stops. A device must
+ignore the word taken at that edge, which is marked by txN_strobe low. The
+two lanes of one chip leave a common reset on the same vclk edge.
 
 Counters and figures
 --------------------

@@ -135,9 +135,6 @@ Open, in the order they come:
   reorder_buffer0.pick_scan: the register is loaded in the first cycle after
   its reset ends, before anything reads it, so no test at the pins sees the
   difference. The bars pass.
-- The specification does not yet say what the transmit pins do while a lane
-  or port reset is asserted (the data may change mid-cycle and one more
-  forwarded-clock edge follows).
 - The density fill stacks GatPoly filler over Activ filler as the kit's
   rule GFil.j allows; the kit's density deck has not been run on a filled
   full-chip GDS.
