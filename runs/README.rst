@@ -84,6 +84,17 @@ on, clocks are propagated through the built tree.
      - 53,991 after the first pass, 4 after 15 iterations
      - 53.7% after the tree
      - routing.rst
+   * - 7
+     - ea99705 (frozen), flow of 2ee2ef3
+     - global route again from run 6's tree (fillers moved after the
+       router); detailed route started
+     - as run 6
+     - as run 6
+     - as run 6
+     - 0
+     - not finished
+     - as run 6
+     - routing.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
