@@ -6,7 +6,7 @@ byte-wide host link, expands them in two microcoded sequencers into vector
 words for two DUT ports, tags every read, files the DUT's out-of-order replies
 by tag, retires the reads in issue order and compares them with expected data
 under a mask. Fails go to a log that the host reads back. The chip runs a
-120 MHz core clock and four more clocks, has about 33,500 cells and nine
+120 MHz core clock and four more clocks, has about 40,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
 ![Run 6 after the clock tree: pad ring, nine SRAMs and the placed cells](runs/run6_tree.png)
@@ -29,7 +29,7 @@ routed wires (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 37,230 of them logic, 11,368 registers | run 6, `signoff --only size` |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 6, `signoff --only size` |
 | setup, every clock | 8.333, 10, 20 ns | met: worst +0.000 ns (tx1_data[0] window), start strobe +2.03, host inputs +7.04, host outputs +3.62 | run 6 after the tree |
 | hold | 50 ps uncertainty | fast corner met (+0.056 ns worst); slow corner met except the transmit windows | run 6 after the tree |
 | core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | 2.884 to 3.439 ns, mean 3.140, skew 0.555 at slow; skew 0.409 at fast | run 6 after the tree, `scripts/measure/clock_insertion.tcl` |
@@ -39,9 +39,9 @@ routed wires (see Status).
 | transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.41 to +0.64 ns); slow corner misses hold by 0.006 to 0.188 ns on 16 of 18 pins (offsets -0.950 to +0.776 ns) | same |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +2.03 ns, hold +0.97 ns at slow; +2.34, +1.36 at fast | run 6 after the tree |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs hold +0.75 ns, outputs setup +3.62 ns at slow | run 6 after the tree |
-| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core, 2,818 um die, 53.3% projected; `check_floorplan.sh` passes with the chains | run 6, `scripts/check_floorplan.sh` |
+| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die, 53.7% after the tree; `check_floorplan.sh` passes with the chains | run 6, `scripts/measure/core_shape.tcl`, `scripts/check_floorplan.sh` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north) | run 6 |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains (4 x 2,565 to 2,566 on core_clk, 152 vclk, 417 and 417 rx, 119 hclk); shift simulation passes on the placed netlist | run 6, `scripts/scan_shift_sim.sh` |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains (4 x 2,565 to 2,566 on core_clk, 152 vclk, 417 and 417 rx, 119 hclk); shift simulation passes on the netlist after the tree | run 6, `scripts/scan_shift_sim.sh` |
 | routing | Metal1 to Metal5 for signals | global route: no overflow, Metal2 21.95%, Metal3 20.92%; detailed route: no violation after 16 iterations, then the antenna repair stopped the run (no room for its diodes), so no routed database was saved | run 6, runs/routing.rst |
 | static IR drop | 3% per rail | not run: no routed layout yet | |
 | GDS, DRC, LVS | clean | not run: no routed layout yet | |
