@@ -109,3 +109,25 @@ The scan shift simulation (8 chains, 3,066 shifts each) and the four-state
 reset simulation (2,032 samples, none unknown) pass on the netlist after the
 tree, as do equiv, rtl, structure, crossings and gatesim of the sign-off
 command.
+
+.. list-table:: Worst slack by mode and corner after the tree of run 6 (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, slow
+     - +0.000 (tx1_data[0] window)
+     - -0.188 (tx1_data[3] window), +0.056 or more elsewhere
+   * - func, fast
+     - +0.066
+     - +0.056
+   * - shift, slow
+     - +9.958 (host_out_data[2], the 20 ns bound)
+     - +0.105
+   * - shift, fast
+     - +15.367
+     - +0.056
+
+These come from scripts/measure/load_timing.tcl with one corner loaded and
+the mode's SDC, on run 6's database after the tree.
