@@ -86,13 +86,13 @@ on, clocks are propagated through the built tree.
      - routing.rst
    * - 7
      - ea99705 (frozen), flow of 2ee2ef3
-     - global route again from run 6's tree (fillers moved after the
-       router); detailed route started
+     - detailed route and two rounds of antenna repair with their
+       reroutes; stopped in the second reroute
      - as run 6
      - as run 6
      - as run 6
      - 0
-     - not finished
+     - none at iteration 13, before the antenna reroutes
      - as run 6
      - routing.rst
 

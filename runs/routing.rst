@@ -131,3 +131,15 @@ command.
 
 These come from scripts/measure/load_timing.tcl with one corner loaded and
 the mode's SDC, on run 6's database after the tree.
+
+Run 7
+-----
+
+Run 7 routed run 6's tree again after global routing with the fillers moved
+behind the router. Detailed routing followed run 6's course (54,003
+violations after the first pass) and reached none at iteration 13, in about
+1 h 50 min on 12 threads. The antenna repair then placed 229 diodes for 128
+violations, and after the reroute that followed, 21 more for 14 violations.
+The second reroute was still running when the session ended, so run 7 saved
+no routed database either. Both rounds placed their diodes, so the fix of
+run 6 holds.
