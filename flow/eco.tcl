@@ -8,7 +8,11 @@ load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
+# Extraction, as in the final report
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
@@ -62,6 +66,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
