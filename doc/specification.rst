@@ -886,11 +886,24 @@ The project's own scripts cover what the sign-off command does not measure.
      - scripts/measure/lane_tables.tcl
    * - core squareness and utilization
      - scripts/measure/core_shape.tcl
+   * - antenna ratios of the final GDS under a strict copy of the kit's
+       antenna deck, in which a diffusion protects a gate only from the metal
+       where it joins the net upwards (limit 200, ratios up to 220 allowed)
+     - scripts/measure/strict_antenna.sh
    * - floorplan, pin sides, macro orientation, scan chains and routing
        layers of the placed design (in CI)
      - scripts/check_floorplan.sh
 
 Each was seen to fail on a bad input kept under tests/cases/.
+
+The strict antenna check is needed because the SRAM abstracts carry no
+antenna figures, so the sign-off command's antenna check cannot see the nets
+into and out of the SRAMs, and the kit's own deck counts a gate as protected
+once any diffusion joins its net on any layer. One long net gives a marker at
+every metal level above the first that fails, because the ratios are
+cumulative. ``tests/cases/antenna/make_bad_gds.py`` draws its test layouts.
+``bad.gds`` and ``late_diode.gds`` must fail, and ``good.gds`` and
+``marginal.gds`` must pass.
 
 RTL freeze
 ----------
