@@ -75,6 +75,7 @@ signoff: gds
 # the kit's antenna deck made strict, for the SRAM nets that check_antennas
 # cannot see.
 MEASURE_DB := build/flow/final.odb
+MEASURE_GDS := build/flow/final.gds
 MEASURE_OUT := build/measure/final
 
 measure:
@@ -92,6 +93,6 @@ measure:
 	grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/core_shape.log; \
 	scripts/scan_shift_sim.sh $(MEASURE_DB) || status=1; \
 	scripts/measure/reset_x_sim.sh build/flow/results/ihp-sg13g2/baddeck_pg/base/6_final.v || status=1; \
-	THREADS=4 scripts/measure/strict_antenna.sh build/flow/final.gds baddeck_pg $(MEASURE_OUT)/antenna || status=1; \
+	THREADS=4 scripts/measure/strict_antenna.sh $(MEASURE_GDS) baddeck_pg $(MEASURE_OUT)/antenna || status=1; \
 	echo "measure: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status

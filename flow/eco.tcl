@@ -1,8 +1,9 @@
-# Timing ECO on the routed database
+# Timing and antenna ECO on the routed database
 # Reads the routed design with parasitics extracted from its wires, repairs
 # what setup and hold misses remain with the slow and fast corners loaded,
-# and reroutes only the nets that the repair touched. The transmit windows
-# stay out of repair, as after the tree (flow/cts_post.tcl).
+# protects any net that the router's last antenna round left over, and
+# reroutes only the nets that the repair touched. The transmit windows stay
+# out of repair, as after the tree (flow/cts_post.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -15,9 +16,11 @@ write_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+set antennas_before [check_antennas]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
 
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+set repair_timing [expr {$setup_before < 0.0 || $hold_before < 0.0}]
+if {!$repair_timing && $antennas_before == 0} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
@@ -26,26 +29,45 @@ if {$setup_before >= 0.0 && $hold_before >= 0.0} {
 
 # Repair
 # Filler cells come out so that buffers can be placed, and go back after.
+# Repair judges unchanged nets by the extracted SPEF and new or changed ones
+# by placement estimates. With global-route estimates it stopped on nets
+# whose global routes no longer reached all their pins (RSZ-0074).
 set block [ord::get_db_block]
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
+if {$repair_timing} {
+  estimate_parasitics -placement
+  read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
+  repair_design -verbose
+  repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
+}
 detailed_placement
+global_route -end_incremental
+
+# The router's last antenna round can leave a net over its ratio.
+if {$antennas_before} {
+  repair_antennas
+}
 
 # Every net of a new, moved or resized cell loses its wires, so that the
-# incremental routers route it again.
+# router routes it again. So does every net on an SRAM or pad pin, since
+# the router cannot read back its own wires to those off-grid pins
+# (DRT-1010, non-orthogonal wire) and stops.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set master [$inst getMaster]
+  set now [list [$inst getLocation] [$master getName]]
+  if {![$master isBlock] && ![$master isPad]
+      && [dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }
@@ -59,16 +81,15 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 filler_placement $::env(FILL_CELLS)
 global_connect
-global_route -end_incremental
 
 # Routing of the touched nets
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
 read_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
-puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d antenna nets" [sta::worst_slack -max] [sta::worst_slack -min] \
+  [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]]
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc

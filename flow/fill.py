@@ -59,12 +59,17 @@ FILLS = [
     },
 ]
 
+# Metal1 to Metal3 are crowded in the core, and their 800 um windows there
+# stayed under 25% with 1 um of clearance (run 8). They keep the kit's own
+# 0.42 um (MFil.c), rounded up, and a denser grid.
 for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
+    crowded = metal in ("Metal1", "Metal2", "Metal3")
+    clearance, pitch = (0.45, 0.6) if crowded else (1.0, 1.2)
     FILLS.append({
         "name": metal,
         "shapes": [(metal + ".filler", 0.0)],
-        "boxes": [(3.0, 3.0, 1.2), (3.0, 1.0, 1.2), (1.0, 1.0, 1.2)],
-        "space": {metal: 1.0, metal + ".filler": 1.2, "TRANS": 1.0},
+        "boxes": [(3.0, 3.0, pitch), (3.0, 1.0, pitch), (1.0, 1.0, pitch)],
+        "space": {metal: clearance, metal + ".filler": pitch, "TRANS": 1.0},
         "edges": {},
         "blocks": [metal + ".nofill", metal + ".slit", "NoMetFiller"],
         "outlines": "macros",

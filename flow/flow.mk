@@ -125,15 +125,25 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 
 # Timing ECO on the routed database
 # It starts from the routed copy each time and leaves its result where the
-# finishing steps read it.
-FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/eco.tcl
+# finishing steps read it. With ECO=0 the routed database goes on unchanged,
+# which is how run 8 was finished, since its ECO reroute did not converge.
+ECO ?= 1
+
+$(FLOW_WORK)/eco.setting: flow-force
+	@mkdir -p $(@D)
+	@echo "ECO=$(ECO)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/eco.tcl $(FLOW_WORK)/eco.setting
 $(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done,$$(FLOW_ECO_INPUTS)))
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
 	cp $(FLOW_WORK)/routed.odb $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_WORK)/eco.odb
-	cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb
+	if [ "$(ECO)" = 1 ]; then \
+	  $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/eco.odb
 	touch $@
 
 FLOW_FINISH_INPUTS = $(FLOW_WORK)/eco.odb

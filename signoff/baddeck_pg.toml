@@ -11,7 +11,7 @@ stage = "final"
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+gds = "build/flow/$stage.gds"
 
 [[mode]]
 name = "func"
