@@ -95,6 +95,17 @@ on, clocks are propagated through the built tree.
      - none at iteration 13, before the antenna reroutes
      - as run 6
      - routing.rst
+   * - 8
+     - ea99705 (frozen), flow of bacb1b9 to 80c8e34
+     - detailed route, antenna repair, finishing without the ECO (it did
+       not converge), GDS with fill, whole sign-off
+     - -1.590 (core_clk, extracted); transmit outputs -0.020
+     - -176.7 (371 endpoints)
+     - -0.245 at slow, -0.036 at fast; transmit outputs -0.152
+     - 0
+     - none from the router; DRC_COUNT
+     - 2,278,260 um2 of cells and macros over the core, 53.7%
+     - run8.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -103,3 +114,5 @@ trees and repair add is counted.
 
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
+run8_layout.png is run 8's filled GDS, drawn by flow/gds_picture.py with the
+platform's layer colours.

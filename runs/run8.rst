@@ -1,0 +1,207 @@
+Run 8: routed layout, GDS and the first whole sign-off
+======================================================
+
+Run 8 is the first routed database and GDS of the full chip. It took run 7's
+global route (RTL ea99705, frozen) through detailed routing, antenna repair
+and filler placement with the flow of bacb1b9, then through finishing and
+the GDS with the ECO stage left out (``ECO=0``, flow of 80c8e34). The ECO
+stage ran three times and never finished, as described below. The sign-off
+command then ran every check on this layout, in both modes at the slow,
+typical and fast corners, with ``--record``.
+
+Detailed routing
+----------------
+
+The router followed run 7's course exactly and reached no violation after 14
+iterations. Three antenna rounds followed, each with its reroute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations found
+     - diodes placed
+     - reroute iterations to no violation
+   * - detailed route
+     - 54,003 after the first iteration
+     -
+     - 14
+   * - antenna round 1
+     - 128
+     - 229
+     - 5
+   * - antenna round 2
+     - 14
+     - 21
+     - 4
+   * - antenna round 3
+     - 2
+     - 2
+     - 4
+
+The whole step took 2 h 35 min on 12 threads (5_2_route, 9,294 s). The wire
+is 4,596,948 um with 454,051 vias, and Metal2 and Metal3 still carry 86% of
+it (Metal2 1.77 mm, Metal3 2.17 mm, Metal4 0.42 mm, Metal5 0.23 mm).
+One net still breaks the antenna rule after the last round::
+
+  Net: u_core/u_checker0/pin_data\[17\]
+    Pin: u_core/u_checker0/u_expected/hold12663/A (sg13g2_dlygate4sd3_1)
+    Layer: Metal2  Cumulative area ratio: 454.65  Required ratio: 200.00 (Cumulative area) (VIOLATED)
+
+ECO stage
+---------
+
+Extraction of the routed database showed setup at -0.965 ns and hold at
+-0.159 ns with both corners loaded. The worst setup path ends on a clock
+gate's enable, driven by a single o21ai_1 across 480 um (sign-off later
+read 183 fF and a 2.73 ns slew on that net)::
+
+  u_core/u_reorder_buffer0/_11196_/Y (sg13g2_o21ai_1)  cap 183.1 fF  slew 2.726 ns  delay 2.200 ns
+  .../u_timestamps/g_entry[8].u_clock_gate/u_cell/GATE  library setup time -0.643 ns
+  slack -1.590 ns (func, slow_1p08V_125C)
+
+Placement estimates after the tree gave such nets far less capacitance, and
+no repair ran between the tree and extraction, so these misses first
+appeared here. The ECO was meant to catch them, and it failed three ways:
+
+1. repair_timing on global-route estimates stopped with RSZ-0074 (a net
+   whose global route no longer reached its four pins). Repair now reads
+   placement estimates for changed nets and the extracted SPEF for the rest,
+   and runs repair_design first. In that form it found 27 slew, 23
+   capacitance and 23 fanout misses, and ended with estimated setup at
+   +0.029 ns and hold at +0.031 ns after 40 + 14 buffers, 61 resized cells
+   and 24 hold buffers.
+2. The incremental detailed route then stopped on DRT-1010 (unsupported
+   non-orthogonal wire) on 56 nets. Every one ends on an SRAM or pad pin off
+   the routing grid. The router wrote those wires itself but cannot read
+   them back. The ECO now strips the wires of every net on an SRAM or pad
+   pin, 3,591 nets with the touched ones.
+3. The third try then reported 224,629 violations at 30% of the reroute's
+   first iteration, where the first full route had 10,288. It was stopped
+   after 15 minutes. A second try with the filler cells placed after the
+   reroute gave exactly the same count at 30%, so the fillers are not the
+   cause. The cause is not known yet.
+
+Run 8 was therefore finished without the ECO, so the sign-off below judges
+the routed database as the router left it.
+
+Metal fill
+----------
+
+With 1 um between fill and the Metal1 to Metal3 wires, Metal2 reached only
+28.5% over the chip and 18.3% in the worst 800 um window. The fill now keeps
+the kit's own 0.42 um (rounded up to 0.45 um) on those three metals, with a
+0.6 um grid. Narrow strips between wires were tried as well and added
+0.06 points, so they were left out.
+
+.. list-table:: Density after fill (percent; global, worst and best 800 um window)
+   :header-rows: 1
+
+   * - layer
+     - 1 um clearance
+     - 0.45 um clearance
+     - rule (global, window)
+   * - Metal1
+     - 37.6, 27.1, 43.1
+     - 43.0, 31.2, 50.0
+     - 35 to 60, 25 to 75
+   * - Metal2
+     - 28.5, 18.3, 38.1
+     - 34.8, 21.0, 45.2
+     - 35 to 60, 25 to 75
+   * - Metal3
+     - 42.6, 21.5, 51.7
+     - 48.3, 26.4, 60.0
+     - 35 to 60, 25 to 75
+
+Metal2 is still short, over the chip (34.8% against 35%) and in the window
+at (1200, 1200) um (21.0% against 25%). The other layers pass.
+
+Sign-off
+--------
+
+``signoff run signoff/baddeck_pg.toml -D stage=r8 --record -j 8`` on
+build/flow/r8.odb and r8.gds.
+
+SIGNOFF_RESULTS
+
+.. list-table:: Worst slack by mode and corner, from the sign-off run (ns)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, slow
+     - -1.590 (371 of 23,610 endpoints); transmit outputs -0.020
+     - -0.245 (10 endpoints); transmit outputs -0.152 (17 of 28)
+   * - func, typical
+     - +0.012
+     - -0.101 (12 endpoints)
+   * - func, fast
+     - +0.083
+     - -0.036 (17 endpoints)
+   * - shift, slow
+     - +10.324
+     - -0.245
+   * - shift, typical
+     - +14.064
+     - -0.101
+   * - shift, fast
+     - +15.872
+     - -0.036
+
+The worst hold path at slow is in a gated core_clk branch. Its launching
+register sits behind u_third_gate (GCLK at 2.26 ns) and its capturing
+register behind u_record_gate, whose output took 0.61 ns to reach the next
+buffer, so the capture clock arrives about 1 ns later. The same gate gives
+the latest core_clk register below.
+
+Own checks
+----------
+
+On r8.odb with the sign-off run's extracted parasitics, one corner loaded at
+a time (build/measure/r8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - core_clk insertion and skew
+     - 2.650 to 3.800 ns, mean 3.002, skew 1.150 (fails: latest register
+       u_core/u_checker1/record_beat[0], behind u_record_gate)
+     - skew 0.429
+   * - vclk, hclk skew
+     - 0.333, 0.086 ns
+     - 0.119, 0.043 ns
+   * - receive capture skew
+     - 0.082, 0.048 ns
+     - 0.029, 0.017 ns
+   * - receive setup, hold
+     - +0.093, +1.924 ns
+     - +0.261, +2.247 ns
+   * - transmit offsets against ±0.7 ns
+     - -0.887 to +0.755 ns, every pin fails (17 on hold, tx1_data[0]
+       on setup)
+     - -0.353 to +0.606 ns, passes
+   * - core shape, utilization
+     - 1.0002, 53.7%
+     -
+   * - scan shift, 8 chains
+     - passes (3,066 shifts)
+     -
+   * - four-state reset
+     - passes on 6_final.v
+     -
+   * - strict antenna deck
+     - STRICT_ANTENNA
+     -
+
+What was not run
+----------------
+
+``make views`` (the hand-off views) was not run on this layout. build/flow/
+final.odb and final.gds were not rebuilt by make in this session: r8.odb and
+r8.gds are the products of the flow's finish and GDS steps run on the routed
+database in a side folder, with the same scripts as ``make gds ECO=0``.
