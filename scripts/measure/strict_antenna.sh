@@ -16,6 +16,10 @@ out=$3
 command -v klayout > /dev/null || fail "klayout is not on the path"
 mkdir -p "$out"
 
+# The deck opens its report relative to the GDS's folder, so both paths are made absolute.
+gds=$(realpath "$gds")
+out=$(realpath "$out")
+
 # Strict copy of the kit's deck
 # The kit treats every net that reaches a diode on any layer as protected. The copy
 # drops that flag and zeroes a layer's ratio only where a diode is already joined at
