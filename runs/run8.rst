@@ -80,7 +80,14 @@ appeared here. The ECO was meant to catch them, and it failed three ways:
    first iteration, where the first full route had 10,288. It was stopped
    after 15 minutes. A second try with the filler cells placed after the
    reroute gave exactly the same count at 30%, so the fillers are not the
-   cause. The cause is not known yet.
+   cause. A probe that only stripped the 2,850 SRAM and pad nets of the
+   routed database, with no repair, no placement change and no global
+   route call, ended the first iteration with 8,829 violations (7,989 at
+   100% of the pass). So the repair, detailed placement or the incremental
+   global route of the ECO brings the other 215,000. Our guess is the
+   incremental global route: in a fresh session it has no routes of its own
+   in memory, may route every net again, and so gives the router guides
+   that no longer match the wires it keeps. This is the next thing to test.
 
 Run 8 was therefore finished without the ECO, so the sign-off below judges
 the routed database as the router left it.
@@ -123,7 +130,38 @@ Sign-off
 ``signoff run signoff/baddeck_pg.toml -D stage=r8 --record -j 8`` on
 build/flow/r8.odb and r8.gds.
 
-SIGNOFF_RESULTS
+.. list-table:: Checks of the sign-off run on run 8
+   :header-rows: 1
+
+   * - checks
+     - result
+   * - lock, design, bench, coverage, mutants, size, structure, crossings,
+       equiv, rtl, gatesim
+     - pass
+   * - placement, macros, grid, power, ir, lvs
+     - pass (lvs 27 of 27 items, 45 min)
+   * - parasitics, corners, constrained, exceptions, sdc
+     - pass
+   * - slack
+     - fails 9 of 36 items: setup at slow, hold at every corner in both
+       modes, transmit output setup and hold at slow
+   * - electrical
+     - fails 18 of 19 items: slew, capacitance and fanout at every corner
+       in both modes
+   * - clocks
+     - fails 2 of 19 items: clock slew at typical corner in both modes
+   * - antenna
+     - fails: one net (ratio 454.65 against 200)
+   * - routing
+     - fails top_layer only: the 67 signal ports on their bond pads'
+       TopMetal2; no router marker, no open, no short
+   * - drc
+     - unfinished when this was written: the main deck found only 1,023
+       Pad.fR markers where the bond pads meet the IO cells (noted, not
+       counted), two extra decks were clean, and the density deck was still
+       running at about 12 min a rule
+
+Every failed item is listed in signoff/pending with its figure and cause.
 
 .. list-table:: Worst slack by mode and corner, from the sign-off run (ns)
    :header-rows: 1
@@ -195,7 +233,10 @@ a time (build/measure/r8).
      - passes on 6_final.v
      -
    * - strict antenna deck
-     - STRICT_ANTENNA
+     - fails on one net: both gate shapes of u_core/u_checker0/u_expected/
+       hold12663 at a ratio of 458.5 (the net the sign-off antenna check
+       reports); no SRAM net over 220, and 52 markers between 200 and 220
+       (39 min)
      -
 
 What was not run

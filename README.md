@@ -19,36 +19,37 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 6 (RTL ea99705, frozen; flow at the commit named in
-runs/README.rst) unless the row names another run; runs/ holds the records.
-Timing is at the slow corner with 5% OCV and the specified uncertainty, and
-hold also at the fast corner, one corner loaded at a time, with clocks
-propagated through the built tree and parasitics estimated from the
-placement. There is no routed layout yet, so no figure here is extracted from
-routed wires (see Status).
+Figures come from run 8 (RTL ea99705, frozen; flow of 80c8e34 with
+`ECO=0`), the first routed layout, unless the row names another run. They
+were measured on the routed and filled layout with parasitics extracted by
+the sign-off command, at the slow corner with 5% OCV and the specified
+uncertainty, and hold also at the fast corner, one corner loaded at a time.
+runs/run8.rst holds the record, and runs/signoff.csv the figures that
+`signoff run --record` wrote. The design is not signed off (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 6, `signoff --only size` |
-| setup, every clock | 8.333, 10, 20 ns | met: worst +0.000 ns (tx1_data[0] window), start strobe +2.03, host inputs +7.04, host outputs +3.62 | run 6 after the tree |
-| hold | 50 ps uncertainty | fast corner met (+0.056 ns worst); slow corner met except the transmit windows | run 6 after the tree |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | 2.884 to 3.439 ns, mean 3.140, skew 0.555 at slow; skew 0.409 at fast | run 6 after the tree, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.382, hclk 0.148 at slow (0.229, 0.110 at fast) | same |
-| receive capture skew | 0.5 ns per lane | 0.061 and 0.050 ns at slow | same |
-| receive window | 2.5 ns either side | setup +0.179 ns, hold +1.828 ns worst at slow; +0.324, +2.160 at fast | run 6 after the tree, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.41 to +0.64 ns); slow corner misses hold by 0.006 to 0.188 ns on 16 of 18 pins (offsets -0.950 to +0.776 ns) | same |
-| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +2.03 ns, hold +0.97 ns at slow; +2.34, +1.36 at fast | run 6 after the tree |
-| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs hold +0.75 ns, outputs setup +3.62 ns at slow | run 6 after the tree |
-| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die, 53.7% after the tree; `check_floorplan.sh` passes with the chains | run 6, `scripts/measure/core_shape.tcl`, `scripts/check_floorplan.sh` |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 8, `signoff` |
+| setup, every clock | 8.333, 10, 20 ns | fails: -1.590 ns on core_clk, 371 of 23,610 endpoints; met at typical (+0.012) and fast (+0.083) | run 8, `signoff` slack |
+| hold | 50 ps uncertainty | fails: -0.245 ns at slow (10 endpoints), -0.101 at typical, -0.036 at fast (17 endpoints) | run 8, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | fails at slow: 2.650 to 3.800 ns, mean 3.002, skew 1.150 (one gated branch); skew 0.429 at fast | run 8, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.333, hclk 0.086 at slow (0.119, 0.043 at fast) | same |
+| receive capture skew | 0.5 ns per lane | 0.082 and 0.048 ns at slow | same |
+| receive window | 2.5 ns either side | setup +0.093 ns, hold +1.924 ns worst at slow; +0.261, +2.247 at fast | run 8, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.353 to +0.606 ns); slow corner fails on all 18 pins (-0.887 to +0.755 ns) | same |
+| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
+| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
+| slew, capacitance, fanout | Liberty limits | fails: 150 pins over slew and 35 over capacitance at slow, one clock buffer at fanout 16 | run 8, `signoff` electrical |
+| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die, 53.7% | run 8, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north) | run 6 |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains (4 x 2,565 to 2,566 on core_clk, 152 vclk, 417 and 417 rx, 119 hclk); shift simulation passes on the netlist after the tree | run 6, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | global route: no overflow, Metal2 21.95%, Metal3 20.92%; detailed route: no violation after 16 iterations, then the antenna repair stopped the run (no room for its diodes), so no routed database was saved | run 6, runs/routing.rst |
-| static IR drop | 3% per rail | not run: no routed layout yet | |
-| GDS, DRC, LVS | clean | not run: no routed layout yet | |
-| equivalence, RTL match, structure, crossings | pass | pass on the netlist after the tree | run 6, `signoff --only equiv,rtl,structure,crossings` |
-| gate-level bench | pass on both netlists | pass, synthesised netlist and the netlist after the tree | run 6, `signoff --only gatesim` |
-| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff --only coverage`, in CI |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | `signoff --only mutants`, in CI |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 8, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal wire above Metal5, but `routing` fails because the 67 signal ports sit on their bond pads' TopMetal2; one antenna net left (ratio 454.65 against 200), which the strict antenna deck also finds (458.5); no SRAM net over 220 | run 8, `signoff` routing, antenna; `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | `ir` passes | run 8, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC had not finished when this was written: the main deck's only markers are 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count, and the density deck was still running; the fill step's own measure puts Metal2 below its minimum | run 8, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 8, `signoff` |
+| gate-level bench | pass on both netlists | pass | run 8, `signoff` gatesim |
+| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, in CI |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | `signoff` mutants, in CI |
 | tx_word_pct, rx_beat_pct | 100 | 100, 100 | bench, workload run |
 
 ## Building and testing
@@ -74,10 +75,10 @@ Other targets:
 | `make model-test` | the reference model's tests (`model/baddeck_model.py`) |
 | `make model` | the Murphi models of the tag protocol (needs the Debian package rumur; outside CI) |
 | `make synth floorplan place` | the flow through global placement, in `build/flow/` |
-| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global and detailed routing, the timing ECO on the routed database, finishing and the filled GDS |
+| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global and detailed routing, the timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged), finishing and the filled GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` with `--record`, then `make measure` (takes hours; outside CI) |
-| `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, the scan shift simulation and the four-state reset simulation |
+| `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS` and `SIGNOFF_OUT` choose another stage) |
 | `make timing` | a slow-corner timing report of the placement after repair |
 | `make place-pictures` | layout and density pictures of the placed design |
 
@@ -95,8 +96,14 @@ rumur.
 
 ## Status
 
-The design is not signed off: no routed database, GDS or full sign-off run
-exists yet.
+The design is not signed off. Run 8 is the first routed layout and GDS of
+the full chip, and `signoff run` has judged it in both modes at the slow,
+typical and fast corners. Every check but drc had reported when this was
+written, and slack, electrical, clocks, antenna and routing fail. Every miss
+is listed in
+signoff/pending with its figure and cause. The figures above and in runs/
+come from main at the commit that added runs/run8.rst and later commits that
+record its results.
 
 Closed: the specification and interface documents, the review table, the
 reference model and its tests, the Murphi models of the tag protocol, the
@@ -104,37 +111,52 @@ whole RTL at full size with its nine SRAMs and the 84-pad ring, frozen at
 ea99705 (see the specification), the unit testbenches, the chip testbench
 (ten runs, both workload figures at 100, line and branch coverage 99.7% and
 98.7%, mutants 100% and 90%, all in CI), the constraints for both modes, the
-flow through placement with its own floorplan, pad ring, macro placement,
-power grid and scan stitching scripts, the clock trees with their own
-balancing, root delay and lane branch scripts, global routing, and the
-project's own checks (scan shift, four-state reset, clock insertion and
-skew, lane tables, core shape, floorplan). After the tree of run 6 the logic
-checks of the sign-off command (size, structure, crossings, equiv, rtl,
-gatesim) pass, and every clock target holds at both corners.
+flow from synthesis to the filled GDS with its own floorplan, pad ring,
+macro placement, power grid, scan stitching, clock tree and fill scripts,
+and the project's own checks. On run 8's layout the sign-off command's
+function and logic checks pass (design, bench, coverage, mutants, size,
+structure, crossings, equiv, rtl, gatesim), as do placement, macros, grid,
+power, ir, lvs, parasitics, corners, constrained, exceptions and sdc.
 
 Open, in the order they come:
 
-- Detailed routing of run 6 converged to no violation in 16 iterations
-  (2 h 5 min on 12 threads), but the antenna repair after it found no room
-  for its diodes because the filler cells were already placed, and the run
-  stopped before it saved the database. The fillers now go in after the
-  router, and global routing is redone (run 7). The next step is detailed
-  routing, then the ECO stage, finishing, the filled GDS, `signoff run` in
-  both modes at both corners with `--record`, and `make measure` on the
-  final layout. The ECO stage, the fill step and `make views` have not run
-  on a routed design yet.
-- The transmit windows miss hold at the slow corner by up to 0.188 ns on 16
-  of 18 pins (signoff/pending). Setup and hold of each pin cannot both be
-  met with 5% OCV on the two 4 ns pads and their rise and fall difference.
-  The fast corner passes.
-- core_clk's latest register is at 3.44 ns against the 3.5 ns ceiling after
-  the tree (placement parasitics), so the routed figure must be checked.
+- The ECO stage (flow/eco.tcl) did not converge on run 8, so no repair ran
+  after extraction. Its repair step works (estimated setup +0.029 ns, hold
+  +0.031 ns), but the incremental detailed route first stopped on wires it
+  could not read back (DRT-1010, now avoided) and then started from 224,629
+  violations at 30% of its first iteration, with or without the fillers in
+  place. Until it works, setup (-1.590 ns, 371 endpoints), hold (-0.245 ns
+  at slow, -0.036 ns at fast), slew, capacitance and one antenna net fail
+  (runs/run8.rst).
+- Gated core_clk subtrees lag after routing: core_clk's latest register is
+  at 3.800 ns (skew 1.150 ns) behind u_core/u_checker1/u_record_gate, 170
+  clock pins break the 150 ps slew at typical corner, and one gated root
+  buffer drives 16.
+- The transmit windows fail at the slow corner on all 18 pins, by up to
+  0.152 ns (signoff/pending, tx_window_slow). Setup and hold of each pin
+  cannot both be met with 5% OCV on the two 4 ns pads and their rise and
+  fall difference. The fast corner passes.
+- Metal2 density is short after fill: 34.8% over the chip against 35%, and
+  21.0% in one 800 um window against 25%.
+- DRC has no verdict yet. The kit's density deck takes about 12 minutes a
+  rule on this die, one rule at a time, and was still running on Metal1 when
+  this was written, about 70 minutes into the drc check. The main deck found
+  only the Pad.fR markers that the command leaves uncounted, and two of the
+  six extra decks were clean by then.
+- `routing` fails on top_layer because the 67 signal ports sit on their bond
+  pads' TopMetal2. No signal wire is above Metal5. The locked limit counts
+  ports and so misstates the requirement for a chip with its own pad ring
+  (signoff/pending).
+- Detailed routing takes 2 h 35 min on 12 threads, with 86% of the wire on
+  Metal2 and Metal3.
 - The chip has 39,835 cells against the planned 33,000 (sign-off ceiling
   66,000).
 - Two mutants survive, the lost resets of sequencer0.slot_write and
   reorder_buffer0.pick_scan: the register is loaded in the first cycle after
   its reset ends, before anything reads it, so no test at the pins sees the
   difference. The bars pass.
-- The density fill stacks GatPoly filler over Activ filler as the kit's
-  rule GFil.j allows; the kit's density deck has not been run on a filled
-  full-chip GDS.
+- `make views` has not run on a routed layout, and build/flow/final.* was
+  not rebuilt by make from a clean checkout: run 8's r8.odb and r8.gds are
+  the products of the flow's finish and GDS steps, run with the committed
+  scripts on the routed database in a side folder (`make gds ECO=0` does the
+  same).
