@@ -83,11 +83,16 @@ appeared here. The ECO was meant to catch them, and it failed three ways:
    cause. A probe that only stripped the 2,850 SRAM and pad nets of the
    routed database, with no repair, no placement change and no global
    route call, ended the first iteration with 8,829 violations (7,989 at
-   100% of the pass). So the repair, detailed placement or the incremental
-   global route of the ECO brings the other 215,000. Our guess is the
-   incremental global route: in a fresh session it has no routes of its own
-   in memory, may route every net again, and so gives the router guides
-   that no longer match the wires it keeps. This is the next thing to test.
+   100% of the pass). The same probe with an incremental global route
+   added before the router gave the same count at 30%, so that is not the
+   cause either. The ECO itself, stopped after its first iteration, ended
+   it with 844,858 violations, mostly shorts (499,346 on Metal3, 59,491 on
+   Metal2) and Metal2 minimum area (160,498), and Metal2 had lost 0.56 mm
+   of its 1.77 mm of wire. So the repair, detailed placement or antenna
+   edits break wires that the ECO keeps. Our guess is cells that detailed
+   placement moves or flips without their nets being stripped (the ECO
+   compares location and master, not orientation). This is the next thing
+   to test.
 
 Run 8 was therefore finished without the ECO, so the sign-off below judges
 the routed database as the router left it.
