@@ -161,10 +161,11 @@ build/flow/r8.odb and r8.gds.
      - fails top_layer only: the 67 signal ports on their bond pads'
        TopMetal2; no router marker, no open, no short
    * - drc
-     - unfinished when this was written: the main deck found only 1,023
-       Pad.fR markers where the bond pads meet the IO cells (noted, not
-       counted), two extra decks were clean, and the density deck was still
-       running at about 12 min a rule
+     - fails on Metal2 density: M2.j (1 marker, global) and M2Fil.h (5
+       windows). Front-end, wells and back-end decks find only 1,023 Pad.fR
+       markers where the bond pads meet the IO cells (noted, not counted).
+       Extra decks 1, 2, 3 and 5 are clean; 0 and 4 were still running when
+       this was written. The density deck alone took 6,597 s.
 
 Every failed item is listed in signoff/pending with its figure and cause.
 
