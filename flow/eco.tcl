@@ -9,10 +9,7 @@ load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
-# Extraction, as in the final report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
+# Parasitics from flow/extract.tcl
 read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -36,7 +33,7 @@ set block [ord::get_db_block]
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -54,7 +51,7 @@ if {$antennas_before} {
   repair_antennas
 }
 
-# Every net of a new, moved or resized cell loses its wires, so that the
+# Every net of a new, moved, flipped or resized cell loses its wires, so that the
 # router routes it again. So does every net on an SRAM or pad pin, since
 # the router cannot read back its own wires to those off-grid pins
 # (DRT-1010, non-orthogonal wire) and stops.
@@ -62,7 +59,7 @@ set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  set now [list [$inst getLocation] [$master getName]]
+  set now [list [$inst getLocation] [$inst getOrient] [$master getName]]
   if {![$master isBlock] && ![$master isPad]
       && [dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
@@ -85,11 +82,13 @@ global_connect
 # Routing of the touched nets
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
+# The database is written before extraction, which drops the router's patches.
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
+
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
 read_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
 puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d antenna nets" [sta::worst_slack -max] [sta::worst_slack -min] \
   [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]]
-
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc

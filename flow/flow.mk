@@ -134,12 +134,13 @@ $(FLOW_WORK)/eco.setting: flow-force
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/eco.tcl $(FLOW_WORK)/eco.setting
-$(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done,$$(FLOW_ECO_INPUTS)))
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl $(FLOW_WORK)/eco.setting
+$(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done $(FLOW_WORK)/eco.setting,$$(FLOW_ECO_INPUTS)))
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
 	cp $(FLOW_WORK)/routed.odb $(FLOW_RESULTS)/5_route.odb
 	if [ "$(ECO)" = 1 ]; then \
+	  $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
 	  $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb; \
 	fi
