@@ -88,11 +88,12 @@ appeared here. The ECO was meant to catch them, and it failed three ways:
    cause either. The ECO itself, stopped after its first iteration, ended
    it with 844,858 violations, mostly shorts (499,346 on Metal3, 59,491 on
    Metal2) and Metal2 minimum area (160,498), and Metal2 had lost 0.56 mm
-   of its 1.77 mm of wire. So the repair, detailed placement or antenna
-   edits break wires that the ECO keeps. Our guess is cells that detailed
-   placement moves or flips without their nets being stripped (the ECO
-   compares location and master, not orientation). This is the next thing
-   to test.
+   of its 1.77 mm of wire. The probes had not extracted, and the ECO had:
+   extract_parasitics drops the router's patches from the wires it reads,
+   and the ECO routed the database it had extracted. The extraction now
+   runs in a session of its own (flow/extract.tcl), and the ECO writes its
+   database before it extracts again. With that, the same reroute stood at
+   3,607 violations at 40% of its first iteration.
 
 Run 8 was therefore finished without the ECO, so the sign-off below judges
 the routed database as the router left it.

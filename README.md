@@ -125,10 +125,12 @@ Open, in the order they come:
   after extraction. Its repair step works (estimated setup +0.029 ns, hold
   +0.031 ns), but the incremental detailed route first stopped on wires it
   could not read back (DRT-1010, now avoided) and then started from 224,629
-  violations at 30% of its first iteration, with or without the fillers in
-  place. Until it works, setup (-1.590 ns, 371 endpoints), hold (-0.245 ns
-  at slow, -0.036 ns at fast), slew, capacitance and one antenna net fail
-  (runs/run8.rst).
+  violations at 30% of its first iteration, because the extraction in the
+  same session had dropped the router's patches. With the extraction in a
+  session of its own the reroute starts near 3,600 violations, and the
+  first whole ECO run is next. Until it lands, setup (-1.590 ns, 371
+  endpoints), hold (-0.245 ns at slow, -0.036 ns at fast), slew,
+  capacitance and one antenna net fail (runs/run8.rst).
 - Gated core_clk subtrees lag after routing: core_clk's latest register is
   at 3.800 ns (skew 1.150 ns) behind u_core/u_checker1/u_record_gate, 170
   clock pins break the 150 ps slew at typical corner, and one gated root
