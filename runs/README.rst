@@ -103,7 +103,7 @@ on, clocks are propagated through the built tree.
      - -176.7 (371 endpoints)
      - -0.245 at slow, -0.036 at fast; transmit outputs -0.152
      - 0
-     - none from the router; drc: Metal2 density (M2.j, M2Fil.h), 1,023 Pad.fR markers at the bond pads (not counted), two extra decks unfinished
+     - none from the router; drc: Metal2 density only (M2.j, M2Fil.h), besides 1,023 Pad.fR markers at the bond pads that are not counted
      - 2,278,260 um2 of cells and macros over the core, 53.7%
      - run8.rst
 

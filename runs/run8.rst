@@ -134,7 +134,14 @@ Sign-off
 --------
 
 ``signoff run signoff/baddeck_pg.toml -D stage=r8 --record -j 8`` on
-build/flow/r8.odb and r8.gds.
+build/flow/r8.odb and r8.gds ended in 3 h 30 min with::
+
+  SIGNOFF FAIL baddeck_pg (not signed off): 23 passed; failed: routing, antenna, drc, slack, clocks, electrical
+
+The pending rows were written while it ran, so none of its misses counted
+as listed. It wrote 18 figures to runs/signoff.csv, among them
+setup_slack_ns -1.590, hold_slack_ns -0.245, power_mw 69.4 and
+wire_length_um 4.597e6.
 
 .. list-table:: Checks of the sign-off run on run 8
    :header-rows: 1
@@ -165,8 +172,8 @@ build/flow/r8.odb and r8.gds.
      - fails on Metal2 density: M2.j (1 marker, global) and M2Fil.h (5
        windows). Front-end, wells and back-end decks find only 1,023 Pad.fR
        markers where the bond pads meet the IO cells (noted, not counted).
-       Extra decks 1, 2, 3 and 5 are clean; 0 and 4 were still running when
-       this was written. The density deck alone took 6,597 s.
+       The six extra decks are clean. drc took 12,345 s, the density deck
+       alone 6,597 s.
 
 Every failed item is listed in signoff/pending with its figure and cause.
 

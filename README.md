@@ -45,7 +45,7 @@ runs/run8.rst holds the record, and runs/signoff.csv the figures that
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 8, `scripts/scan_shift_sim.sh` |
 | routing | Metal1 to Metal5 for signals | no router violation; no signal wire above Metal5, but `routing` fails because the 67 signal ports sit on their bond pads' TopMetal2; one antenna net left (ratio 454.65 against 200), which the strict antenna deck also finds (458.5); no SRAM net over 220 | run 8, `signoff` routing, antenna; `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | `ir` passes | run 8, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC fails on Metal2 density: M2.j (34.8% over the chip against 35%) and M2Fil.h (five 800 um windows under 25%). The front-end, well and back-end decks find nothing else but 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; two of the six extra decks had not finished when this was written | run 8, `signoff` drc, lvs |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC fails on Metal2 density: M2.j (34.8% over the chip against 35%) and M2Fil.h (five 800 um windows under 25%). The front-end, well and back-end decks find nothing else but 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra decks are clean (drc took 3 h 26 min) | run 8, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 8, `signoff` |
 | gate-level bench | pass on both netlists | pass | run 8, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, in CI |
@@ -98,9 +98,10 @@ rumur.
 
 The design is not signed off. Run 8 is the first routed layout and GDS of
 the full chip, and `signoff run` has judged it in both modes at the slow,
-typical and fast corners. Every check but drc had reported when this was
-written, and slack, electrical, clocks, antenna, routing and (on Metal2
-density) drc fail. Every miss
+typical and fast corners. The run ended SIGNOFF FAIL with 23 checks passed
+and slack, electrical, clocks, antenna, routing and drc (Metal2 density)
+failed. The pending rows were written while it ran, so it judged none of
+its misses as listed. Every miss
 is listed in
 signoff/pending with its figure and cause. The figures above and in runs/
 come from main at the commit that added runs/run8.rst and later commits that
@@ -142,9 +143,8 @@ Open, in the order they come:
 - Metal2 density is short after fill: 34.8% over the chip against 35%, and
   21.0% in the worst 800 um window against 25% (DRC rules M2.j and
   M2Fil.h).
-- DRC: the density deck took 110 minutes and fails only on Metal2 (M2.j
-  and M2Fil.h, see above). Two of the six extra decks were still running
-  when this was written, so drc has no final verdict in run 8's record.
+- DRC fails only on Metal2 density (M2.j and M2Fil.h, see above). The
+  drc check takes 3 h 26 min on this die, the density deck alone 110 min.
 - `routing` fails on top_layer because the 67 signal ports sit on their bond
   pads' TopMetal2. No signal wire is above Metal5. The locked limit counts
   ports and so misstates the requirement for a chip with its own pad ring
