@@ -92,8 +92,17 @@ appeared here. The ECO was meant to catch them, and it failed three ways:
    extract_parasitics drops the router's patches from the wires it reads,
    and the ECO routed the database it had extracted. The extraction now
    runs in a session of its own (flow/extract.tcl), and the ECO writes its
-   database before it extracts again. With that, the same reroute stood at
-   3,607 violations at 40% of its first iteration.
+   database before it extracts again. With that, the same reroute ended its
+   first iteration at 14,837 violations.
+4. It then stopped in its second iteration on DRT-1231, a pin without an
+   access point on a cell that the ECO had not changed::
+
+     [ERROR DRT-1231] Pin u_core/u_sequencer1/_2910_/A1 does not have access point
+
+   A try that also stripped the nets of every cell within 2 um of a changed
+   one (5,793 nets) stopped on the same pin, so it was not kept. The next
+   step is to find what took the pin's access (a diode or buffer placed
+   beside it is the likely case) and to strip or move that.
 
 Run 8 was therefore finished without the ECO, so the sign-off below judges
 the routed database as the router left it.

@@ -128,8 +128,10 @@ Open, in the order they come:
   could not read back (DRT-1010, now avoided) and then started from 224,629
   violations at 30% of its first iteration, because the extraction in the
   same session had dropped the router's patches. With the extraction in a
-  session of its own the reroute starts near 3,600 violations, and the
-  first whole ECO run is next. Until it lands, setup (-1.590 ns, 371
+  session of its own the reroute ended its first iteration at 14,837
+  violations, then stopped on a pin without an access point (DRT-1231 at
+  u_core/u_sequencer1/_2910_/A1), which is the next thing to clear. Until
+  the ECO runs through, setup (-1.590 ns, 371
   endpoints), hold (-0.245 ns at slow, -0.036 ns at fast), slew,
   capacitance and one antenna net fail (runs/run8.rst).
 - Gated core_clk subtrees lag after routing: core_clk's latest register is
