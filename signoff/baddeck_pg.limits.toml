@@ -11,8 +11,9 @@ cells = 44000
 [limits]
 ir_drop_pct = 3
 
-[routing]
-top_layer = "Metal5"
+# Signal routing stays on Metal1 to Metal5. routing.top_layer is not set, because
+# the check counts ports, and this chip's signal ports are its bond pads on
+# TopMetal2. The project's own check measures signal wires above Metal5.
 
 [decks]
 density = true
@@ -95,3 +96,10 @@ min = 100
 [[goal]]
 figure = "bench_rx_beat_pct"
 min = 100
+
+# Outline fixed at RTL freeze: a 2,056.8 um square core at 53% utilization,
+# with the core ring, IO cells, bond pads and seal ring around it, gives a
+# 2,818 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 7942000
