@@ -91,6 +91,8 @@ measure:
 	done; \
 	MEASURE_DB=$(MEASURE_DB) openroad -no_init -exit scripts/measure/core_shape.tcl > $(MEASURE_OUT)/core_shape.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/core_shape.log; \
+	MEASURE_DB=$(MEASURE_DB) openroad -no_init -exit scripts/measure/signal_layers.tcl > $(MEASURE_OUT)/signal_layers.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/signal_layers.log; \
 	scripts/scan_shift_sim.sh $(MEASURE_DB) || status=1; \
 	scripts/measure/reset_x_sim.sh build/flow/results/ihp-sg13g2/baddeck_pg/base/6_final.v || status=1; \
 	THREADS=4 scripts/measure/strict_antenna.sh $(MEASURE_GDS) baddeck_pg $(MEASURE_OUT)/antenna || status=1; \
