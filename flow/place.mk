@@ -19,3 +19,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Design repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/test_pins_free.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/test_pins_held.tcl
+
+# Wire RC of the estimates, from extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
