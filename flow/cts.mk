@@ -18,3 +18,6 @@ export CTS_TREE_DB = 4_1_cts.odb
 # Repair margins
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
+
+# Clock gates are moved to their registers before the tree is built.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_gates.tcl

@@ -23,53 +23,195 @@ proc core_clk_window {} {
 }
 
 # Transmit lane branches
-# The tree builder hangs clock gates on a tree of their own, which reaches the
-# forwarded-clock gate about a nanosecond before the launch registers. Each
-# lane's gate is moved onto the leaf net that clocks the fewest of its launch
-# registers, so that data and forwarded clock leave the same buffer.
+# The tree builder hangs clock gates on a tree of their own, and spreads a
+# lane's nine launch registers over leaves that part high in the vclk tree.
+# In run 8 they hung from five leaves, so the bits reached the pins up to
+# 0.17 ns apart and each pin's unshared clock path took up to 0.06 ns of OCV
+# out of a window that the pads' OCV and edge rates leave 0.26 ns of. Each
+# lane gets a branch of its own instead: the registers and the
+# forwarded-clock gate are split by position into two groups of five, each
+# behind a leaf buffer hung from the net above a launch register's leaf, so
+# that every pin and the clock part at the same buffer output and arrive at
+# the depth of the other vclk registers.
 set block [ord::get_db_block]
 foreach lane {0 1} {
   set gate [$block findInst u_core/u_tx_lane${lane}/u_forward_gate/u_cell]
-  set leaf_sinks {}
+  set sinks {}
   foreach pad [$block getInsts] {
     if {![string match "u_pad_tx${lane}_data_*" [$pad getName]] && [$pad getName] ne "u_pad_tx${lane}_strobe"} continue
     set launch [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
     while {[$launch findITerm CLK] eq "NULL"} {
       set launch [[[[$launch findITerm A] getNet] getFirstOutput] getInst]
     }
-    set leaf [[$launch findITerm CLK] getNet]
-    dict set leaf_sinks [$leaf getName] [llength [$leaf getITerms]]
+    lappend sinks $launch
   }
-  set chosen ""
-  foreach {leaf count} $leaf_sinks {
-    if {$chosen eq "" || $count < [dict get $leaf_sinks $chosen]} {
-      set chosen $leaf
+  lappend sinks $gate
+
+  # The lane's pads run along one die edge
+  set positions {}
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [[$sink findITerm CLK] getAvgXY] found x y
+    lappend positions [list $sink $x $y]
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x > $span_y ? 1 : 2}]
+  set positions [lsort -integer -index $axis $positions]
+
+  # The parent is that of the middle register's leaf, so that the lane keeps
+  # the depth of the other vclk registers. The gate's own leaf sits near the
+  # root.
+  set gate_leaf [[$gate findITerm CLK] getNet]
+  set middle_sink [lindex $positions [expr {[llength $positions] / 2}] 0]
+  if {$middle_sink eq $gate} {
+    set middle_sink [lindex $positions [expr {[llength $positions] / 2 - 1}] 0]
+  }
+  set middle_leaf [[$middle_sink findITerm CLK] getNet]
+  set parent [[[[$middle_leaf getFirstOutput] getInst] findITerm A] getNet]
+  set old_leaves {}
+  foreach sink $sinks {
+    dict set old_leaves [[[$sink findITerm CLK] getNet] getName] 1
+  }
+  set half [expr {([llength $positions] + 1) / 2}]
+  foreach group [list [lrange $positions 0 [expr {$half - 1}]] [lrange $positions $half end]] side {0 1} {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry sink x y
+      set pin [get_pins [$sink getName]/CLK]
+      disconnect_pin [get_nets -of_objects $pin] $pin
+      connect_pin [get_nets [$gate_leaf getName]] $pin
+      lappend pins $pin
+      incr sum_x $x
+      incr sum_y $y
     }
+    estimate_parasitics -placement
+    set name "tx${lane}_launch_leaf_$side"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] \
+      -buffer_name $name -net_name ${name}_net
+    set input [get_pins $name/A]
+    disconnect_pin [get_nets -of_objects $input] $input
+    connect_pin [get_nets [$parent getName]] $input
+    estimate_parasitics -placement
   }
-  if {[dict get $leaf_sinks $chosen] > 8} {
-    utl::warn FLW 11 "tx lane $lane: leaf net $chosen already has [dict get $leaf_sinks $chosen] pins"
+  # A lane root at the middle of the lane feeds both leaves, so that the
+  # parent's wire to each leaf is shared too.
+  set name "tx${lane}_launch_root"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "tx${lane}_launch_leaf_0/A tx${lane}_launch_leaf_1/A"] \
+    -location [list [ord::dbu_to_microns [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]] \
+      [ord::dbu_to_microns [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]] \
+    -buffer_name $name -net_name ${name}_net
+  estimate_parasitics -placement
+  puts "tx lane $lane: [expr {[llength $sinks] - 1}] launch registers and the gate on two leaves under [$parent getName]"
+
+  # Leaf buffers left without loads
+  foreach name [dict keys $old_leaves] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    puts "tx lane $lane: [$driver getName] has no loads left and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
-  set gate_clock [$gate findITerm CLK]
-  puts "tx lane $lane: launch leaf nets $leaf_sinks, gate moves from [[$gate_clock getNet] getName] to $chosen"
-  set gate_pin [get_pins [$gate getName]/CLK]
-  disconnect_pin [get_nets -of_objects $gate_pin] $gate_pin
-  connect_pin [get_nets $chosen] $gate_pin
   estimate_parasitics -placement
 
-  # Measured with one corner loaded, the window then still leans to the data
-  # side: at slow corner setup slack -0.27 ns against hold slack +0.32 ns,
-  # since the launch register's clock-to-output (0.59 ns) outweighs the gate
-  # and inverter. Three small buffers between the gate and the inverter move
-  # the clock edge about 0.29 ns later, to the middle of the window.
+  # The forwarded clock needs about 0.23 ns between the gate and the
+  # inverter to sit in the middle of the window at slow corner. Three 0.1 ns
+  # buffers there left setup slack 0.146 ns above hold slack on placement
+  # estimates, so one delay cell of that size takes their place.
   set gate_output [get_pins [$gate getName]/GCLK]
   set inverter_input [get_pins -of_objects [get_nets -of_objects $gate_output] -filter "direction == input"]
-  foreach stage {0 1 2} {
-    set name "tx${lane}_clock_delay_$stage"
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $inverter_input \
-      -buffer_name $name -net_name ${name}_net
-  }
+  set name "tx${lane}_clock_delay"
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $inverter_input \
+    -buffer_name $name -net_name ${name}_net
   estimate_parasitics -placement
 }
+estimate_parasitics -placement
+
+# Clock nets over the fanout limit
+# The tree builder can leave one root buffer under a gated net with more
+# clusters than the kit's fanout limit of 8 (16 in run 8). Such a net's loads
+# are split by position into groups of at most 8, each behind a buffer of its
+# own, and the balancing below evens out the extra stage.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+  }
+  set count [llength $loads]
+  if {$count <= 8} continue
+  set groups [expr {($count + 7) / 8}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 0 $loads]
+  puts "clock net [$net getName]: $count loads split into $groups groups"
+  for {set start 0} {$start < $count} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y inst pin
+      lappend pins [get_pins [$inst getName]/$pin]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "clock_split_[incr split_count]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+puts "clock nets split: $split_count buffers added"
+
+# Gated root buffers beside their gates
+# The tree builder puts a gated tree's root buffer at the middle of its
+# registers, which can be far from the gate (281 um for
+# u_core/u_checker1/u_record_gate), and the kit's only clock gate with a test
+# enable is a size 1 cell. Each root buffer more than 20 um away is moved next
+# to its gate, so that the gate drives a short net and the buffer the long
+# one.
+set moved_roots 0
+set longest 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set gate_output [$inst findITerm GCLK]
+  set gated [$gate_output getNet]
+  if {$gated eq "NULL"} continue
+  lassign [$gate_output getAvgXY] found gate_x gate_y
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set length [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set longest [expr {max($longest, $length)}]
+    if {$length < [ord::microns_to_dbu 20] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+    if {[$load getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] location_x location_y
+    $load setLocation [expr {$location_x + [[$inst getMaster] getWidth]}] $location_y
+    incr moved_roots
+  }
+}
+puts [format "gated root buffers: %d moved beside their gates, longest gate to load %.1f um before" \
+  $moved_roots [ord::dbu_to_microns $longest]]
+detailed_placement
 estimate_parasitics -placement
 
 # core_clk balancing
@@ -83,8 +225,9 @@ estimate_parasitics -placement
 set balance_window 0.45
 set balance_cells {
   {sg13g2_dlygate4sd3_1 0.70}
-  {sg13g2_dlygate4sd1_1 0.28}
-  {sg13g2_buf_2 0.08}
+  {sg13g2_dlygate4sd1_1 0.23}
+  {sg13g2_buf_2 0.14}
+  {sg13g2_buf_1 0.10}
 }
 
 proc clock_input {inst} {
@@ -105,7 +248,10 @@ for {set round 0} {$round < 8} {incr round} {
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     dict set arrivals [get_full_name $pin] $arrival
-    set latest [expr {max($latest, $arrival)}]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
   }
   set floor [expr {$latest - $balance_window}]
 
@@ -189,7 +335,7 @@ for {set round 0} {$round < 8} {incr round} {
     dict set done $name 1
     incr inserted
   }
-  puts [format "core_clk balancing round %d: latest %.3f ns, %d delay cells added" $round $latest $inserted]
+  puts [format "core_clk balancing round %d: latest %.3f ns at %s, %d delay cells added" $round $latest $latest_pin $inserted]
   if {$inserted == 0} break
   estimate_parasitics -placement
 }
@@ -251,6 +397,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# Buffering follows the wire length too, so that no weak cell drives a long
+# net (run 8: an o21ai_1 into a clock gate enable 480 um away). Done here on
+# placement estimates, since at global route each buffer costs an
+# incremental route and the pass took hours.
+repair_design -verbose -max_wire_length 200 -slew_margin 10 -cap_margin 10
 repair_timing_helper
 detailed_placement
 check_placement -verbose

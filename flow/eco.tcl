@@ -43,7 +43,24 @@ if {$repair_timing} {
   repair_design -verbose
   repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
 }
+
+# Only new and resized cells move. Cells that detailed_placement shifted
+# aside in earlier attempts kept wires that no longer reached their pins, and
+# the router stopped on them (DRT-1231).
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+  dict set held $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach {name status} $held {
+  [$block findInst $name] setPlacementStatus $status
+}
 global_route -end_incremental
 
 # The router's last antenna round can leave a net over its ratio.
@@ -76,11 +93,20 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
+
+# Routing of the touched nets, then antenna rounds as in the main route
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+  set antennas [check_antennas]
+  puts "eco: antenna round $round, $antennas nets"
+  if {$antennas == 0} break
+  repair_antennas
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
-
-# Routing of the touched nets
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # The database is written before extraction, which drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb

@@ -19,7 +19,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_RTL) flow/config.mk flow/synth.mk $(FLOW_SDC)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.sdc \
   flow/floorplan.mk flow/keep.tcl flow/outline.tcl flow/ring.tcl flow/pads.tcl flow/tracks.tcl \
   flow/scan.tcl flow/macros.tcl flow/pin_cells.tcl flow/rows.tcl flow/pdn.tcl
-FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/scan_stitch.tcl
+FLOW_PLACE_INPUTS = $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/parasitics.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan place resize timing place-pictures flow-clean flow-force
 
@@ -96,7 +96,7 @@ eco: $(FLOW_WORK)/eco.done
 finish: $(FLOW_WORK)/finish.done
 gds: $(FLOW_WORK)/gds.done
 
-FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/cts_post.tcl flow/cts_finish.tcl $(FLOW_SDC)
+FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/clock_gates.tcl flow/cts_post.tcl flow/cts_finish.tcl $(FLOW_SDC)
 $(eval $(call flow_hash,cts,$(FLOW_WORK)/resize.done,$$(FLOW_CTS_INPUTS)))
 
 # The clock tree starts from the database repaired after placement.
@@ -107,12 +107,20 @@ $(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.hash
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
 	touch $@
 
-FLOW_GRT_INPUTS = $(FLOW_WORK)/cts.odb flow/route.mk flow/fastroute.tcl flow/macro_antenna.tcl
+FLOW_GRT_INPUTS = $(FLOW_WORK)/cts.odb flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/macro_antenna.tcl \
+  flow/grt_gate.tcl
 $(eval $(call flow_hash,grt,$(FLOW_WORK)/cts.done,$$(FLOW_GRT_INPUTS)))
+
+# Detailed routing waits for a global route that passes its gate
+# (flow/grt_gate.tcl). GRT_GATE=0 lets a failed gate through, for a run
+# whose record says so.
+GRT_GATE ?= 1
 
 $(FLOW_WORK)/grt.done: $(FLOW_WORK)/grt.hash
 	$(FLOW_BACKEND) do-5_1_grt
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt.odb
+	cp $(FLOW_WORK)/reports/ihp-sg13g2/baddeck_pg/base/grt_gate.rpt $(FLOW_WORK)/grt_gate.rpt
+	grep -q "^grt gate: PASS" $(FLOW_WORK)/grt_gate.rpt || [ "$(GRT_GATE)" = 0 ]
 	touch $@
 
 FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/route.mk

@@ -86,7 +86,7 @@ if {$edit ne "none"} {
 
 # Parasitics
 if {$spef eq "none"} {
-  source [existing [setting FLOW_HOME]/platforms/ihp-sg13g2/setRC.tcl]
+  source [existing $project/flow/parasitics.tcl]
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 } else {

@@ -75,10 +75,10 @@ Other targets:
 | `make model-test` | the reference model's tests (`model/baddeck_model.py`) |
 | `make model` | the Murphi models of the tag protocol (needs the Debian package rumur; outside CI) |
 | `make synth floorplan place` | the flow through global placement, in `build/flow/` |
-| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global and detailed routing, the timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged), finishing and the filled GDS |
+| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged), finishing and the filled GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` with `--record`, then `make measure` (takes hours; outside CI) |
-| `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS` and `SIGNOFF_OUT` choose another stage) |
+| `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, signal and clock wiring on Metal5 and below (`scripts/measure/signal_layers.tcl`, bond-pad ports aside), the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS` and `SIGNOFF_OUT` choose another stage) |
 | `make timing` | a slow-corner timing report of the placement after repair |
 | `make place-pictures` | layout and density pictures of the placed design |
 
