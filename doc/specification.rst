@@ -673,28 +673,45 @@ Clock trees
 
 core_clk feeds about 10,300 registers and eleven SRAM clock pins (nine
 SRAMs, two of them with two ports) spread over the die, and its insertion
-window is a floor as well as a ceiling. The tree is built in four steps
-(flow/cts.mk and flow/cts_post.tcl):
+window is a floor as well as a ceiling. The tree is built in these steps
+(flow/clock_gates.tcl, flow/cts.mk, flow/cts_post.tcl and
+flow/clock_fanout.tcl):
 
-1. Clock tree synthesis builds every tree with leaf clusters of 8 sinks (the
+1. Before the tree, every clock gate is moved to the register nearest the
+   median of the registers it gates. The placer had put the gates near their
+   enable logic, up to 285 um from their registers.
+2. Clock tree synthesis builds every tree with leaf clusters of 8 sinks (the
    kit's fanout limit), 100 um cluster diameter and trunk buffers every
    200 um. At 100 um the tree was 16 levels deep and reached 3.69 ns.
-2. The tree builder balances each gated subtree on its own, and the SRAMs
-   on a tree of their own, so after it core_clk spreads over about 1 ns
-   (2.04 to 3.29 ns). A balancing pass then walks the tree from the root and
-   puts a delay cell (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1 or
-   sg13g2_buf_2) ahead of the highest clock gate, buffer or SRAM clock pin
+3. Each transmit lane's nine launch registers and its forwarded-clock gate
+   get a branch of their own (see Transmit lanes).
+4. Any clock net left with more than 8 loads is split by position behind
+   buffers of its own, and every gated tree's root buffer more than 20 um
+   from its gate is moved beside the gate, since the gate (sg13g2_slgcp_1)
+   is a size 1 cell.
+5. The tree builder balances each gated subtree on its own, and the SRAMs
+   on a tree of their own, so after it core_clk spreads over about 1 ns. A
+   balancing pass then walks the tree from the root and puts a delay cell
+   (sg13g2_dlygate4sd3_1, sg13g2_dlygate4sd1_1, sg13g2_buf_2 or
+   sg13g2_buf_1) ahead of the highest clock gate, buffer or SRAM clock pin
    whose whole subtree is early, until every pin is within 0.45 ns of the
-   latest one.
-3. Delay cells go between the core_clk pad and the tree's root until the
+   latest one. The cells' delays in that pass are their measured ones at
+   slow corner (0.23 ns for sg13g2_dlygate4sd1_1, 0.14 ns for
+   sg13g2_buf_2).
+6. Delay cells go between the core_clk pad and the tree's root until the
    middle of the window is within 0.15 ns of 3.0 ns. After balancing the
    window already sits there, so the count can be zero.
-4. Each transmit lane's forwarded-clock gate is moved onto a leaf net that
-   clocks its launch registers, and three sg13g2_buf_2 between the gate and
-   its inverter centre the window (see Transmit lanes).
 
 Only then are the constraints read again and timing repaired, so that port
-budgets count from the built tree.
+budgets count from the built tree. Repair first buffers every net longer
+than 200 um, so that no weak cell drives a long wire, with the test pins'
+case analysis lifted so that the scan enable and test mode trees are
+buffered too. The estimates use wire capacitance fitted to extraction
+(flow/parasitics.tcl, runs/run9.rst). After global routing, SRAM outputs
+with a load beyond 60 um get a buffer at the pin, timing is repaired twice
+on global-route parasitics, and detailed routing starts only when that
+estimate meets setup and hold at both corners with no slew, capacitance or
+fanout miss (flow/grt_gate.tcl).
 
 .. list-table:: Clock trees after clock tree synthesis (placement parasitics, no derate)
    :header-rows: 1

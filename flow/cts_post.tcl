@@ -142,44 +142,7 @@ foreach lane {0 1} {
 }
 estimate_parasitics -placement
 
-# Clock nets over the fanout limit
-# The tree builder can leave one root buffer under a gated net with more
-# clusters than the kit's fanout limit of 8 (16 in run 8). Such a net's loads
-# are split by position into groups of at most 8, each behind a buffer of its
-# own, and the balancing below evens out the extra stage.
-set split_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
-  }
-  set count [llength $loads]
-  if {$count <= 8} continue
-  set groups [expr {($count + 7) / 8}]
-  set size [expr {($count + $groups - 1) / $groups}]
-  set loads [lsort -integer -index 0 $loads]
-  puts "clock net [$net getName]: $count loads split into $groups groups"
-  for {set start 0} {$start < $count} {incr start $size} {
-    set group [lrange $loads $start [expr {$start + $size - 1}]]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load x y inst pin
-      lappend pins [get_pins [$inst getName]/$pin]
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set name "clock_split_[incr split_count]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]] \
-      -buffer_name $name -net_name ${name}_net
-  }
-}
-puts "clock nets split: $split_count buffers added"
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # Gated root buffers beside their gates
 # The tree builder puts a gated tree's root buffer at the middle of its
@@ -401,7 +364,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # net (run 8: an o21ai_1 into a clock gate enable 480 um away). Done here on
 # placement estimates, since at global route each buffer costs an
 # incremental route and the pass took hours.
+source $::env(PRE_RESIZE_TCL)
 repair_design -verbose -max_wire_length 200 -slew_margin 10 -cap_margin 10
+source $::env(POST_RESIZE_TCL)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

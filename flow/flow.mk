@@ -96,7 +96,7 @@ eco: $(FLOW_WORK)/eco.done
 finish: $(FLOW_WORK)/finish.done
 gds: $(FLOW_WORK)/gds.done
 
-FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/clock_gates.tcl flow/cts_post.tcl flow/cts_finish.tcl $(FLOW_SDC)
+FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/clock_gates.tcl flow/clock_fanout.tcl flow/cts_post.tcl flow/cts_finish.tcl $(FLOW_SDC)
 $(eval $(call flow_hash,cts,$(FLOW_WORK)/resize.done,$$(FLOW_CTS_INPUTS)))
 
 # The clock tree starts from the database repaired after placement.
@@ -107,8 +107,8 @@ $(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.hash
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/cts.odb
 	touch $@
 
-FLOW_GRT_INPUTS = $(FLOW_WORK)/cts.odb flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/macro_antenna.tcl \
-  flow/grt_gate.tcl
+FLOW_GRT_INPUTS = $(FLOW_WORK)/cts.odb flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/clock_fanout.tcl flow/macro_antenna.tcl \
+  flow/grt_post.tcl flow/grt_gate.tcl flow/test_pins_free.tcl flow/test_pins_held.tcl
 $(eval $(call flow_hash,grt,$(FLOW_WORK)/cts.done,$$(FLOW_GRT_INPUTS)))
 
 # Detailed routing waits for a global route that passes its gate

@@ -1,5 +1,7 @@
 # Before global routing
 
+source [file join [file dirname [info script]] clock_fanout.tcl]
+
 # SRAM output buffers
 # An SRAM output may drive at most 64 fF, and run 8 routed some read data
 # nets to 178 fF through the crowded channels. Every output net with a load
@@ -34,3 +36,15 @@ puts "SRAM outputs: $sram_buffers buffers"
 detailed_placement
 
 source [file join [file dirname [info script]] macro_antenna.tcl]
+
+# Repair after global routing
+# scan_en and test_mode are held by case analysis, so repair_design would pass
+# over their buffer trees, which the clock gates' moves stretched (3.3 ns
+# slew on test_mode in run 9's first global route).
+set ::flow_dir [file dirname [info script]]
+proc ::repair_design_helper {} {
+  puts "Perform buffer insertion and gate resizing..."
+  source [file join $::flow_dir test_pins_free.tcl]
+  log_cmd repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  source [file join $::flow_dir test_pins_held.tcl]
+}

@@ -16,8 +16,12 @@ export CAP_MARGIN = 10
 # SRAM pins have no antenna figures in their abstracts, so their nets are
 # protected by diodes before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_gate.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# Antennas are repaired by the detailed router's rounds only. The global
+# router's estimate put up to nine diodes on single clock nets in run 9's
+# first global route, which broke the fanout limit of 8 there.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Filler cells go in after detailed routing. Placed before it, they left no
 # room for the diodes of the antenna repair that follows the router, and
