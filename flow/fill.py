@@ -34,8 +34,8 @@ for metal, number in METALS.items():
         LAYERS[metal + suffix] = (number, datatype)
 
 # Fill rules
-# Each fill is a grid of boxes, placed first with the large box and then with
-# the smaller ones in what is left. Distances are the kit's filler rules
+# Each fill is a list of box grids, placed first with the large box and then
+# with the smaller ones in what is left. Distances are the kit's filler rules
 # (AFil, GFil, MFil, TM1Fil, TM2Fil), some of them rounded up.
 #
 # The FEOL fill puts a GatPoly box over a smaller Activ box. The kit allows
@@ -43,11 +43,20 @@ for metal, number in METALS.items():
 # two minimum densities cannot both be met from the free area side by side.
 # Its keep-out is the union of the Activ and GatPoly filler rules, and it
 # never enters a cell outline.
+
+
+def grid(width, height, space, across=None, origins=((0.0, 0.0),)):
+    # A grid is placed once per origin. The column pitch can be set apart
+    # from the spacing when it has to follow the routing tracks.
+    return {"size": (width, height), "pitch": (across or width + space, height + space),
+            "space": space, "origins": origins}
+
+
 FILLS = [
     {
         "name": "Activ+GatPoly",
         "shapes": [("GatPoly.filler", 0.0), ("Activ.filler", 0.3)],
-        "boxes": [(4.6, 4.6, 0.8), (2.0, 2.0, 0.8)],
+        "boxes": [grid(4.6, 4.6, 0.8), grid(2.0, 2.0, 0.8)],
         "space": {
             "Activ": 1.1, "Activ.mask": 1.1, "GatPoly": 1.1, "Cont": 1.1, "pSD": 1.1,
             "nSD.block": 1.1, "SalBlock": 1.1, "TRANS": 1.1, "PWell.block": 1.5,
@@ -59,16 +68,45 @@ FILLS = [
     },
 ]
 
+# Metal2 channels
+# Metal2 runs up the chip on 0.48 um tracks from the chip origin
+# (flow/tracks.tcl), so the gap between two 0.2 um wires is a whole number
+# of tracks. With 4 to 7 empty tracks it leaves 1.30 to 2.74 um after the
+# clearance, which is where most of the free Metal2 in the core lies (run 8).
+# Neither the 3 um box nor the 1 um grid fits such a gap, so a strip exactly
+# as wide as the gap is placed at every track phase, the widest first.
+# Wider or off-track wires only leave fill out, since every strip still has
+# to fit the free area.
+TRACK = 0.48
+WIRE = 0.2
+
+
+def channel_strips(clearance, length, space):
+    grids = []
+    for empty in (7, 6, 5, 4):
+        width = round((empty + 1) * TRACK - WIRE - 2 * clearance, 3)
+        phases = math.ceil((width + space) / TRACK)
+        origins = [(round(WIRE / 2 + clearance + phase * TRACK, 3), 0.0) for phase in range(phases)]
+        grids.append(grid(width, length, space, across=phases * TRACK, origins=origins))
+    return grids
+
+
 # Metal1 to Metal3 are crowded in the core, and their 800 um windows there
 # stayed under 25% with 1 um of clearance (run 8). They keep the kit's own
-# 0.42 um (MFil.c), rounded up, and a denser grid.
+# 0.42 um (MFil.c), rounded up, and a denser grid. Metal2 then fills its
+# channels and takes the 1 um box at the filler spacing on four origins.
 for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
     crowded = metal in ("Metal1", "Metal2", "Metal3")
     clearance, pitch = (0.45, 0.6) if crowded else (1.0, 1.2)
+    boxes = [grid(3.0, 3.0, pitch), grid(3.0, 1.0, pitch), grid(1.0, 1.0, pitch)]
+    if metal == "Metal2":
+        quarter = [(0.0, 0.0), (0.725, 0.0), (0.0, 0.725), (0.725, 0.725)]
+        boxes = [grid(3.0, 3.0, pitch), *channel_strips(clearance, 2.0, 0.45),
+                 grid(1.0, 1.0, 0.45, origins=quarter)]
     FILLS.append({
         "name": metal,
         "shapes": [(metal + ".filler", 0.0)],
-        "boxes": [(3.0, 3.0, pitch), (3.0, 1.0, pitch), (1.0, 1.0, pitch)],
+        "boxes": boxes,
         "space": {metal: clearance, metal + ".filler": pitch, "TRANS": 1.0},
         "edges": {},
         "blocks": [metal + ".nofill", metal + ".slit", "NoMetFiller"],
@@ -80,7 +118,7 @@ for metal in ("TopMetal1", "TopMetal2"):
     FILLS.append({
         "name": metal,
         "shapes": [(metal + ".filler", 0.0)],
-        "boxes": [(5.0, 10.0, 3.1), (5.0, 5.0, 3.1)],
+        "boxes": [grid(5.0, 10.0, 3.1), grid(5.0, 5.0, 3.1)],
         "space": {metal: 3.1, metal + ".filler": 3.1, "TRANS": 4.9},
         "edges": {},
         "blocks": [metal + ".nofill", metal + ".slit", "NoMetFiller"],
@@ -211,20 +249,29 @@ def fill_cell(layout, fill, width, height):
 def place_fill(layout, holder, fill, free):
     # Every fill sits on a grid fixed to the chip origin, so the output does
     # not depend on tiling or on the order of the free polygons.
+    #
+    # fill_region hands back as remaining parts only the polygons that took a
+    # box, and drops the rest. A free polygon too small for the first box
+    # would then never see the smaller ones, so each batch of boxes is cut
+    # out of the free area here instead, with its spacing, across polygons.
     dbu = layout.dbu
+    footprint_layer = layout.layer(*LAYERS[fill["shapes"][0][0]])
     count = 0
-    for width, height, space in fill["boxes"]:
+    for boxes in fill["boxes"]:
+        width, height = boxes["size"]
         cell = fill_cell(layout, fill, width, height)
         footprint = db.Box(0, 0, round(width / dbu), round(height / dbu))
-        row = db.Vector(round((width + space) / dbu), 0)
-        column = db.Vector(0, round((height + space) / dbu))
-        margin = db.Vector(round(space / dbu), round(space / dbu))
-        remaining = db.Region()
-        holder.fill_region(free, cell.cell_index(), footprint, row, column, db.Point(0, 0),
-                           remaining, margin, None)
-        count += sum(instance.cell_inst.size() for instance in holder.each_inst()
-                     if instance.cell_index == cell.cell_index())
-        free = remaining
+        row = db.Vector(round(boxes["pitch"][0] / dbu), 0)
+        column = db.Vector(0, round(boxes["pitch"][1] / dbu))
+        for x, y in boxes["origins"]:
+            batch = layout.create_cell(f"{holder.name}_batch")
+            batch.fill_region(free, cell.cell_index(), footprint, row, column,
+                              db.DPoint(x, y).to_itype(dbu), None, db.Vector(), None)
+            count += sum(instance.cell_inst.size() for instance in batch.each_inst())
+            placed = db.Region(batch.begin_shapes_rec(footprint_layer))
+            free -= placed.sized(round(boxes["space"] / dbu))
+            holder.move_instances(batch)
+            layout.delete_cell(batch.cell_index())
     return count
 
 
@@ -337,6 +384,12 @@ def report(title, results, dbu):
             flags.append(f"window at {high[1].p1.to_dtype(dbu)} above maximum")
         print(f"  {name:10s} {result['global'] * 100:6.2f} {low[0] * 100:6.2f} {high[0] * 100:6.2f}  "
               + ", ".join(flags))
+    print("lowest windows by lower left corner, in percent")
+    for name, _, _, _, window_limits in DENSITY:
+        if window_limits:
+            lowest = sorted(results[name]["windows"], key=lambda entry: entry[0])[:5]
+            print(f"  {name:10s} " + ", ".join(
+                f"{value * 100:.2f} at {box.p1.to_dtype(dbu)}" for value, box in lowest))
     sys.stdout.flush()
 
 
