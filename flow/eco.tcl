@@ -97,13 +97,20 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
 
 # Routing of the touched nets, then antenna rounds as in the main route
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# With the router's default number of access points a pin, the reroute
+# stopped on pins of cells that the ECO had not touched (DRT-1231 at
+# u_core/u_sequencer1/_2910_/A1, and at u_core/u_reorder_buffer1/_10830_/Y
+# once the first one's neighbours were stripped), since the wires around
+# them blocked every access point it had. With eight it routed run 8's ECO to
+# no violation.
+set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -min_access_points 8]
+detailed_route {*}$route_args
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   set antennas [check_antennas]
   puts "eco: antenna round $round, $antennas nets"
   if {$antennas == 0} break
   repair_antennas
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  detailed_route {*}$route_args
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
