@@ -309,3 +309,32 @@ with the same 49 figures. The kit's density deck, run alone on run 8's
 layout refilled this way, found no marker (1 h 45 min on four threads). The
 fill step took 770 s against 553 s. Sign-off's drc has not yet judged a
 layout filled this way, so M2.j and M2Fil.h stay in signoff/pending.
+
+ECO stage
+---------
+
+Following the ECO steps that `signoff help closing` gives, the ECO now
+holds every unchanged cell LOCKED through detailed_placement, so only new
+and resized cells move, keeps one site free beside each of them, routes the
+touched nets and then runs the antenna rounds and filler placement. On run
+8's routed database it still stopped on DRT-1231 at
+u_core/u_sequencer1/_2910_/A1, a cell that neither moved nor changed, in the
+second iteration of the reroute. Two probes from the database that the ECO
+writes before routing (the repair done, 3,314 nets stripped) decided it:
+
+.. list-table:: Reroute probes on run 8's ECO database
+   :header-rows: 1
+
+   * - probe
+     - result
+   * - wires of every net within 3 um of _2910_ stripped as well
+     - passed _2910_, then stopped on DRT-1231 at
+       u_core/u_reorder_buffer1/_10830_/Y in the third iteration
+   * - detailed_route -min_access_points 8
+     - no violation after six iterations (14,409, 8,997, 8,903, 112, 29, 0),
+       1 h 27 min on four threads
+
+So the router ran out of access points on pins whose neighbours' wires, kept
+from the first route, covered the few that it computes by default. The ECO
+now asks for eight (flow/eco.tcl). The full ECO stage, with the antenna
+rounds and extraction after, has not yet run to its end.
