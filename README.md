@@ -40,10 +40,10 @@ runs/run8.rst holds the record, and runs/signoff.csv the figures that
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
 | slew, capacitance, fanout | Liberty limits | fails: 150 pins over slew and 35 over capacitance at slow, one clock buffer at fanout 16 | run 8, `signoff` electrical |
-| floorplan | square core at 53% | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die, 53.7% | run 8, `scripts/measure/core_shape.tcl` |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 53.7% | run 8, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north) | run 6 |
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 8, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal wire above Metal5, but `routing` fails because the 67 signal ports sit on their bond pads' TopMetal2; one antenna net left (ratio 454.65 against 200), which the strict antenna deck also finds (458.5); no SRAM net over 220 | run 8, `signoff` routing, antenna; `scripts/measure/strict_antenna.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal wire or via above Metal5 on 64,987 signal nets (the bond pads' own ports aside); `routing` failed on run 8 only on the port count that the locked limits have since dropped; one antenna net left (ratio 454.65 against 200), which the strict antenna deck also finds (458.5); no SRAM net over 220 | run 8, `signoff` routing, antenna; `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | `ir` passes | run 8, `signoff` ir |
 | GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC fails on Metal2 density: M2.j (34.8% over the chip against 35%) and M2Fil.h (five 800 um windows under 25%). The front-end, well and back-end decks find nothing else but 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra decks are clean (drc took 3 h 26 min) | run 8, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 8, `signoff` |
@@ -120,41 +120,46 @@ function and logic checks pass (design, bench, coverage, mutants, size,
 structure, crossings, equiv, rtl, gatesim), as do placement, macros, grid,
 power, ir, lvs, parasitics, corners, constrained, exceptions and sdc.
 
+Run 9 (runs/run9.rst) takes the same RTL through the flow again with the
+causes of run 8's misses addressed before routing: wire RC fitted to run 8's
+extraction, clock gates placed at their registers and their root buffers
+beside them, clock nets split at the fanout limit, a branch of its own for
+each transmit lane, buffering of long nets after the tree, SRAM output
+buffers, two repairs after global routing and a timing gate before detailed
+routing, and five antenna rounds. Its global route met hold (+0.080 ns) and
+missed setup by 2 ps on one endpoint and the clock slew of one SRAM clock
+pin (0.45 against 0.38 ns). The figures above are still run 8's until run
+9's routed layout is judged.
+
 Open, in the order they come:
 
-- The ECO stage (flow/eco.tcl) did not converge on run 8, so no repair ran
-  after extraction. Its repair step works (estimated setup +0.029 ns, hold
-  +0.031 ns), but the incremental detailed route first stopped on wires it
-  could not read back (DRT-1010, now avoided) and then started from 224,629
-  violations at 30% of its first iteration, because the extraction in the
-  same session had dropped the router's patches. With the extraction in a
-  session of its own the reroute ended its first iteration at 14,837
-  violations, then stopped on a pin without an access point (DRT-1231 at
-  u_core/u_sequencer1/_2910_/A1), which is the next thing to clear. Until
-  the ECO runs through, setup (-1.590 ns, 371
-  endpoints), hold (-0.245 ns at slow, -0.036 ns at fast), slew,
-  capacitance and one antenna net fail (runs/run8.rst).
-- Gated core_clk subtrees lag after routing: core_clk's latest register is
-  at 3.800 ns (skew 1.150 ns) behind u_core/u_checker1/u_record_gate, 170
-  clock pins break the 150 ps slew at typical corner, and one gated root
-  buffer drives 16.
-- The transmit windows fail at the slow corner on all 18 pins, by up to
-  0.152 ns (signoff/pending, tx_window_slow). Setup and hold of each pin
-  cannot both be met with 5% OCV on the two 4 ns pads and their rise and
-  fall difference. The fast corner passes.
-- Metal2 density is short after fill: 34.8% over the chip against 35%, and
-  21.0% in the worst 800 um window against 25% (DRC rules M2.j and
-  M2Fil.h).
-- DRC fails only on Metal2 density (M2.j and M2Fil.h, see above). The
-  drc check takes 3 h 26 min on this die, the density deck alone 110 min.
-- `routing` fails on top_layer because the 67 signal ports sit on their bond
-  pads' TopMetal2. No signal wire is above Metal5. The locked limit counts
-  ports and so misstates the requirement for a chip with its own pad ring
-  (signoff/pending).
-- Detailed routing takes 2 h 35 min on 12 threads, with 86% of the wire on
-  Metal2 and Metal3.
-- The chip has 39,835 cells against the planned 33,000 (sign-off ceiling
-  66,000).
+- The ECO stage (flow/eco.tcl) now holds unchanged cells in place and asks
+  the router for eight access points a pin. Its reroute then took run 8's
+  ECO to no violation, where DRT-1231 on untouched pins had stopped it. The
+  whole stage, with its antenna rounds and extraction after, has not yet
+  run to its end on a routed database from make.
+- Setup, hold, slew, capacitance, the clock slew at typical corner and the
+  core_clk insertion and skew failed on run 8's layout (runs/run8.rst). Run
+  9 aims at each of them before routing; its routed figures are not in yet.
+- The transmit windows fail at the slow corner (signoff/pending,
+  tx_window_slow). The pads' OCV takes 0.795 ns and their rise and fall
+  difference 0.247 ns of the 1.4 ns window, which leaves 0.255 ns for
+  everything on the chip. The third attempt (a branch of its own for each
+  lane) gives the five pins that share the forwarded-clock gate's leaf
+  0.04 ns in hand at global route, but the other five of each lane still
+  miss by about 0.04 ns, since the fanout limit of 8 keeps all nine
+  registers and the gate off one leaf.
+- Metal2 density: the fill step now reaches 38.32% over the chip and 28.69%
+  in the worst window on run 8's layout, and the kit's density deck finds no
+  marker there, but sign-off's drc has not yet judged a layout filled this
+  way (M2.j, M2Fil.h in signoff/pending). The drc check takes 3 h 26 min on
+  this die.
+- Detailed routing takes over 2.5 h on 12 threads, with 86% of the wire on
+  Metal2 and Metal3. Global routing finds no congestion, so it keeps nets on
+  the lowest layers; a resistance-aware layer assignment is the next step.
+- The chip has 39,835 cells in the synthesised netlist against the planned
+  33,000 (sign-off ceiling 66,000), and about 62,000 placed cells with the
+  repair buffers, diodes and taps.
 - Two mutants survive, the lost resets of sequencer0.slot_write and
   reorder_buffer0.pick_scan: the register is loaded in the first cycle after
   its reset ends, before anything reads it, so no test at the pins sees the
