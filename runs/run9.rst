@@ -338,3 +338,40 @@ So the router ran out of access points on pins whose neighbours' wires, kept
 from the first route, covered the few that it computes by default. The ECO
 now asks for eight (flow/eco.tcl). The full ECO stage, with the antenna
 rounds and extraction after, has not yet run to its end.
+
+Detailed routing
+----------------
+
+The router reached no violation after 17 iterations (59,067 after the
+first, against 54,003 in run 8), in 2 h 22 min on 12 threads. Two antenna
+rounds followed, with 130 and 4 violations and 213 and 6 diodes, and the
+third check found none, so the five rounds ended at two reroutes. The whole
+step took 2 h 59 min (part of it beside a four-thread ECO probe). The wire
+is 4,721,605 um with 500,351 vias: Metal2 1.85 mm, Metal3 2.23 mm, Metal4
+0.39 mm and Metal5 0.26 mm, so Metal2 and Metal3 still carry 86%.
+
+The ECO stage's extraction of the routed database (flow/extract.tcl, both
+corners loaded, 5% OCV) then read setup at +0.020 ns and hold at +0.021 ns
+with no antenna net, so flow/eco.tcl found nothing to repair (run in a side
+folder on a copy of the routed database). Against the global-route gate's
+figures that is 22 ps better on setup and 59 ps worse on hold.
+
+.. list-table:: Global route against extraction, run 9, both corners loaded
+   :header-rows: 1
+
+   * - figure
+     - global route (after the second repair)
+     - extracted, routed
+     - run 8 extracted
+   * - setup WNS
+     - -0.002 ns
+     - +0.020 ns
+     - -0.965 ns
+   * - hold WNS
+     - +0.080 ns
+     - +0.021 ns
+     - -0.159 ns
+   * - antenna nets
+     - not checked
+     - 0
+     - 1
