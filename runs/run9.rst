@@ -375,3 +375,88 @@ figures that is 22 ps better on setup and 59 ps worse on hold.
      - not checked
      - 0
      - 1
+
+Sign-off and own checks
+-----------------------
+
+The routed database went through finishing and the GDS with ``make gds
+ECO=0`` (the ECO had found nothing to repair), and the fill step gave Metal2
+38.04% over the chip and 28.12% in its worst window. ``signoff run`` then
+ran every check but drc and the RTL-only ones (bench, coverage, mutants,
+which CI runs and which the frozen RTL does not change), with ``--record``,
+into build/signoff/r9. drc takes 3.4 h on this die and was left for a later
+run.
+
+.. list-table:: Sign-off, run 8 against run 9
+   :header-rows: 1
+
+   * - item
+     - run 8
+     - run 9
+   * - setup, slow corner
+     - -1.590 ns, 371 endpoints
+     - -0.039 ns, one endpoint (bank B SRAM read into read_data[27])
+   * - hold, slow, typical and fast corners, both modes
+     - -0.245, -0.101, -0.036 ns
+     - met
+   * - transmit outputs, setup and hold at slow corner
+     - -0.020 and -0.152 ns
+     - -0.028 ns setup on 14 of 28 outputs, hold met
+   * - slew at slow corner
+     - 150 pins
+     - one pin (an SRAM data input, 0.622 against 0.595 ns)
+   * - capacitance at slow corner
+     - 35 pins (SRAM outputs at 178 fF against 64)
+     - one pin (a fanout buffer, 314.5 against 300 fF)
+   * - fanout
+     - one clock buffer at 16
+     - met
+   * - clock slew at typical corner
+     - 170 pins at 322 ps
+     - 161 pins at 313 ps
+   * - antenna
+     - one net at 454.65
+     - met
+   * - stale pending rows
+     -
+     - hold, output hold, fanout and antenna rows failed as having nothing
+       under them, and were removed
+
+.. list-table:: Own checks on run 9, sign-off SPEF, one corner at a time
+   :header-rows: 1
+
+   * - check
+     - slow corner
+     - fast corner
+   * - core_clk insertion and skew
+     - fails: 2.453 to 3.467 ns, skew 1.013 ns
+     - skew 0.478 ns
+   * - vclk, hclk skew
+     - 0.316, 0.100 ns
+     - 0.140, 0.041 ns
+   * - receive capture skew and windows
+     - 0.073 and 0.052 ns; setup +0.084 ns, hold +1.972 ns worst
+     - pass
+   * - transmit windows
+     - fails on 14 of 18 pins, setup -0.001 to -0.028 ns; hold +0.022 to
+       +0.077 ns; setup plus hold +0.001 to +0.072 ns on every pin
+     - pass (offsets -0.298 to +0.592 ns)
+   * - core shape, signal layers, scan shift, four-state reset
+     - pass (1.0002, 56.3%; 73,157 signal nets on Metal5 and below; 8
+       chains, 3,066 shifts; no unknown output)
+     -
+
+The third transmit attempt helped more after routing than the estimates
+showed: setup plus hold slack is positive on every pin, so the lane is no
+longer out of reach, and the remaining misses lean to setup by a few ps on
+the gate's leaf and by up to 28 ps on the other.
+
+core_clk is where the estimates misled. The extracted tree is 0.38 ns
+faster than the global-route estimate at the median register (2.72 against
+3.10 ns) and up to 0.59 ns faster on the host link's branch, so the
+balancing, which worked on estimates, left that branch under the 2.5 ns
+floor, and a few registers behind u_core/u_checker1 late. 98% of the
+registers sit between 2.519 and 3.114 ns. The clock wire values of
+flow/parasitics.tcl carry the platform's clock resistance, which the trunks
+on Metal3 to Metal5 do not have; fitting them to run 9's clock nets and
+balancing on the extracted tree are the next steps.
