@@ -20,30 +20,32 @@ protocol and its models (`tag_protocol.rst`), the design review
 ## Targets and results
 
 Figures come from run 8 (RTL ea99705, frozen; flow of 80c8e34 with
-`ECO=0`), the first routed layout, unless the row names another run. They
-were measured on the routed and filled layout with parasitics extracted by
-the sign-off command, at the slow corner with 5% OCV and the specified
+`ECO=0`) or run 9 (the same RTL; flow of 4a17296, finished with `ECO=0`
+after the ECO found nothing to repair), as each row names. They were
+measured on the routed and filled layout with parasitics extracted by the
+sign-off command, at the slow corner with 5% OCV and the specified
 uncertainty, and hold also at the fast corner, one corner loaded at a time.
-runs/run8.rst holds the record, and runs/signoff.csv the figures that
-`signoff run --record` wrote. The design is not signed off (see Status).
+runs/run8.rst and runs/run9.rst hold the records, and runs/signoff.csv the
+figures that `signoff run --record` wrote. The design is not signed off
+(see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 8, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | fails: -1.590 ns on core_clk, 371 of 23,610 endpoints; met at typical (+0.012) and fast (+0.083) | run 8, `signoff` slack |
-| hold | 50 ps uncertainty | fails: -0.245 ns at slow (10 endpoints), -0.101 at typical, -0.036 at fast (17 endpoints) | run 8, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | fails at slow: 2.650 to 3.800 ns, mean 3.002, skew 1.150 (one gated branch); skew 0.429 at fast | run 8, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.333, hclk 0.086 at slow (0.119, 0.043 at fast) | same |
-| receive capture skew | 0.5 ns per lane | 0.082 and 0.048 ns at slow | same |
-| receive window | 2.5 ns either side | setup +0.093 ns, hold +1.924 ns worst at slow; +0.261, +2.247 at fast | run 8, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.353 to +0.606 ns); slow corner fails on all 18 pins (-0.887 to +0.755 ns) | same |
+| setup, every clock | 8.333, 10, 20 ns | fails: -0.039 ns on one of 23,610 endpoints (an SRAM read into u_core/u_cmd_buffer/u_bank_b/read_data[27]) at slow; run 8 had -1.590 ns on 371 | run 9, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes (run 8: -0.245, -0.101, -0.036 ns) | run 9, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | fails at slow: 2.453 to 3.467 ns, mean 2.732, skew 1.013 (98% of registers within 2.519 to 3.114); skew 0.478 at fast | run 9, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.316, hclk 0.100 at slow (0.140, 0.041 at fast) | same |
+| receive capture skew | 0.5 ns per lane | 0.073 and 0.052 ns at slow | same |
+| receive window | 2.5 ns either side | setup +0.084 ns, hold +1.930 ns worst at slow; +0.257, +2.250 at fast | run 9, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.298 to +0.592 ns); slow corner fails on 14 of 18 pins, all on setup by at most 0.028 ns (offsets -0.714 to +0.769 ns); setup plus hold slack positive on every pin | same |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
-| slew, capacitance, fanout | Liberty limits | fails: 150 pins over slew and 35 over capacitance at slow, one clock buffer at fanout 16 | run 8, `signoff` electrical |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 53.7% | run 8, `scripts/measure/core_shape.tcl` |
+| slew, capacitance, fanout | Liberty limits | fails: one pin over slew (an SRAM data input, 0.622 against 0.595 ns) and one over capacitance (314.5 against 300 fF) at slow; fanout met | run 9, `signoff` electrical |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.3% with the repair buffers | run 9, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north) | run 6 |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 8, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal wire or via above Metal5 on 64,987 signal nets (the bond pads' own ports aside); `routing` failed on run 8 only on the port count that the locked limits have since dropped; one antenna net left (ratio 454.65 against 200), which the strict antenna deck also finds (458.5); no SRAM net over 220 | run 8, `signoff` routing, antenna; `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 9, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 73,157 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65); strict antenna deck on run 9 in the record | run 9, `signoff` routing, antenna; `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | `ir` passes | run 8, `signoff` ir |
 | GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC fails on Metal2 density: M2.j (34.8% over the chip against 35%) and M2Fil.h (five 800 um windows under 25%). The front-end, well and back-end decks find nothing else but 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra decks are clean (drc took 3 h 26 min) | run 8, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 8, `signoff` |
@@ -96,16 +98,17 @@ rumur.
 
 ## Status
 
-The design is not signed off. Run 8 is the first routed layout and GDS of
-the full chip, and `signoff run` has judged it in both modes at the slow,
-typical and fast corners. The run ended SIGNOFF FAIL with 23 checks passed
-and slack, electrical, clocks, antenna, routing and drc (Metal2 density)
-failed. The pending rows were written while it ran, so it judged none of
-its misses as listed. Every miss
-is listed in
-signoff/pending with its figure and cause. The figures above and in runs/
-come from main at the commit that added runs/run8.rst and later commits that
-record its results.
+The design is not signed off. Run 9 (runs/run9.rst) is the second routed
+layout of the frozen RTL, built by make with the causes of run 8's misses
+addressed before routing. The sign-off command judged it in both modes at
+the three corners with every check but drc and the RTL-only ones. Against
+run 8, hold, fanout, antenna and the transmit outputs' hold now pass, setup
+misses by 0.039 ns on one endpoint (was 1.590 ns on 371), and slew and
+capacitance on one pin each (were 150 and 35). The clock slew at typical
+corner (161 pins) and the core_clk skew after extraction (1.013 ns) still
+fail. Every miss is listed in signoff/pending with its figure and cause.
+The figures above come from main at the commits that added runs/run8.rst
+and runs/run9.rst and later commits that record their results.
 
 Closed: the specification and interface documents, the review table, the
 reference model and its tests, the Murphi models of the tag protocol, the
@@ -120,42 +123,32 @@ function and logic checks pass (design, bench, coverage, mutants, size,
 structure, crossings, equiv, rtl, gatesim), as do placement, macros, grid,
 power, ir, lvs, parasitics, corners, constrained, exceptions and sdc.
 
-Run 9 (runs/run9.rst) takes the same RTL through the flow again with the
-causes of run 8's misses addressed before routing: wire RC fitted to run 8's
-extraction, clock gates placed at their registers and their root buffers
-beside them, clock nets split at the fanout limit, a branch of its own for
-each transmit lane, buffering of long nets after the tree, SRAM output
-buffers, two repairs after global routing and a timing gate before detailed
-routing, and five antenna rounds. Its global route met hold (+0.080 ns) and
-missed setup by 2 ps on one endpoint and the clock slew of one SRAM clock
-pin (0.45 against 0.38 ns). The figures above are still run 8's until run
-9's routed layout is judged.
-
 Open, in the order they come:
 
-- The ECO stage (flow/eco.tcl) now holds unchanged cells in place and asks
-  the router for eight access points a pin. Its reroute then took run 8's
-  ECO to no violation, where DRT-1231 on untouched pins had stopped it. The
-  whole stage, with its antenna rounds and extraction after, has not yet
-  run to its end on a routed database from make.
-- Setup, hold, slew, capacitance, the clock slew at typical corner and the
-  core_clk insertion and skew failed on run 8's layout (runs/run8.rst). Run
-  9 aims at each of them before routing; its routed figures are not in yet.
-- The transmit windows fail at the slow corner (signoff/pending,
-  tx_window_slow). The pads' OCV takes 0.795 ns and their rise and fall
-  difference 0.247 ns of the 1.4 ns window, which leaves 0.255 ns for
-  everything on the chip. The third attempt (a branch of its own for each
-  lane) gives the five pins that share the forwarded-clock gate's leaf
-  0.04 ns in hand at global route, but the other five of each lane still
-  miss by about 0.04 ns, since the fanout limit of 8 keeps all nine
-  registers and the gate off one leaf.
-- Metal2 density: the fill step now reaches 38.32% over the chip and 28.69%
-  in the worst window on run 8's layout, and the kit's density deck finds no
-  marker there, but sign-off's drc has not yet judged a layout filled this
-  way (M2.j, M2Fil.h in signoff/pending). The drc check takes 3 h 26 min on
-  this die.
-- Detailed routing takes over 2.5 h on 12 threads, with 86% of the wire on
-  Metal2 and Metal3. Global routing finds no congestion, so it keeps nets on
+- core_clk skew at slow corner is 1.013 ns after extraction (2.453 to
+  3.467 ns): the tree was balanced on estimates that read it 0.38 ns slower
+  than extracted at the median and 0.59 ns slower on the host link's
+  branch. The clock wire values still carry the platform's clock
+  resistance. The clock slew at typical corner fails on 161 pins (313 ps
+  against 150), on leaf nets not yet traced.
+- Setup misses by 0.039 ns on one SRAM read path, slew and capacitance by
+  4 to 5% on one pin each. The ECO (flow/eco.tcl) would repair them but
+  judged the layout with both corners loaded (+0.020 ns) and found nothing
+  to do. It now holds unchanged cells in place and asks the router for
+  eight access points a pin, which took run 8's ECO reroute to no violation
+  where DRT-1231 had stopped it.
+- The transmit windows fail at the slow corner on 14 of 18 pins, all on
+  setup by at most 0.028 ns (signoff/pending, tx_window_slow). The pads'
+  OCV takes 0.795 ns and their rise and fall difference 0.247 ns of the
+  1.4 ns window. With a branch of its own for each lane (the third
+  attempt), setup plus hold slack is positive on every pin, so a later
+  clock edge by a few tens of ps would centre most of them.
+- Metal2 density: the fill step now reaches 38.04% over the chip and
+  28.12% in the worst window on run 9's layout (34.8% and 21.0% on run 8),
+  but sign-off's drc has not yet judged such a layout (M2.j, M2Fil.h in
+  signoff/pending). The drc check takes 3 h 26 min on this die.
+- Detailed routing took 2 h 22 min on 12 threads in run 9, with 86% of
+  the wire on Metal2 and Metal3. Global routing finds no congestion, so it keeps nets on
   the lowest layers; a resistance-aware layer assignment is the next step.
 - The chip has 39,835 cells in the synthesised netlist against the planned
   33,000 (sign-off ceiling 66,000), and about 62,000 placed cells with the
