@@ -421,6 +421,21 @@ run.
      -
      - hold, output hold, fanout and antenna rows failed as having nothing
        under them, and were removed
+   * - routing
+     - failed on top_layer, since dropped from the limits
+     - passes
+   * - lvs, ir, power, grid, macros, placement, equiv, rtl, gatesim,
+       crossings, structure, sdc, constrained, exceptions, corners
+     - pass
+     - pass (lvs 27 of 27)
+
+The run ended SIGNOFF FAIL with 20 checks passed. antenna failed only on
+its stale pending row, electrical on the one slew and one capacitance pin
+and the stale fanout row, slack on setup and the transmit outputs' setup,
+and clocks stayed open on the clock slew at typical corner. goals reported
+an error for the two workload figures, which only the bench check
+measures and which this run left out; the die area goal passed
+(7,941,124 um2). runs/signoff.csv holds the 14 figures the run recorded.
 
 .. list-table:: Own checks on run 9, sign-off SPEF, one corner at a time
    :header-rows: 1
