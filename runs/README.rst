@@ -106,6 +106,19 @@ on, clocks are propagated through the built tree.
      - none from the router; drc: Metal2 density only (M2.j, M2Fil.h), besides 1,023 Pad.fR markers at the bond pads that are not counted
      - 2,278,260 um2 of cells and macros over the core, 53.7%
      - run8.rst
+   * - 9
+     - ea99705 (frozen), flow of 4a17296
+     - fitted wire RC, clock gates and gated roots placed, lane branches,
+       repair and a gate at global route, detailed route, finishing with
+       the ECO finding nothing to repair, GDS with the new fill, sign-off
+       without drc
+     - -0.039 (one SRAM read, extracted); transmit outputs -0.028
+     - -0.039 (1 endpoint)
+     - met at slow, typical and fast
+     - 0
+     - none from the router; drc not run
+     - 56.3% with the repair buffers
+     - run9.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -114,5 +127,5 @@ trees and repair add is counted.
 
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
-run8_layout.png is run 8's filled GDS, drawn by flow/gds_picture.py with the
-platform's layer colours.
+run8_layout.png and run9_layout.png are the filled GDS of runs 8 and 9,
+drawn by flow/gds_picture.py with the platform's layer colours.
