@@ -460,6 +460,9 @@ measures and which this run left out; the die area goal passed
      - pass (1.0002, 56.3%; 73,157 signal nets on Metal5 and below; 8
        chains, 3,066 shifts; no unknown output)
      -
+   * - strict antenna deck on the GDS
+     - pass, no marker on any rule (run 8: one net at 458.5), 41 min
+     -
 
 The third transmit attempt helped more after routing than the estimates
 showed: setup plus hold slack is positive on every pin, so the lane is no
