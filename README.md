@@ -137,7 +137,8 @@ Open, in the order they come:
   judged the layout with both corners loaded (+0.020 ns) and found nothing
   to do. It now holds unchanged cells in place and asks the router for
   eight access points a pin, which took run 8's ECO reroute to no violation
-  where DRT-1231 had stopped it.
+  where DRT-1231 had stopped it. A whole ECO with repair, antenna rounds and
+  extraction has not yet run to its end.
 - The transmit windows fail at the slow corner on 14 of 18 pins, all on
   setup by at most 0.028 ns (signoff/pending, tx_window_slow). The pads'
   OCV takes 0.795 ns and their rise and fall difference 0.247 ns of the
