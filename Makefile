@@ -73,7 +73,8 @@ signoff: gds
 # parasitics that the sign-off run extracted; the core's shape; a scan shift
 # through every chain; the four-state reset simulation of the final netlist;
 # the kit's antenna deck made strict, for the SRAM nets that check_antennas
-# cannot see.
+# cannot see. The pad order and the timing tables are written into doc/,
+# labelled with MEASURE_RUN (for example MEASURE_RUN="run 10").
 MEASURE_DB := build/flow/final.odb
 MEASURE_GDS := build/flow/final.gds
 MEASURE_OUT := build/measure/final
@@ -89,6 +90,10 @@ measure:
 	    grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/$${script}_$$corner.log; \
 	  done; \
 	done; \
+	scripts/measure/timing_tables.py $(MEASURE_OUT) "$(or $(MEASURE_RUN),$(notdir $(MEASURE_OUT)))" || status=1; \
+	MEASURE_DB=$(MEASURE_DB) MEASURE_OUT=$(MEASURE_OUT) openroad -no_init -exit scripts/measure/pad_order.tcl > $(MEASURE_OUT)/pad_order.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/pad_order.log; \
+	scripts/measure/pad_table.py $(MEASURE_OUT)/pad_order.csv "$(or $(MEASURE_RUN),$(notdir $(MEASURE_OUT)))" || status=1; \
 	MEASURE_DB=$(MEASURE_DB) openroad -no_init -exit scripts/measure/core_shape.tcl > $(MEASURE_OUT)/core_shape.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/core_shape.log; \
 	MEASURE_DB=$(MEASURE_DB) openroad -no_init -exit scripts/measure/signal_layers.tcl > $(MEASURE_OUT)/signal_layers.log 2>&1 || status=1; \

@@ -15,4 +15,6 @@ SG13G2 with a 120 MHz core clock.
    units
    design_review
    integration
+   pad_order
+   timing_tables
    *

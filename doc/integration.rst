@@ -1,76 +1,210 @@
 Integration notes
 =================
 
-Baddeck-PG is handed over as a complete padded die, ``baddeck_pg``, about
-2,818 um square, for the channel card's package and board. These notes give
-what the card and the chip integration team need. The pin functions and the
-register map are in the interface document, and the budgets behind the
-figures here are in the specification.
+Baddeck-PG is handed over as a complete padded die, ``baddeck_pg``, for the
+channel card's package and board. In run 9, the latest routed layout of the
+frozen RTL, the die is 2,818 um square (7,941,124 um2) with a 2,056.80 x
+2,056.32 um core inside a ring of 84 pads. Run 9 has not passed sign-off, and
+the targets it misses are listed at the end. The pin functions, packets and
+registers are defined in *Baddeck-PG interface*, and the budgets behind the
+figures here in *Baddeck-PG specification*.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database into build/views/.
-The LEF and each corner's Liberty are abstracts that the flow writes in one
-session per corner.
+``make views`` builds the views from the flow's final database and filled GDS
+into build/views/, running the flow first where it is not up to date. The
+views are build products and are not committed, so they are always rebuilt
+from the committed flow. Up to run 9, ``make views`` has not been run on a
+routed layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the full die with its pad ring
-   * - LEF
-     - the die outline with the bond pads as pins
-   * - Liberty
-     - pin timing at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners
-   * - netlist
-     - the final Verilog netlist, pads included
-   * - SPEF
-     - parasitics extracted from the final layout by the flow's rules
-   * - SDC
-     - one file per mode, func and shift
+   * - baddeck_pg.gds
+     - the whole die with its pad ring, bond pads and metal fill
+   * - baddeck_pg.lef
+     - abstract with the die outline and the bond pads as pins
+   * - baddeck_pg_slow.lib, baddeck_pg_fast.lib
+     - pin timing at slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+   * - baddeck_pg.v
+     - the final netlist, pads included
+   * - baddeck_pg.spef
+     - parasitics that the flow's final report extracts from the layout
+   * - baddeck_pg_func.sdc, baddeck_pg_shift.sdc
+     - the constraints of the two modes, as in constraints/
+
+Each Liberty view is written alone because with both corners loaded the fast
+view would take the slow corner's delays.
 
 Pad ring
 --------
 
-The ring holds 84 pads, 67 for signals and 17 for supplies. The west and east
-sides are listed from south to north, the north and south sides from west to
-east. The pads of a side sit at one pitch, centred on the side's middle pad,
-which on the north side is core_clk. In the order, [0] to [3] means bits 0, 1,
-2 and 3 in turn.
+In run 9 the ring holds 67 signal pads and 17 supply pads, 22 on the west
+side, 22 on the south, 19 on the east and 21 on the north. The host link takes
+the west side, the receive lanes the south, transmit lane 0 and the test pins
+the east, and the clocks, start and transmit lane 1 the north. Every pad has a
+70 um bond pad outside it, 105 um in from the die edge at its centre.
 
-.. list-table:: Pad order
+The transmit data, strobes and forwarded clocks use sg13g2_IOPadOut30mA, the
+host outputs sg13g2_IOPadOut16mA and every input sg13g2_IOPadIn. The order of
+every side, with each bond pad's centre, is in :doc:`pad_order`, which
+scripts/measure/pad_table.py generates from the final database.
+
+Clocks
+------
+
+All five input clocks may be mutually asynchronous. Each forwarded transmit
+clock is vclk inverted and gated in its lane, so the DUT samples the lane on
+its rising edge. Pad positions are given as side and index from the side's
+start (see :doc:`pad_order`).
+
+.. list-table::
    :header-rows: 1
-   :widths: 8 12 80
 
-   * - side
-     - from
-     - order
-   * - west
-     - south
-     - host_out_ready, host_out_valid, host_out_data[0] to [7], IOVSS, IOVDD,
-       host_in_data[0] to [7], host_in_valid, host_in_ready
-   * - south
-     - west
-     - rx1_data[0] to [3], rx_clk1, rx1_strobe, rx1_data[4] to [7], VDD, VSS,
-       rx0_data[0] to [3], rx_clk0, rx0_strobe, rx0_data[4] to [7]
-   * - east
-     - south
-     - scan_en, test_mode, rst_n, VSS, VDD, IOVSS, IOVDD, IOVSS,
-       tx0_data[0] to [3], tx0_clk, tx0_strobe, tx0_data[4] to [7], IOVDD
-   * - north
-     - west
-     - hclk, IOVSS, IOVDD, VDD, VSS, IOVSS, VDD, VSS, start, core_clk,
-       tx1_data[0] to [3], tx1_clk, tx1_strobe, tx1_data[4] to [7], vclk
+   * - clock
+     - source on the card
+     - frequency
+     - pad
+   * - core_clk
+     - card core clock, shared with the timing generators
+     - 120 MHz
+     - north 9, the centre of the side
+   * - vclk
+     - the card's timing reference
+     - 100 MHz
+     - north 20, the east end
+   * - hclk
+     - the card's host
+     - 50 MHz
+     - north 0, the west end
+   * - rx_clk0, rx_clk1
+     - forwarded by the capture chip with the reply data, phase unknown
+     - 100 MHz
+     - south 16 and south 4, each in the middle of its lane
+   * - tx0_clk, tx1_clk
+     - made on the chip from vclk and forwarded to the DUT
+     - 100 MHz
+     - east 12 and north 14, each in the middle of its lane
 
-The transmit pads and forwarded clocks are sg13g2_IOPadOut30mA, the host
-outputs sg13g2_IOPadOut16mA and every input sg13g2_IOPadIn. Every output is
-timed into 10 pF.
+core_clk insertion and the start strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Supplies
---------
+The card's timing generators present a core_clk insertion of 3.0 ns, and ours
+is specified as 2.5 to 3.5 ns at every flop and SRAM clock pin at the slow
+corner, so that the chips and the timing generators clock their registers at
+about the same time. In run 9 the insertion from the core_clk pin is 2.453 to
+3.467 ns (mean 2.732 ns) at the slow corner and 0.997 to 1.475 ns (mean 1.113
+ns) at the fast corner. At the slow corner the early end falls below the
+window and the skew is 1.013 ns against 0.6 ns (see Targets not met).
+
+start is shared by the four pattern generators of a card and launched by the
+card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
+edge until 2.0 ns after the next edge, and it is taken on that next edge.
+Inside the chip the strobe passes three delay cells on its way to its capture
+register (u_core/u_clock_reset/start_pulse), because without them hold would
+fail at the top of the insertion window. In run 9 the register meets setup by
+1.634 ns and hold by 1.389 ns at the slow corner, and by 2.001 and 1.735 ns at
+the fast corner (report_checks from start, with
+scripts/measure/load_timing.tcl and the sign-off parasitics of each corner).
+Every chip therefore takes the strobe on the edge after launch, the same edge
+as the timing generators, as long as the card delivers core_clk to all pads in
+phase.
+
+A strobe starts each idle port that has a committed half, and is ignored by a
+port that is running or has nothing committed. Each cycle in which start is
+seen high counts as one strobe, so the card should drive it for one cycle.
+
+Board loads and pin timing
+--------------------------
+
+Every output is timed into 10 pF. Every input is timed with the edges that
+the kit's 30 mA pad gives into 10 pF, 1.2 ns at the fast corner and 2.5 ns at
+the slow corner. The constraints in constraints/baddeck_pg_func.sdc set these
+budgets at the pins, each counted from its clock as it arrives at its pad.
+
+.. list-table:: Pin budgets in functional mode
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - budget
+   * - host_in_data, host_in_valid, host_out_ready
+     - hclk rising
+     - valid at most 9.0 ns after the edge, held at least 2.0 ns
+   * - host_out_data, host_out_valid, host_in_ready
+     - hclk rising
+     - valid at most 12 ns after the edge, not changed before it
+   * - start
+     - core_clk rising
+     - valid from 4.0 ns after an edge to 2.0 ns after the next
+   * - txN_data, txN_strobe
+     - txN_clk falling
+     - each change within 0.7 ns of the edge
+   * - rxN_data, rxN_strobe
+     - rx_clkN rising
+     - valid from 2.5 ns before to 2.5 ns after the edge
+   * - rst_n
+     - none
+     - asynchronous, released through a synchronizer in each domain
+
+The lane figures of run 9 for every pin at both corners, and the clock
+insertion and skews, are in :doc:`timing_tables`.
+
+Resets and bring-up
+-------------------
+
+rst_n resets the whole chip. It is asserted asynchronously and released
+through a synchronizer in each of the five clock domains, so every clock must
+run for a few of its own cycles after the release. The link is ready when
+host_in_ready rises. CONTROL adds three soft resets for each port, which last
+while their bits are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - rst_n
+     - the whole chip, with every tag quarantined on release
+   * - port N (CONTROL)
+     - the port's sequencer, reorder buffer, checker and both lanes. Both of
+       the port's halves become free and it returns to bank A. Replies to
+       reads sent before the reset are dropped as late.
+   * - tx lane N (CONTROL)
+     - the lane's vclk side and FIFO. The launch registers clear at once, so
+       txN_data and txN_strobe go low mid-cycle. Reads not yet sent time out.
+   * - rx lane N (CONTROL)
+     - the lane's rx_clkN side and FIFO. The frame in progress is lost and its
+       reads time out.
+
+The complete rules are in *Baddeck-PG interface*, section Resets. A chip is
+brought up as follows.
+
+1. Run every clock and hold rst_n low, then release it and wait for
+   host_in_ready.
+2. Set both port resets (CONTROL bits 0 and 1). Microcode can be written only
+   while its port is in reset.
+3. Load each port's microcode through MICROCODE_ADDRESS and MICROCODE_DATA.
+   The address increments after each access.
+4. Program TIMEOUT, QUARANTINE, POLL_VALUE and POLL_MASK for each port.
+   TIMEOUT must be at least 64 cycles.
+5. Release the port resets. Every tag is quarantined for QUARANTINE cycles on
+   release, so the first reads wait that long for a tag (100 us at the reset
+   value).
+6. Send command packets for each port, then a commit packet per port.
+7. Pulse start, or write START.
+8. While a port runs, fill and commit its other half. It follows on without
+   another strobe. Read HALF_STATUS to see which half is free, and empty the
+   fail log with fail log read packets.
+
+A port reset alone frees both of the port's halves and returns it to bank A,
+so the batch must be sent again after it.
+
+Supplies, IR drop and power
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -88,110 +222,122 @@ Supplies
      - five (one west, two east, two north)
      - sg13g2_IOPadIOVss
 
-Static drop inside the die is held to 3% per rail.
+The sign-off run of run 9 found a static drop of 6.23 mV (0.519%) on VDD and
+6.09 mV (0.507%) on VSS against the 3% limit, with ideal supplies at the four
+VDD and four VSS bond pads at 1.20 V. The pads' own current is left out, and
+IOVDD and IOVSS are not analysed because they feed no logic cell or macro.
 
-Clocks
-------
+Power in the same run is 69.65 mW on the testbench's workload (test=workload,
+seed 3) in functional mode at the typical corner (1.20 V, 25 C). The pads take
+34.93 mW of it and the clock network 14.84 mW, and leakage is 0.02 mW. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
+
+Test mode and scan
+------------------
+
+test_mode high bypasses the reset synchronizers with rst_n, enables every
+clock gate and puts the scan outputs on host_out_data. scan_en high selects
+shift. In functional use both must be tied low.
+
+Every register is a scan flop, and the eight chains follow the clock domains,
+so none crosses a clock. Scan input k is host_in_data[k] and scan output k is
+host_out_data[k]. Each chain is shifted from its own clock pad at 25 MHz, with
+test_mode and scan_en high and rst_n held high. The core_clk flops are split
+into four chains of equal count, west and east halves each split into south
+and north.
+
+.. list-table:: Scan chains in run 9
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - region
+     - flops
+   * - 0
+     - core_clk
+     - south-west
+     - 2,565
+   * - 1
+     - core_clk
+     - north-west
+     - 2,566
+   * - 2
+     - core_clk
+     - south-east
+     - 2,566
+   * - 3
+     - core_clk
+     - north-east
+     - 2,566
+   * - 4
+     - vclk
+     - whole domain
+     - 152
+   * - 5
+     - rx_clk0
+     - whole domain
+     - 417
+   * - 6
+     - rx_clk1
+     - whole domain
+     - 417
+   * - 7
+     - hclk
+     - whole domain
+     - 119
+
+The 11,368 flops take 2,566 shifts to load, 102.64 us at 25 MHz. The lengths
+are those that flow/scan_stitch.tcl stitched, and scripts/scan_shift_sim.sh
+shifted all eight chains through run 9's netlist without an error.
+
+Targets not met
+---------------
+
+Run 9 ended SIGNOFF FAIL. Its sign-off run left out drc, and the misses below
+are those that the sign-off run and the project's own checks found on run 9,
+except the Metal2 density rules, which drc found on run 8.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - source on the card
-     - frequency
-     - pad
-   * - core_clk
-     - card core clock, shared with the timing generators
-     - 120 MHz
-     - north, centre
-   * - vclk
-     - the card's timing reference
-     - 100 MHz
-     - north-east corner
-   * - hclk
-     - the card's host
-     - 50 MHz
-     - north, west end
-   * - rx_clk0, rx_clk1
-     - forwarded by the capture chip with the reply data, phase unknown
-     - 100 MHz
-     - south, in the middle of each receive lane
-   * - tx0_clk, tx1_clk
-     - generated on the chip from vclk, forwarded to the DUT
-     - 100 MHz
-     - in the middle of each transmit lane
+   * - target
+     - limit
+     - measured
+   * - setup at the slow corner
+     - 0 ns
+     - -0.039 ns on one of 23,610 endpoints, an SRAM read into
+       u_core/u_cmd_buffer/u_bank_b/read_data[27] (run 9)
+   * - transmit window at the slow corner
+     - 0.7 ns either side
+     - 14 of 18 pins miss setup by up to 0.028 ns (tx1_strobe worst), hold
+       is met on every pin (run 9)
+   * - core_clk insertion and skew at the slow corner
+     - 2.5 to 3.5 ns, skew 0.6 ns
+     - 2.453 to 3.467 ns, skew 1.013 ns, earliest at
+       u_core/u_host_link/u_input_fifo/read_valid (run 9)
+   * - data slew at the slow corner
+     - 0.595 ns
+     - 0.622 ns on one pin, u_core/u_checker1/u_expected/u_macro/A_DIN[53]
+       (run 9)
+   * - capacitance at the slow corner
+     - 300 fF
+     - 314.5 fF on one pin, u_core/u_cmd_buffer/g_port[1].u_port/fanout4054/X
+       (run 9)
+   * - clock slew at the typical corner
+     - 150 ps
+     - 313 ps on 161 of 11,368 clock pins (run 9)
+   * - Metal2 density (M2.j, M2Fil.h)
+     - 35% over the chip, 25% in every 800 um window
+     - 34.8% over the chip, five windows under 25% (worst 21.0%) (run 8,
+       drc not run on run 9)
 
-The five input clocks may be mutually asynchronous. Each forwarded transmit
-clock is vclk inverted, so the DUT samples its lane on the rising edge. The
-windows at every pin are given in the specification, section Timing windows
-at the pins.
-
-Start strobe
-------------
-
-start is shared by the four pattern generators of a card and launched by the
-card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
-edge until 2.0 ns after the next edge, and it is taken on that next edge. The
-card's timing generators take it on the same edge and present a core_clk
-insertion of 3.0 ns. Ours is held between 2.5 and 3.5 ns at every register
-and aimed at 3.0 ns, so a strobe lands in the same core_clk cycle in every
-chip of the card. This assumes the card delivers core_clk to our pad and to
-the timing generators' pins in phase.
-
-A strobe starts each idle port that has a committed half, and is ignored by a
-port that is running or has nothing committed. Each cycle in which start is
-seen high counts as one strobe, so the card should drive it for one cycle.
-
-Scan
-----
-
-Scan uses the host link pins. With test_mode high, scan input k is
-host_in_data[k] and scan output k is host_out_data[k], for eight chains. Chains
-0 to 3 are clocked by core_clk, chain 4 by vclk, 5 by rx_clk0, 6 by rx_clk1
-and 7 by hclk, each from its own pad at 25 MHz during shift, with scan_en
-high. test_mode also bypasses the reset synchronizers with rst_n and enables
-every clock gate. The chain lengths are known after scan insertion and will be
-given with the views. In functional use test_mode and scan_en must be tied
-low.
-
-Reset and bring-up
-------------------
-
-1. Run every clock and hold rst_n low. rst_n is asserted asynchronously and
-   released through a synchronizer in each clock domain, so every clock must
-   run for a few of its own cycles after the release. The link is ready when
-   host_in_ready rises.
-2. Set both port resets (CONTROL bits 0 and 1). Microcode can be written only
-   while its port is in reset.
-3. Load each port's microcode through MICROCODE_ADDRESS and MICROCODE_DATA.
-   The address increments after each access.
-4. Program TIMEOUT, QUARANTINE, POLL_VALUE and POLL_MASK for each port.
-   TIMEOUT must be at least 64 cycles.
-5. Release the port resets. Every tag is quarantined for QUARANTINE cycles on
-   release, so the first reads wait that long for a tag (100 us at the
-   reset value).
-6. Send command packets for each port, then a commit packet per port.
-7. Pulse start, or write START.
-8. While a port runs, fill and commit its other half. It follows on without
-   another strobe. Read HALF_STATUS to see which half is free, and empty the
-   fail log with fail log read packets.
-
-A port reset alone frees both of the port's halves and returns it to bank A,
-so the batch must be sent again after it.
-
-Not signed off
---------------
-
-No synthesis, layout or sign-off run has been made yet, so none of the
-targets is signed off and every figure in these notes is a target. The
-figures with the least margin in the plan, which need checking first once
-runs exist, are these:
-
-* the transmit windows, where the forwarded-clock trim range is about 195 ps
-  at slow corner
-* the core_clk insertion window of 2.5 to 3.5 ns, which is a floor as well as
-  a ceiling at every flop and SRAM clock pin
-* the start strobe's input delay, which is sized from the timing report
-* host input hold, which needs hclk insertion under about 2.2 ns at slow
-  corner
-* the sustained figures tx_word_pct and rx_beat_pct from the workload run
+In run 9 the core_clk tree was balanced on wire estimates that read it 0.38 ns
+slower than extraction at the median register and up to 0.59 ns slower on the
+host link's branch, so that branch came out early. 98% of the registers lie
+within 2.519 to 3.114 ns. On the transmit lanes the pads' 5% OCV (0.795 ns)
+and their rise and fall difference (0.247 ns) leave 0.255 ns of the 1.4 ns
+window for the chip. Setup plus hold slack is positive on every pin, so a
+later clock edge by a few tens of picoseconds would centre most of them. The
+fill step now gives 38.04% Metal2 over run 9's layout and 28.12% in its worst
+window, but drc has not judged a layout filled this way.
