@@ -203,7 +203,7 @@ zero and ignore writes.
      - LOG_STATUS
      - RW
      - 0
-     - [9:0] records in the fail log, [31:16] records lost; any write clears the lost count
+     - [9:0] records in the fail log, [31:16] records lost, held at 0xFFFF; any write clears the lost count
    * - 0x18
      - MICROCODE_ADDRESS
      - RW
@@ -271,7 +271,15 @@ release of any port reset quarantines every tag. UNDERRUN_COUNT and
 DROPPED_COUNT count in the lane's own clock and are read
 through a Gray-coded synchronizer, so a read while they count returns a value
 that the counter held within the last few cycles, never a torn one. Both wrap
-at 16 bits.
+at 16 bits, and both return to zero while their lane is held in reset by
+rst_n, the port reset or the lane's own bit in CONTROL.
+
+Every other register is read in one core_clk cycle. A read of RETIRED_COUNT,
+PORT_STATUS, HALF_STATUS or LOG_STATUS while the hardware changes it returns
+the value of the cycle in which the read is served, with all of its fields
+from that cycle. No register is cleared by a read. A write to a read-only
+register gets status 0x06 and changes nothing, so a count goes on as if the
+write had not been sent.
 
 The microcode of a port can be read and written only while that port is held
 in its port reset, otherwise the access gets status 0x07 and changes nothing.
@@ -541,6 +549,12 @@ for the read, with beat 0.
 Where requests meet
 -------------------
 
+The chip parses one host packet at a time, so two host requests never meet.
+The table gives the outcome wherever a host request and the hardware, or two
+parts of the hardware, act on the same half, register, tag or lane. The same
+cycle means the same core_clk cycle inside the chip. A host cannot aim a
+packet at a given cycle, so it must allow for each outcome in the table.
+
 .. list-table::
    :header-rows: 1
 
@@ -548,11 +562,53 @@ Where requests meet
      - requests
      - outcome
    * - host packets of one port
-     - command, commit, register write
+     - command, commit, register write (CONTROL included)
      - take effect in packet order
+   * - start strobe
+     - the start pin and a START write in the same cycle
+     - act as one strobe, which is all that two strobes would do
+   * - half at the run bank
+     - a commit of that half and a strobe in the same cycle
+     - the strobe finds the half still filling and is ignored, so the half
+       waits for the next strobe
+   * - both halves of a port
+     - a strobe that starts the run half and a commit of the other half in
+       the same cycle
+     - both take effect, and the committed half follows the running one
+       without a strobe
+   * - both halves of a port
+     - a commit in the cycle that the running half has its last word fetched
+     - the commit comes too late for the change of half. The port stops and
+       the committed half waits for the next strobe, as if it had been
+       committed after the end
    * - command bank
-     - host write and both sequencers' fetches
-     - never the same half, so the order is free
+     - a host word and a fetch by the other port's running half
+     - the host word is written first and the fetch waits a cycle, which the
+       port's word queue hides, so its vector stream does not pause. A port
+       never fills and runs the same half
+   * - ERROR_COUNT, MICROCODE_ADDRESS
+     - a host write and a hardware change
+     - never meet, because both come from the packet being parsed
+   * - lost count in LOG_STATUS
+     - a host write and a lost record in the same cycle
+     - the write clears the count and the record lost in that cycle is
+       counted after it
+   * - counters and status registers
+     - a host read or write while the hardware changes them
+     - as given under Registers (the value of one cycle, and a write to a
+       read-only register changes nothing)
+   * - fail log
+     - both ports in one cycle
+     - both are written, in either order
+   * - fail log
+     - a record and a fail log read in the same cycle
+     - the read goes first and the record waits in its source FIFO for a
+       cycle. It is lost only if that FIFO is full
+   * - full fail log
+     - a record and a fail log read in the same cycle
+     - the record waits and is written into the entry that the read frees.
+       Every record is therefore either read by the host or counted lost,
+       never both and never neither, until the lost count holds at 0xFFFF
    * - expected store
      - issue writes and retire reads
      - a read's words are written before its tag can retire, and released
@@ -565,9 +621,41 @@ Where requests meet
      - retire and a new issue in the same cycle
      - a retired tag is in quarantine, so it is never taken in the cycle
        of its retire
-   * - fail log
-     - both ports in one cycle
-     - both are written, in either order
+   * - tag
+     - a beat for the head read and its timeout in the same cycle
+     - a beat that reaches the reorder buffer from the cycle before the
+       timeout to the cycle after it is filed but not compared. The read
+       gives its timeout record alone, and the beat gives none. A later beat
+       is dropped as late
+   * - tag of a poll
+     - the status beat and the poll read's timeout in the same cycle
+     - the same window applies. The beat decides the POLL branch, and the
+       read still gives a timeout record
+   * - tag
+     - a stray beat and the normal retire of its read in the same cycle
+     - the tag stays outstanding to the end of the next cycle, so a beat that
+       reaches the reorder buffer by then is dropped as a duplicate (or an
+       overrun) with the read's number. A later beat is dropped as late
+   * - tag
+     - a beat and the release of the tag from quarantine in the same cycle
+     - the beat is dropped, as late or as unexpected
+   * - tag
+     - its release and a read waiting for a tag
+     - the release comes at most two scans of the tag table (56 cycles each)
+       after QUARANTINE has passed, and the waiting read can take the tag in
+       the next cycle. Until a read takes it, a beat that names it is
+       dropped as unexpected
+   * - transmit lane
+     - its reset and a word in the same cycle
+     - every word that has not left the launch registers is dropped, including
+       a word written into the FIFO in the cycle of the reset, and the word on
+       the pins is cut as described under Resets
+   * - receive lane
+     - its reset and a beat in the same cycle
+     - every beat that the core has not taken from the lane's FIFO is lost,
+       including beats of frames that had ended, and their reads time out. A
+       beat taken before the reset is filed as usual. Lost beats are not
+       counted in DROPPED_COUNT, which returns to zero
 
 Resets
 ------
@@ -606,12 +694,20 @@ of reset is served normally.
        command.
    * - rx lane N
      - resets the lane's rx_clkN side and both pointers of its FIFO together.
-       The frame in progress is lost, and its reads time out. After any reset
-       the lane waits for the strobe to be low before it takes a header, so
-       the tail of a cut frame is never read as a new frame.
+       The frame in progress is lost, and its reads time out.
 
 Each soft reset lasts while its bit is set. The lanes come out of reset a few
 cycles of their own clock after the bit is cleared.
+
+After any reset a receive lane takes the first byte that it samples with the
+strobe high as a frame header, even when that byte is in the middle of a
+frame. A release while the device sends therefore reads the rest of the frame
+as frames of its own. After rst_n or a port reset every tag is in quarantine,
+so their beats are dropped as late (or as unexpected for tags 28 to 31). After
+a receive lane reset alone, a byte that happens to name an outstanding tag
+files a wrong beat under that read. To avoid this, the host must release a
+receive lane reset only while no reply can be on the lane, for example once
+the reads that were outstanding at the reset have timed out.
 
 A transmit lane's launch registers are cleared as soon as its reset is
 asserted, whether by rst_n, a port reset or its own bit. txN_data and

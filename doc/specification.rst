@@ -842,34 +842,115 @@ several cases.
        mismatches read from the fail log, writes started after idle at six
        core_clk phases with no underrun, six-word read requests back to back
        with no idle vclk cycle, a sweep of reply latencies across the retire
-       cycle
+       cycle, one port's commands written into the bank that the other port
+       streams 80 read requests from, with no idle vclk cycle
    * - test=workload
      - 8-beat writes and compare reads on both ports with replies out of
        order, prints FIGURE tx_word_pct and FIGURE rx_beat_pct and gives the
-       activity for power
+       activity for power. RETIRED_COUNT is read while it counts and must
+       lie between the reads that had surely retired and those that could
+       have, and writes to the read-only counters meanwhile must get 0x06
+       and change nothing
    * - test=tags
      - every tag outstanding, duplicate, overrun, cut, late and unexpected
        beats, quarantine, 40 reads with one reply lost, copies of a reply
        after its read retired, the last beat in the timeout cycle, reads
-       into an empty queue, the fail log full and its lost count
+       into an empty queue, the fail log full and its lost count, a copy of
+       a beat swept across the retire of its read (one record each, a
+       duplicate before and late after), the fail log read in pieces while
+       both lanes keep it full (every beat read or counted lost, in order)
    * - test=poll
      - a poll with other reads outstanding whose data meet the mask, a device
        that answers busy, busy, ready, rx_clk0 stopped during a poll, rx_clk1
        stopped inside a frame
    * - test=chip_reset
      - rst_n inside a command packet and during a log read, release with a
-       packet waiting
+       packet waiting, rst_n asserted and released while the device sends
    * - test=port_reset
      - each port reset with every tag out and a device latency longer than
        the reset, at word 11 of a 33-word write, the halves freed, and a new
-       batch in the first cycles after release
+       batch in the first cycles after release, followed by PORT_STATUS
+       (every tag in quarantine) and both lane counters (zero)
    * - test=lane_reset
-     - each transmit lane reset at word 11 of a write burst, each receive
-       lane reset inside a frame, and the first frame taken after release
+     - each transmit lane reset at word 11 of a write burst after an
+       underrun, each receive lane reset inside a frame after a cut frame,
+       each lane counter read as zero right after its release, the first
+       frame taken after release, and each receive lane released inside a
+       frame
    * - test=clocks
      - vclk stopped for longer than TIMEOUT plus QUARANTINE, a transmit lane
        reset while reads wait behind the stopped vclk, UNDERRUN_COUNT and
        DROPPED_COUNT read while they count
+
+Every reset is tested in the middle of traffic and with an access in the
+first cycle after it ends. The core_clk and hclk domains can be reset only by
+rst_n, so their cases are cases of rst_n. The vclk domain is reset
+one transmit lane at a time by its CONTROL bit, and each rx_clk domain by its
+receive lane's bit. In the table, a case is named by its step in the run's
+log.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - run
+     - in mid-traffic
+     - access in the first cycle after
+   * - rst_n
+     - chip_reset
+     - traffic, and rst_n in the middle of a command packet (both ports
+       running)
+     - rst_n released while a register read waits
+   * - core_clk domain
+     - chip_reset
+     - traffic, and rst_n in the middle of a command packet (sequencers,
+       reorder buffers and the packet parser busy)
+     - rst_n released while a register read waits (its bytes reach the
+       parser as the input FIFO's core side leaves reset)
+   * - hclk domain
+     - chip_reset
+     - rst_n while a fail log read streams out (bytes on host_out_data)
+     - rst_n released while a register read waits (host_in_valid is high
+       when host_in_ready first rises)
+   * - vclk domain
+     - chip_reset
+     - traffic, and rst_n in the middle of a command packet (both transmit
+       lanes sending)
+     - bring-up, in this and every other run: both forwarded clocks must
+       start on the same vclk edge after rst_n
+   * - rx_clk0 and rx_clk1 domains
+     - chip_reset
+     - rst_n asserted and released while the device still sends
+     - the same step: every beat taken after the release must be dropped as
+       late
+   * - port 0, port 1
+     - port_reset
+     - port N reset with 28 tags out, in a write burst
+     - port N released, with a batch in the first cycle after
+   * - tx lane 0, tx lane 1
+     - lane_reset
+     - tx lane N reset inside a 33-word write
+     - the same step: the next read waits in the sequencer and must be the
+       first word after release, and UNDERRUN_COUNT is read right behind the
+       release
+   * - rx lane 0, rx lane 1
+     - lane_reset
+     - rx lane N reset inside a frame
+     - rx lane N: frames sent as its reset ends (the earliest frame taken,
+       and one 20 ns later that must be taken), and rx lane N released inside a
+       frame
+
+The last of these checks what the interface document says of a release
+inside a frame: the lane reads the tail as frames of its own. That is a known
+weakness of the receive lane, kept as it is because the RTL is frozen, and
+the check fails if the lane changes.
+
+The outcomes that cannot be seen at the pins are checked by the unit
+testbenches: a commit and a start strobe in one cycle, and a commit in the
+last fetch cycle of the running half (cmd_buffer), a poll's status beat in
+the cycle of its timeout (reorder_buffer), and a clear of the lost count or
+a fail log read in the cycle of an arriving record (fail_log, whose cycle
+model must meet each of these at least once).
 
 The tag protocol is model-checked in Murphi before its RTL is written, and
 ``make model`` runs the models outside CI. The tag protocol document gives

@@ -10,6 +10,7 @@
 
     localparam bit [63:0] CARE_ALL = 64'hFFFF_FFFF_FFFF_FFFF;
     localparam bit [63:0] CARE_TAG = 64'h001F_0000_0000_0000;
+    localparam bit [63:0] CARE_KIND = 64'h0700_0000_0000_0000;
 
     // One planned read, from the command that issues it to the device's reply
     typedef struct {

@@ -554,7 +554,127 @@
       for (int port = 0; port < 2; port++) begin
         check_counter(port, PORT_UNDERRUN_COUNT, gaps_seen[port]);
       end
+
+      fill_beside_stream();
     endtask
+
+    // Port 1's fill half is moved into the bank that port 0 runs from next, and port 1's
+    // commands are sent while port 0 streams read requests from that bank. The host words
+    // take the bank first, so port 0 loses fetch cycles, but its queue must hide them.
+    localparam int STREAM_READS = 80;
+
+    task automatic fill_beside_stream();
+      bit [31:0] status;
+      int        frames;
+      int        accepted;
+      int        taken;
+      int        seq;
+      int        position;
+      bit [63:0] words [$];
+
+      step("port 1 commands written into the bank that port 0 streams from");
+      register_read(REG_HALF_STATUS, status);
+      if (status[10] != status[8]) begin
+        add_mark(1, 1);
+        send_batch(1);
+        frames = frames_seen[1];
+        pulse_start();
+        wait_frames(1, frames + 1);
+        settle(1);
+        register_read(REG_HALF_STATUS, status);
+      end
+      check(status[10] == status[8] && status[9] == status[8],
+            $sformatf("HALF_STATUS 0x%08x: port 1 does not fill the bank that port 0 runs next", status));
+
+      for (int read = 0; read < STREAM_READS; read++) begin
+        void'(add_read(0, 32'h0000_7800 + 32'(read), 1));
+      end
+      send_batch(0);
+      for (int command = 0; command < 6; command++) begin
+        add_write(1, 32'h0000_7A00 + 32'(8 * command), 8);
+      end
+      frames = frames_seen[0];
+      clear_samples();
+      measuring = 1'b1;
+      pulse_start();
+      accepted = host_accepted;
+      position = 0;
+      foreach (batch_lengths[1][index]) begin
+        words.delete();
+        for (int word = 0; word < batch_lengths[1][index]; word++) begin
+          words.push_back(batch_words[1][position + word]);
+        end
+        position += batch_lengths[1][index];
+        post_command(1, words, STATUS_DONE, seq);
+      end
+      post_commit(1, STATUS_DONE, seq);
+      clear_batch(1);
+      wait_frames(0, frames + STREAM_READS);
+      taken = host_accepted - accepted;
+      measuring = 1'b0;
+      wait_all_responses();
+      $display("lane 0: %0d read requests with %0d idle vclk cycles, while the host sent %0d bytes for port 1",
+               STREAM_READS, idle_inside(0), taken);
+      check(taken >= 8 * 9 * 2, $sformatf("only %0d bytes of port 1's commands arrived while port 0 streamed", taken));
+      check(idle_inside(0) == 0, $sformatf("lane 0: %0d idle vclk cycles while the host wrote into its bank", idle_inside(0)));
+      clear_samples();
+
+      pulse_start();
+      settle_both();
+      for (int command = 0; command < 6; command++) begin
+        void'(add_read(1, 32'h0000_7A00 + 32'(8 * command), 8));
+      end
+      send_batch(1);
+      pulse_start();
+      settle_both();
+      check_log();
+      check_retired(0);
+      check_retired(1);
+    endtask
+
+    // RETIRED_COUNT read while reads retire. A read retires in issue order, no sooner than
+    // its last beat is at the receive pins and no later than RETIRE_NS after that or after the
+    // read before it retired, so the value served must lie between the reads surely retired
+    // when the packet was taken and those that could have retired by its response.
+    localparam real RETIRE_NS = 400.0;
+
+    function automatic void check_retired_while_counting(int port, int seq, int base, ref int previous);
+      int      order [$];
+      int      low;
+      int      high;
+      int      count;
+      bit      low_done;
+      bit      high_done;
+      realtime latest;
+      foreach (plans[index]) begin
+        if (plans[index].port == port && !plans[index].cancelled && !plans[index].reported) begin
+          order.push_back(index);
+        end
+      end
+      order.sort(item) with (plans[item].read_number);
+      low = 0;
+      high = 0;
+      low_done = 1'b0;
+      high_done = 1'b0;
+      latest = 0.0;
+      foreach (order[position]) begin
+        realtime complete;
+        complete = plans[order[position]].complete_time;
+        high_done = high_done || complete == 0.0 || complete > response_time[seq];
+        high += high_done ? 0 : 1;
+        if (complete > latest) begin
+          latest = complete;
+        end
+        latest += RETIRE_NS;
+        low_done = low_done || complete == 0.0 || latest > packet_sent_time[seq];
+        low += low_done ? 0 : 1;
+      end
+      count = int'(response_data[seq]) - base;
+      check(count >= low && count <= high && count >= previous,
+            $sformatf("port %0d: RETIRED_COUNT read %0d reads retired, while %0d to %0d could have, and %0d before", port, count,
+                      low, high, previous));
+      previous = count;
+    endfunction
 
     // Sustained workload
     localparam int WORKLOAD_PAIRS = 14;
@@ -576,6 +696,10 @@
       longint    delivered_total;
       bit [31:0] target;
       bit [31:0] mask;
+      bit [31:0] value;
+      int        retired_reads [2];
+      int        retired_base [2];
+      int        retired_previous [2];
       watchdog_limit = 600000.0;
 
       step("bring-up");
@@ -618,6 +742,11 @@
         end
       end
       delivered = beats_delivered;
+      for (int port = 0; port < 2; port++) begin
+        register_read(port_register(port, PORT_RETIRED_COUNT), value);
+        retired_base[port] = int'(value);
+        retired_previous[port] = 0;
+      end
       clear_samples();
       measuring = 1'b1;
       pulse_start();
@@ -626,7 +755,15 @@
         post_read(port_register(0, PORT_STATUS), STATUS_DONE, seq);
         post_read(port_register(1, PORT_STATUS), STATUS_DONE, seq);
         post_log_read(4, seq);
+        for (int port = 0; port < 2; port++) begin
+          post_write(port_register(port, PORT_RETIRED_COUNT), 32'h0, STATUS_NO_REGISTER, seq);
+          post_read(port_register(port, PORT_RETIRED_COUNT), STATUS_DONE, retired_reads[port]);
+          post_write(port_register(port, port == 0 ? PORT_UNDERRUN_COUNT : PORT_DROPPED_COUNT), 32'h0, STATUS_NO_REGISTER, seq);
+        end
         wait_all_responses();
+        for (int port = 0; port < 2; port++) begin
+          check_retired_while_counting(port, retired_reads[port], retired_base[port], retired_previous[port]);
+        end
       end
       measuring = 1'b0;
       settle_both();
@@ -886,6 +1023,8 @@
       beat_in_timeout_cycle();
       read_into_empty_queue();
       reads_in_consecutive_cycles();
+      copy_at_retire();
+      log_read_while_full();
     endtask
 
     // Every other tag is held by an outstanding read, so the two-beat read behind the
@@ -1134,6 +1273,143 @@
       check_log();
       check_retired(0);
       tag_frames[0] = 1'b0;
+    endtask
+
+    // Adds the records that LOG_STATUS counts to log_records, and returns LOG_STATUS
+    task automatic read_whole_log(output bit [31:0] status);
+      int records;
+      int left;
+      register_read(REG_LOG_STATUS, status);
+      left = int'(status[9:0]);
+      while (left > 0) begin
+        read_log(left > 255 ? 255 : left, records);
+        if (records == 0) begin
+          break;
+        end
+        left -= records;
+      end
+    endtask
+
+    // A read waits behind a held head read with its own beat already in, and a copy of that
+    // beat is sent a chosen time after the head's reply, so that the copy arrives around the
+    // cycle in which the read retires. A copy taken while the read is still outstanding is a
+    // duplicate, and one taken after is late. Either way it must leave exactly one record.
+    task automatic copy_at_retire();
+      int               head;
+      int               waiting;
+      int               duplicates;
+      int               lates;
+      int               kind;
+      bit [31:0]        status;
+      realtime          moment;
+      string            line;
+      expected_record_t copy;
+
+      step("a copy of a beat around the retire of its read");
+      set_port_timing(0, 6000, 100);
+      reply_shuffle[0] = 1'b0;
+      duplicates = 0;
+      lates = 0;
+      line = "copy offsets (ns) and kinds:";
+      for (int offset = -20; offset <= 120; offset += 10) begin
+        head = add_read(0, 32'hA00 + 32'(offset + 20), 1);
+        plans[head].hold = 1'b1;
+        waiting = add_read(0, 32'hA80 + 32'(offset + 20), 1);
+        plans[waiting].latency = 20.0;
+        send_batch(0);
+        pulse_start();
+        `UNTIL(plans[waiting].complete_time > 0.0 && plans[head].requested && !replying[0]);
+        wait_ns(200.0);
+        @(negedge rx_clk0);
+        #1.0;
+        moment = $realtime;
+        foreach (replies[0][index]) begin
+          if (replies[0][index].plan == head) begin
+            replies[0][index].hold = 1'b0;
+            replies[0][index].ready_time = moment + (offset < 0 ? real'(-offset) : 0.0);
+          end
+        end
+        inject_frame(0, plans[waiting].tag, 1, KIND_FILED, offset < 0 ? 0.0 : real'(offset));
+        replies[0][replies[0].size() - 1].data[0] = plans[waiting].sent[0];
+        settle(0);
+        wait_ns(300.0);
+
+        read_whole_log(status);
+        copy.value = make_record(plans[waiting].sent[0], plans[waiting].read_number, plans[waiting].tag, 0, 0, 0);
+        copy.care = CARE_ALL & ~CARE_KIND;
+        copy.optional = 1'b0;
+        kind = log_records.size() == 1 && record_matches(log_records[0], copy) ? int'(log_records[0][58:56]) : -1;
+        line = {line, $sformatf(" %0d:%s", offset, kind < 0 ? "?" : kind_name(kind))};
+        if (kind == KIND_DUPLICATE) begin
+          duplicates++;
+          check(offset < 100, $sformatf("a copy sent %0d ns after the head's reply was a duplicate", offset));
+        end else if (kind == KIND_LATE) begin
+          lates++;
+          check(offset >= 0, $sformatf("a copy sent %0d ns ahead of the head's reply was late", -offset));
+        end else begin
+          error($sformatf("a copy sent %0d ns after the head's reply left %0d records, the first %s", offset, log_records.size(),
+                          log_records.size() > 0 ? describe_record(log_records[0]) : "none"));
+        end
+        foreach (plans[index]) begin
+          plans[index].reported = 1'b1;
+        end
+        log_records.delete();
+      end
+      $display("%s", line);
+      check(duplicates > 0 && lates > 0, $sformatf("the copies gave %0d duplicates and %0d late beats, so none met the retire",
+                                                   duplicates, lates));
+      check_retired(0);
+      reply_shuffle[0] = 1'b1;
+    endtask
+
+    // The host reads the log in small pieces while both lanes keep it full, so that pops meet
+    // records arriving at a full log. Every beat must then be either read from the log or
+    // counted lost, and the records of each port must keep their order.
+    task automatic log_read_while_full();
+      bit [31:0]        value;
+      int               records;
+      int               position [2];
+      expected_record_t drops [2][$];
+
+      step("fail log read in pieces while it is full");
+      wait_ns(200.0 * core_period);
+      expected_drops.delete();
+      log_records.delete();
+      for (int frame = 0; frame < 56; frame++) begin
+        inject_frame(0, frame % 32, 8, KIND_UNEXPECTED, 0.0);
+        inject_frame(1, (frame + 5) % 32, 8, KIND_UNEXPECTED, 0.0);
+      end
+      while (replies_waiting(0) > 0 || replies_waiting(1) > 0) begin
+        read_log(8, records);
+      end
+      wait_ns(1000.0);
+      read_whole_log(value);
+      $display("%0d beats, %0d records read and %0d counted lost", expected_drops.size(), log_records.size(), value[31:16]);
+      check(value[31:16] > 0, "the log never filled");
+      check(log_records.size() + int'(value[31:16]) == expected_drops.size(),
+            $sformatf("%0d records read and %0d lost for %0d beats dropped", log_records.size(), value[31:16], expected_drops.size()));
+
+      foreach (expected_drops[index]) begin
+        drops[expected_drops[index].value[59]].push_back(expected_drops[index]);
+      end
+      position = '{0, 0};
+      foreach (log_records[index]) begin
+        int port;
+        port = log_records[index][59];
+        while (position[port] < drops[port].size() && !record_matches(log_records[index], drops[port][position[port]])) begin
+          position[port]++;
+        end
+        if (position[port] >= drops[port].size()) begin
+          error($sformatf("record %0d read from the log, %s, is not the next of port %0d in order", index,
+                          describe_record(log_records[index]), port));
+          break;
+        end
+        position[port]++;
+      end
+      expected_drops.delete();
+      log_records.delete();
+      register_write(REG_LOG_STATUS, 32'h0);
+      register_check(REG_LOG_STATUS, 32'h0);
     endtask
 
     // Polls and stopped receive clocks
@@ -1435,6 +1711,60 @@
       check_log();
       check_retired(0);
       check_retired(1);
+
+      still_sending_at_release();
+    endtask
+
+    // The device is not reset with the chip and goes on sending frames of tag 5, whose bytes
+    // are all 0x05 and so read as one-beat frames of tag 5 from wherever the lane starts.
+    // Every beat taken after the release finds the tag in quarantine and is dropped as late.
+    localparam bit [31:0] STALE_WORD = 32'h0505_0505;
+
+    function automatic void stale_frames(int count);
+      for (int port = 0; port < 2; port++) begin
+        for (int frame = 0; frame < count; frame++) begin
+          inject_frame(port, 5, 1, KIND_FILED, 0.0);
+          replies[port][replies[port].size() - 1].data[0] = STALE_WORD;
+        end
+      end
+    endfunction
+
+    task automatic still_sending_at_release();
+      int               stale [2];
+      bit [31:0]        status;
+      expected_record_t record;
+
+      step("rst_n asserted and released while the device still sends");
+      stale_frames(10);
+      `UNTIL(replying[0] && replying[1]);
+      wait_ns(real'(random_range(0, 40)));
+      assert_chip_reset();
+      stale_frames(40);
+      wait_ns(1000.0);
+      release_chip_reset();
+      `UNTIL(replies_waiting(0) == 0 && replies_waiting(1) == 0);
+      wait_ns(1000.0);
+
+      read_whole_log(status);
+      check(status[31:16] == 16'h0, $sformatf("LOG_STATUS counts %0d lost records", status[31:16]));
+      stale = '{0, 0};
+      foreach (log_records[index]) begin
+        record.value = make_record(STALE_WORD, 0, 5, 0, KIND_LATE, int'(log_records[index][59]));
+        record.care = CARE_ALL;
+        record.optional = 1'b0;
+        if (record_matches(log_records[index], record)) begin
+          stale[log_records[index][59]]++;
+        end else begin
+          error($sformatf("a beat sent across the release of rst_n left %s", describe_record(log_records[index])));
+        end
+      end
+      log_records.delete();
+      $display("beats taken after the release: %0d on lane 0, %0d on lane 1", stale[0], stale[1]);
+      for (int port = 0; port < 2; port++) begin
+        check(stale[port] > 0, $sformatf("rx lane %0d took no beat in the microsecond after the release", port));
+        register_check(port_register(port, PORT_STATUS), 32'(TAGS) << 6, 32'h0000_1FFF);
+        register_check(port_register(port, PORT_RETIRED_COUNT), 32'h0);
+      end
     endtask
 
     // Port resets
@@ -1514,6 +1844,9 @@
         clear_batch(port);
         post_commit(port, STATUS_DONE, seq);
         post_write(REG_START, 32'h1, STATUS_DONE, seq);
+        post_read_check(port_register(port, PORT_STATUS), 32'h0000_1000 | (32'(TAGS) << 6), 32'h0000_1FFF, STATUS_DONE, seq);
+        post_read_check(port_register(port, PORT_UNDERRUN_COUNT), 32'h0, 32'h0000_FFFF, STATUS_DONE, seq);
+        post_read_check(port_register(port, PORT_DROPPED_COUNT), 32'h0, 32'h0000_FFFF, STATUS_DONE, seq);
         post_read(port_register(port, PORT_RETIRED_COUNT), STATUS_DONE, seq);
         wait_response(release_seq);
         port_release_time[port] = packet_sent_time[release_seq];
@@ -1658,12 +1991,16 @@
       string     line;
       watchdog_limit = 600000.0;
 
+      mark_wait = 40;
       step("bring-up");
       bring_up(1500, 100);
 
+      // The mark's WAIT leaves the lane underrunning before the write, and the reset must
+      // bring UNDERRUN_COUNT back to zero
       for (int port = 0; port < 2; port++) begin
         step($sformatf("tx lane %0d reset inside a 33-word write", port));
         void'(add_read(port, 32'hB00, 1));
+        add_mark(port, 1);
         add_write(port, 32'hB10, 7, 1'b0);
         void'(add_read(port, 32'hB00, 1));
         add_write(port, 32'hB20, 2);
@@ -1682,7 +2019,11 @@
         $display("tx lane %0d reset landed at word %0d of the 33-word write", port, last_cut_words[port]);
         expect_first_opcode[port] = read_opcode(1);
         wait_ns(300.0);
-        set_control(control_value & ~6'(4 << port));
+        check(gaps_seen[port] > 0, $sformatf("lane %0d did not underrun before its reset", port));
+        control_value = control_value & ~6'(4 << port);
+        post_write(REG_CONTROL, {26'h0, control_value}, STATUS_DONE, seq);
+        post_read_check(port_register(port, PORT_UNDERRUN_COUNT), 32'h0, 32'h0000_FFFF, STATUS_DONE, seq);
+        wait_all_responses();
         settle(port);
         check(expect_first_opcode[port] < 0, $sformatf("lane %0d sent nothing after its reset", port));
         check_log();
@@ -1692,6 +2033,11 @@
       for (int port = 0; port < 2; port++) begin
         step($sformatf("rx lane %0d reset inside a frame", port));
         reply_shuffle[port] = 1'b0;
+        inject_frame(port, 30, 2, KIND_UNEXPECTED, 0.0, 3);
+        `UNTIL(replies_waiting(port) == 0);
+        wait_ns(200.0);
+        register_read(port_register(port, PORT_DROPPED_COUNT), value);
+        check(value[15:0] != 16'h0, $sformatf("rx lane %0d: DROPPED_COUNT did not count the cut frame", port));
         long_plan = add_read(port, 32'hC00, 8);
         plans[long_plan].latency = 100.0;
         plans[long_plan].timeout = 1'b1;
@@ -1705,7 +2051,10 @@
         release_held_bytes();
         wait_response(seq);
         wait_ns(200.0);
-        set_control(control_value & ~6'(16 << port));
+        control_value = control_value & ~6'(16 << port);
+        post_write(REG_CONTROL, {26'h0, control_value}, STATUS_DONE, seq);
+        post_read_check(port_register(port, PORT_DROPPED_COUNT), 32'h0, 32'h0000_FFFF, STATUS_DONE, seq);
+        wait_all_responses();
         settle(port);
         check_log();
         check_retired(port);
@@ -1760,6 +2109,61 @@
         set_port_timing(port, 1500, 100);
         reply_shuffle[port] = 1'b1;
       end
+
+      for (int port = 0; port < 2; port++) begin
+        rx_release_inside_frame(port);
+      end
+    endtask
+
+    // The lane is released while the device sends an 8-beat frame whose bytes after the
+    // header are all 0x1D, a one-beat header for tag 29. The lane takes the first byte that
+    // it samples with the strobe high as a header, so the tail of the frame comes in as
+    // one-beat frames of tag 29, which no read can hold, and each is dropped as unexpected.
+    localparam int TAIL_TAG = 29;
+    localparam bit [31:0] TAIL_WORD = 32'h1D1D_1D1D;
+
+    task automatic rx_release_inside_frame(int port);
+      int               seq;
+      int               tails;
+      bit [31:0]        status;
+      expected_record_t tail;
+
+      step($sformatf("rx lane %0d released inside a frame", port));
+      set_control(control_value | 6'(16 << port));
+      inject_frame(port, TAIL_TAG, 8, KIND_FILED, 0.0);
+      for (int beat = 0; beat < 8; beat++) begin
+        replies[port][replies[port].size() - 1].data[beat] = TAIL_WORD;
+      end
+      post_held_control(control_value & ~6'(16 << port), seq);
+      `UNTIL(replying[port] && current_reply[port].tag == TAIL_TAG && reply_position[port] >= 2);
+      release_held_bytes();
+      wait_response(seq);
+      `UNTIL(replies_waiting(port) == 0);
+      wait_ns(500.0);
+
+      log_records.delete();
+      read_whole_log(status);
+      tail.value = make_record(TAIL_WORD, 0, TAIL_TAG, 0, KIND_UNEXPECTED, port);
+      tail.care = CARE_ALL;
+      tail.optional = 1'b0;
+      tails = 0;
+      foreach (log_records[index]) begin
+        if (record_matches(log_records[index], tail)) begin
+          tails++;
+        end else begin
+          error($sformatf("rx lane %0d released inside a frame: record %s", port, describe_record(log_records[index])));
+        end
+      end
+      $display("rx lane %0d released inside a frame: %0d beats taken from its tail", port, tails);
+      check(tails > 0, $sformatf("rx lane %0d took no beat from the tail of the frame that it was released in", port));
+      log_records.delete();
+
+      void'(add_read(port, 32'hC40, 4));
+      send_batch(port);
+      pulse_start();
+      settle(port);
+      check_log();
+      check_retired(port);
     endtask
 
     // Stopped vclk and counters read while they count

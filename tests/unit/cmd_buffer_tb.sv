@@ -219,6 +219,25 @@ module cmd_buffer_tb;
     end
   endtask
 
+  // Commits port 0's filling half in the current cycle, with a start strobe
+  // beside it if asked, and leaves at the next falling edge
+  task automatic commit_in_this_cycle(input bit with_strobe, input string where);
+    commit_valid = 1'b1;
+    commit_port = 1'b0;
+    start_pulse = with_strobe;
+    #1;
+    if (commit_status !== DONE) begin
+      fail($sformatf("%s: commit got status %0d", where, commit_status));
+    end
+    @(negedge clk);
+    commit_valid = 1'b0;
+    start_pulse = 1'b0;
+    foreach (filling[0][k]) begin
+      expected[0].push_back(filling[0][k]);
+    end
+    filling[0].delete();
+  endtask
+
   task automatic port_reset(input int port);
     @(negedge clk);
     port_rst_n[port] = 1'b0;
@@ -236,6 +255,7 @@ module cmd_buffer_tb;
 
   int window_start [2];
   int window_words [2];
+  int bank;
 
   initial begin
     wait_cycles(3);
@@ -397,6 +417,60 @@ module cmd_buffer_tb;
     check_half(0, COMMITTED, FREE, 1, 0, 0, "after port reset");
     strobe();
     wait_drained(3000);
+
+    // A strobe in the cycle of the commit finds the half still filling and
+    // is ignored, so the half waits for the next strobe
+    ready_percent[0] = 100;
+    if (half_status[8] != half_status[9]) begin
+      fail("port 0 fill and run banks differ while idle");
+    end
+    bank = int'(half_status[8]);
+    command(0, 3, 0, DONE);
+    @(negedge clk);
+    commit_in_this_cycle(1'b1, "commit beside a strobe");
+    wait_cycles(30);
+    if (half(0, bank) != COMMITTED || expected[0].size() != 3) begin
+      fail($sformatf("a strobe in the cycle of the commit started the half (state %0d, %0d words left)",
+                     half(0, bank), expected[0].size()));
+    end
+    strobe();
+    wait_drained(200);
+
+    // A strobe that starts the run half in the cycle that the other half is
+    // committed: both run, the second without a strobe of its own
+    bank = int'(half_status[9]);
+    batch(0, 5);
+    command(0, 4, 0, DONE);
+    @(negedge clk);
+    commit_in_this_cycle(1'b1, "commit of the other half beside a strobe");
+    if (half(0, bank) != RUNNING || half(0, 1 - bank) != COMMITTED) begin
+      fail($sformatf("strobe beside a commit of the other half: half status %04h", half_status));
+    end
+    wait_drained(300);
+
+    // A commit in the cycle that the running half fetches its last word comes
+    // too late for the change of half, so the port stops and the committed
+    // half waits for a strobe
+    bank = int'(half_status[9]);
+    batch(0, 30);
+    command(0, 4, 0, DONE);
+    strobe();
+    for (int waited = 0; !dut.g_port[0].u_port.half_done; waited++) begin
+      if (waited > 200) begin
+        fail("the running half never fetched its last word");
+        break;
+      end
+      @(negedge clk);
+      #1;
+    end
+    commit_in_this_cycle(1'b0, "commit at the end of a half");
+    wait_cycles(60);
+    if (half(0, 1 - bank) != COMMITTED || expected[0].size() != 4) begin
+      fail($sformatf("a commit in the last fetch cycle of the running half: state %0d, %0d words left",
+                     half(0, 1 - bank), expected[0].size()));
+    end
+    strobe();
+    wait_drained(200);
 
     // Random traffic: host writes meet both streams on either bank
     for (int round = 0; round < 60; round++) begin

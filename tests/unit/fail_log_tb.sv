@@ -55,6 +55,9 @@ module fail_log_tb;
   int          lost_before = 0;
   int          model_overflows = 0;
   int          max_fill [4];
+  int          clears_with_loss = 0;
+  int          pops_with_waiting = 0;
+  int          pops_of_full_log = 0;
 
   typedef struct packed {
     longint      due;
@@ -105,6 +108,12 @@ module fail_log_tb;
       end
     end
     drain = grant >= 0 && !pop;
+    if (pop && grant >= 0) begin
+      pops_with_waiting++;
+      if (model_log.size() == 512) begin
+        pops_of_full_log++;
+      end
+    end
     for (int s = 0; s < 4; s++) begin
       if (push[s] && model_fifo[s].size() == depth(s) && !(drain && grant == s)) begin
         lost_now++;
@@ -134,6 +143,7 @@ module fail_log_tb;
       void'(model_log.pop_front());
     end
     if (clear) begin
+      clears_with_loss += lost_now > 0 ? 1 : 0;
       model_lost = lost_now;
     end else begin
       model_lost = model_lost + lost_now > 65535 ? 65535 : model_lost + lost_now;
@@ -332,6 +342,13 @@ module fail_log_tb;
     clear_one_in = 0;
     drain_log();
     $display("saturation: lost count held at 0xFFFF, then cleared");
+
+    // The cycle model above decides these meets, so each must have happened
+    $display("same-cycle meets: %0d clears with a loss, %0d pops with a record waiting, %0d of them from a full log",
+             clears_with_loss, pops_with_waiting, pops_of_full_log);
+    if (clears_with_loss == 0 || pops_with_waiting == 0 || pops_of_full_log == 0) begin
+      fail("a clear or a pop never met a record in the same cycle");
+    end
 
     if (errors == 0 && written > 2000) begin
       $display("BENCH PASS");

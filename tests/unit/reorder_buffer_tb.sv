@@ -236,6 +236,7 @@ module reorder_buffer_tb;
   int        bypass_hits = 0;
   int        second_bypass_hits = 0;
   int        timeout_bypass_hits = 0;
+  int        poll_beat_timeouts = 0;
   longint    last_timeout_elapsed = 0;
 
   function automatic logic [63:0] record(input int kind, input int index, input int tag, input int number, input logic [31:0] data);
@@ -310,6 +311,9 @@ module reorder_buffer_tb;
           fail($sformatf("timeout of read %0d releases %0d, expected %0d", read_number[serial], check_release, expected_release));
         end
         read_timed_out[serial] = 1;
+        if (read_poll[serial] && read_taken[serial][0]) begin
+          poll_beat_timeouts++;
+        end
         tag_state[read_tag[serial]] = QUARANTINED;
         tag_since[read_tag[serial]] = cycle - 1;
         if (serial == poll_serial) begin
@@ -769,6 +773,33 @@ module reorder_buffer_tb;
     end
   endtask
 
+  // The head read's beat 0 is sent offset cycles from the end of its timer. An
+  // ordinary read has a second read behind it, and a poll's beat alternates
+  // between a match and a mismatch.
+  task automatic beat_at_timeout(input int offset, input bit poll);
+    int head;
+    if (poll) begin
+      request_read(0, 0, 1, 8'h01, 30, 1, 0);
+    end else begin
+      request_read(0, 1, 0, 8'h01, 30, 1, 0);
+      request_read(0, 1, 0, 8'h01, 30, 60, 0);
+    end
+    wait_issued(poll ? 1 : 2);
+    head = issue_serial - (poll ? 1 : 2);
+    while (read_start[head] < 0) begin
+      @(negedge clk);
+    end
+    while (cycle < read_start[head] + timeout_value + offset) begin
+      @(negedge clk);
+    end
+    if (poll) begin
+      add_beat(cycle, read_tag[head], 0, offset % 2 == 0 ? 32'h0000_00A5 : 32'h0000_0000);
+    end else begin
+      add_beat(cycle, read_tag[head], 0, $urandom);
+    end
+    wait_idle(2 * timeout_value);
+  endtask
+
   // Port reset: everything in flight is forgotten and every tag quarantined
   task automatic port_reset(input int length);
     longint release_cycle;
@@ -1066,19 +1097,19 @@ module reorder_buffer_tb;
     // The head's last beat lands as its timer runs out. Whichever way it
     // retires, the read behind it must keep its own timer.
     for (int offset = -6; offset <= 3; offset++) begin
-      request_read(0, 1, 0, 8'h01, 30, 1, 0);
-      request_read(0, 1, 0, 8'h01, 30, 60, 0);
-      wait_issued(2);
-      first = issue_serial - 2;
-      while (read_start[first] < 0) begin
-        @(negedge clk);
-      end
-      while (cycle < read_start[first] + timeout_value + offset) begin
-        @(negedge clk);
-      end
-      add_beat(cycle, read_tag[first], 0, $urandom);
-      wait_idle(2 * timeout_value);
+      beat_at_timeout(offset, 1'b0);
     end
+
+    // A poll's status beat lands as its timer runs out. A beat taken before
+    // the timeout retire still decides the poll, and the read is logged as a
+    // timeout all the same.
+    for (int offset = -6; offset <= 3; offset++) begin
+      beat_at_timeout(offset, 1'b1);
+    end
+    if (poll_beat_timeouts == 0) begin
+      fail("a poll's status beat never met its timeout");
+    end
+    $display("poll beat at its timeout: hit %0d times", poll_beat_timeouts);
 
     // Transmit lane reset: unsent reads start their timers at once
     start_timeouts = timeout_retires;
