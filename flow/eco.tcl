@@ -1,48 +1,69 @@
-# Timing and antenna ECO on the routed database
-# Reads the routed design with parasitics extracted from its wires, repairs
-# what setup and hold misses remain with the slow and fast corners loaded,
-# protects any net that the router's last antenna round left over, and
-# reroutes only the nets that the repair touched. The transmit windows stay
-# out of repair, as after the tree (flow/cts_post.tcl).
+# Clock, timing and antenna ECO on the routed database
+# Reads the routed design with the parasitics that flow/extract.tcl took
+# from its wires, mends the clock tree (flow/eco_clock.tcl), repairs slew,
+# capacitance, setup and hold with the slow and fast corners loaded, and
+# reroutes only the nets whose pins changed. The transmit windows stay out of
+# repair, as after the tree (flow/cts_post.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
+set flow_dir [file dirname [info script]]
 
-# Parasitics from flow/extract.tcl
-read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
+# Parasitics
+# Unchanged nets keep their extracted parasitics, each corner its own file.
+# New and changed nets are estimated from placement.
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/5_3_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_3_eco_fast.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set antennas_before [check_antennas]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
 
-set repair_timing [expr {$setup_before < 0.0 || $hold_before < 0.0}]
-if {!$repair_timing && $antennas_before == 0} {
-  puts "eco: nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
-  return
-}
-
-# Repair
-# Filler cells come out so that buffers can be placed, and go back after.
-# Repair judges unchanged nets by the extracted SPEF and new or changed ones
-# by placement estimates. With global-route estimates it stopped on nets
-# whose global routes no longer reached all their pins (RSZ-0074).
+# Connections before any edit
+# A net is routed again when its pins change, whatever changed them: new or
+# resized cells, subtrees hung elsewhere, or buffers that repair removed.
 set block [ord::get_db_block]
-remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-if {$repair_timing} {
-  estimate_parasitics -placement
-  read_spef $::env(RESULTS_DIR)/5_3_eco_before.spef
-  repair_design -verbose
-  repair_timing -setup_margin 0.02 -hold_margin 0.03 -verbose
-}
+
+# Clock tree
+source [file join $flow_dir eco_clock.tcl]
+
+# Timing repair
+# The constraints are read again for their derates, which the clock edits
+# took off.
+read_sdc [file join $flow_dir ../constraints/baddeck_pg_func.sdc]
+set_propagated_clock [all_clocks]
+set_false_path -to [get_ports {tx0_data[*] tx0_strobe tx1_data[*] tx1_strobe}]
+source $::env(PRE_RESIZE_TCL)
+repair_design -verbose -slew_margin 10 -cap_margin 10
+source $::env(POST_RESIZE_TCL)
+# Pin swaps and buffer removal are left out: a removed buffer's loads and a
+# swapped pin keep wires that no longer reach them, and with buffer removal
+# the incremental global route stopped (GRT-0703).
+repair_timing -verbose -setup_margin 0.03 -hold_margin 0.03 -skip_pin_swap -skip_buffer_removal
+puts [format "eco: repaired, setup %.3f ns, hold %.3f ns (changed nets estimated)" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Only new and resized cells move. Cells that detailed_placement shifted
 # aside in earlier attempts kept wires that no longer reached their pins, and
@@ -68,9 +89,10 @@ if {$antennas_before} {
   repair_antennas
 }
 
-# Every net of a new, moved, flipped or resized cell loses its wires, so that the
-# router routes it again. So does every net on an SRAM or pad pin, since
-# the router cannot read back its own wires to those off-grid pins
+# Nets to route again
+# Every net of a new, moved, flipped or resized cell, and every net whose
+# pins changed, loses its wires. So does every net on an SRAM or pad pin,
+# since the router cannot read back its own wires to those off-grid pins
 # (DRT-1010, non-orthogonal wire) and stops.
 set touched {}
 foreach inst [$block getInsts] {
@@ -86,15 +108,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr rewired
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again, $rewired of them with changed pins only"
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) == 1} {
+  puts "eco: stopped before routing"
+  exit 0
+}
 
 # Routing of the touched nets, then antenna rounds as in the main route
 # With the router's default number of access points a pin, the reroute
@@ -105,6 +141,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
 # no violation.
 set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -min_access_points 8]
 detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_routed.odb
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
   set antennas [check_antennas]
   puts "eco: antenna round $round, $antennas nets"
@@ -118,10 +155,3 @@ global_connect
 # The database is written before extraction, which drops the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_3_eco.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_3_eco_after.spef
-puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d antenna nets" [sta::worst_slack -max] [sta::worst_slack -min] \
-  [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]]

@@ -131,10 +131,10 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/routed.odb
 	touch $@
 
-# Timing ECO on the routed database
+# Clock and timing ECO on the routed database
 # It starts from the routed copy each time and leaves its result where the
 # finishing steps read it. With ECO=0 the routed database goes on unchanged,
-# which is how run 8 was finished, since its ECO reroute did not converge.
+# which is how runs 8 and 9 were finished.
 ECO ?= 1
 
 $(FLOW_WORK)/eco.setting: flow-force
@@ -142,7 +142,7 @@ $(FLOW_WORK)/eco.setting: flow-force
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl $(FLOW_WORK)/eco.setting
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl $(FLOW_WORK)/eco.setting
 $(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done $(FLOW_WORK)/eco.setting,$$(FLOW_ECO_INPUTS)))
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash

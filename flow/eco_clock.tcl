@@ -1,0 +1,385 @@
+# Clock tree ECO on the routed database
+# Sourced by flow/eco.tcl with extracted parasitics loaded. Both edits are
+# judged at the slow corner with the derates off, since clock slew and
+# insertion are the tree's own. Every net that an edit changes is estimated
+# again from placement, and the other nets keep their extracted parasitics.
+unset_timing_derate
+set block [ord::get_db_block]
+
+# Clock wires for the changed nets
+# With the platform's clock wire values, run 9's registers read 0.38 ns later
+# at the median on placement estimates than extracted, half of it on the
+# trunk from the pad. These values give +0.17 ns there, and edits are kept to
+# nets of modest span, where the estimate is closer still.
+set_wire_rc -clock -resistance 1.2E-03 -capacitance 1.45E-04
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc estimate_nets {names} {
+  foreach name [lsort -unique $names] {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "eco: no net $name to estimate"
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc slow_arrival {iterm} {
+  set value [get_property [sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "eco: no clock arrival at [[$iterm getInst] getName]"
+  }
+  return $value
+}
+
+proc worst_slew {iterm} {
+  set pin [sta_pin $iterm]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc output_fanout {iterm} {
+  set count 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Clock slew
+# Run 9's tree left leaf nets spread over up to 1 mm, with 313 ps at their
+# registers at the typical corner against a limit of 150 ps. At slow the same
+# pins read 1.27 to 1.93 times their typical slew, so every core_clk net
+# with a register over 190 ps at slow is split by position into groups no
+# wider than 250 um (half perimeter), each behind a buf_8 at its centre.
+# Every group gets a buffer, so that the registers of one net stay together.
+set slew_limit 0.190
+set group_span [ord::microns_to_dbu 250]
+
+proc split_groups {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_groups [lrange $sorted $half end] $span]]
+}
+
+set slow_nets {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[worst_slew $iterm] > $slew_limit} {
+    dict set slow_nets [[$iterm getNet] getName] 1
+  }
+}
+
+set split_count 0
+set changed {}
+foreach name [lsort [dict keys $slow_nets]] {
+  set net [$block findNet $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [iterm_location $iterm] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [split_groups $loads $group_span]
+  if {[llength $groups] < 2} continue
+  lappend changed $name
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set x [ord::dbu_to_microns [expr {round($x / [llength $group])}]]
+    set y [ord::dbu_to_microns [expr {round($y / [llength $group])}]]
+    set buffer_name "eco_clock_split_[incr split_count]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {sta_pin [lindex $load 0]}] \
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    lappend changed [[[lindex $group 0 0] getNet] getName]
+  }
+}
+estimate_nets $changed
+puts "eco: clock slew, [dict size $slow_nets] nets over [expr {$slew_limit * 1000}] ps at slow, $split_count buffers added"
+
+# core_clk insertion window
+# Run 9 spread from 2.453 to 3.467 ns at slow against 2.5 to 3.5 ns and a
+# skew of 0.6 ns. Early subtrees get a delay cell at their input, and late
+# ones are hung from a net higher up the same path, skipping the cells that
+# made them late (in run 9 a buf_2 and a delay cell of the balancing ahead of
+# a leaf shared with earlier branches). Only buffers and delay cells are
+# skipped, never a clock gate. Where no node's subtree fits the window whole,
+# the highest one that can is moved part of the way. Each round takes the highest node of
+# every pin outside the window whose whole subtree can move into it, and the
+# tree is timed again between rounds. The window leaves 40 to 60 ps for the
+# reroute, and rises where a late subtree cannot be moved.
+set window_low 2.54
+set window_high 3.06
+set window_width [expr {$window_high - $window_low}]
+set window_ceiling 3.40
+set late_edits 1
+set ::delay_cells {
+  {sg13g2_buf_1 0.10}
+  {sg13g2_buf_2 0.14}
+  {sg13g2_dlygate4sd1_1 0.23}
+  {sg13g2_dlygate4sd3_1 0.70}
+}
+set ::rehang_reach [ord::microns_to_dbu 200]
+set ::rehang_span [ord::microns_to_dbu 500]
+
+# Path of every sink from the pad, the sink's own pin last
+proc clock_paths {} {
+  set paths {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set sink [sta::sta_to_db_pin $pin]
+    set path [list $sink]
+    set driver [[$sink getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set node [$driver getInst]
+      if {[[$node getMaster] isPad]} break
+      set input [clock_input $node]
+      if {$input eq "NULL"} break
+      set path [linsert $path 0 $input]
+      set driver [[$input getNet] getFirstOutput]
+    }
+    lappend paths [list [slow_arrival $sink] $path]
+  }
+  return $paths
+}
+
+set least_move 0.05
+
+# Delay cell nearest the aim within the bounds
+# The net above it is estimated again, so only nets of modest span are cut.
+proc delay_choice {input bounds} {
+  lassign $bounds lowest highest aim
+  if {[net_span [$input getNet]] > $::rehang_span} {
+    return ""
+  }
+  set best ""
+  set best_error 1e9
+  foreach cell $::delay_cells {
+    lassign $cell master delay
+    if {$delay < $lowest || $delay > $highest} continue
+    set error [expr {abs($delay - $aim)}]
+    if {$error < $best_error} {
+      set best [list delay $master]
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Net higher up the path that saves the delay nearest the aim
+# Strong buffers take up to 8 loads and weak ones or delay cells up to 3.
+proc rehang_choice {input ancestors bounds} {
+  lassign $bounds lowest highest aim
+  set own [slow_arrival $input]
+  lassign [iterm_location $input] node_x node_y
+  set best ""
+  set best_error 1e9
+  foreach upper [lreverse $ancestors] {
+    set skipped [[[$upper getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $skipped] && ![string match sg13g2_dlygate* $skipped]} break
+    set saved [expr {$own - [slow_arrival $upper]}]
+    if {$saved > $highest} break
+    if {$saved < $lowest} continue
+    set driver [[$upper getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_buf_(4|8|16)$} $driver_master]} {
+      set limit 8
+    } elseif {[regexp {^sg13g2_(buf_[12]|dlygate.*)$} $driver_master]} {
+      set limit 3
+    } else {
+      continue
+    }
+    set upper_net [[$upper getNet] getName]
+    set added [expr {[dict exists $::added_loads $upper_net] ? [dict get $::added_loads $upper_net] : 0}]
+    if {[output_fanout $driver] + $added >= $limit} continue
+    lassign [iterm_location $upper] x y
+    if {abs($x - $node_x) + abs($y - $node_y) > $::rehang_reach} continue
+    if {[net_span [$upper getNet]] > $::rehang_span} continue
+    set error [expr {abs($saved - $aim)}]
+    if {$error < $best_error} {
+      set best [list rehang $upper]
+      set best_error $error
+      set best_net $upper_net
+    }
+  }
+  if {$best ne ""} {
+    dict incr ::added_loads $best_net
+  }
+  return $best
+}
+
+set delay_count 0
+set rehang_count 0
+for {set round 0} {$round < 8} {incr round} {
+  set paths [clock_paths]
+  set low {}
+  set high {}
+  set spread_low 1e9
+  set spread_high -1e9
+  foreach entry $paths {
+    lassign $entry arrival path
+    set spread_low [expr {min($spread_low, $arrival)}]
+    set spread_high [expr {max($spread_high, $arrival)}]
+    foreach input $path {
+      if {![dict exists $low $input] || $arrival < [dict get $low $input]} {
+        dict set low $input $arrival
+      }
+      if {![dict exists $high $input] || $arrival > [dict get $high $input]} {
+        dict set high $input $arrival
+      }
+    }
+  }
+  # A late subtree that no edit could move lifts the window with it.
+  if {$round > 0 && !$late_edits && $spread_high > $window_high} {
+    set window_high [expr {min($spread_high + 0.005, $window_ceiling)}]
+    set window_low [expr {$window_high - $window_width}]
+  }
+  puts [format "eco: core_clk round %d, %.3f to %.3f ns at slow, window %.3f to %.3f ns" \
+    $round $spread_low $spread_high $window_low $window_high]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $paths] 0 2] {
+    lassign $entry arrival path
+    puts [format "eco:   latest %.3f ns %s" $arrival [join [lmap input $path {[$input getInst] getName}] " > "]]
+  }
+
+  set chosen {}
+  set ::added_loads {}
+  foreach entry $paths {
+    lassign $entry arrival path
+    if {$arrival >= $window_low && $arrival <= $window_high} continue
+
+    # A node whose subtree fits the window whole, else the highest one that
+    # can move part of the way
+    foreach pass {whole part} {
+      set edit ""
+      set depth 0
+      foreach input $path {
+        incr depth
+        if {[dict exists $chosen $input]} {
+          set edit taken
+          break
+        }
+        if {$arrival < $window_low} {
+          set need [expr {$window_low - [dict get $low $input]}]
+          set room [expr {$window_high - [dict get $high $input]}]
+        } else {
+          set need [expr {[dict get $high $input] - $window_high}]
+          set room [expr {[dict get $low $input] - $window_low}]
+        }
+        if {$need <= 0} continue
+        if {$pass eq "whole"} {
+          if {$need > $room} continue
+          set bounds [list $need $room [expr {$arrival < $window_low ? ($need + $room) / 2.0 : $need}]]
+        } else {
+          if {$room < $least_move} continue
+          set bounds [list $least_move $room $room]
+        }
+        if {$arrival < $window_low} {
+          set edit [delay_choice $input $bounds]
+        } else {
+          set edit [rehang_choice $input [lrange $path 0 [expr {$depth - 2}]] $bounds]
+        }
+        if {$edit ne ""} {
+          dict set chosen $input $edit
+          puts [format "eco:   %s %s, %.3f ns needed, %.3f ns of room" [[$input getInst] getName] $edit $need $room]
+          break
+        }
+      }
+      if {$edit ne ""} break
+    }
+  }
+
+  # Nodes below another chosen node wait for the next round
+  set edits {}
+  foreach entry $paths {
+    lassign $entry arrival path
+    set above 0
+    foreach input $path {
+      if {[dict exists $chosen $input]} {
+        if {!$above} {
+          dict set edits $input [dict get $chosen $input]
+        }
+        set above 1
+      }
+    }
+  }
+  set late_edits 0
+  dict for {input edit} $edits {
+    if {[lindex $edit 0] eq "rehang"} {
+      set late_edits 1
+    }
+  }
+  if {[dict size $edits] == 0 && $spread_high <= $window_high} break
+
+  set changed {}
+  dict for {input edit} $edits {
+    lassign $edit kind what
+    set old_net [[$input getNet] getName]
+    lappend changed $old_net
+    if {$kind eq "delay"} {
+      lassign [iterm_location $input] x y
+      set delay_name "eco_clock_delay_[incr delay_count]"
+      insert_buffer -buffer_cell $what -load_pins [sta_pin $input] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $delay_name -net_name ${delay_name}_net
+      lappend changed [[$input getNet] getName]
+    } else {
+      set new_net [$what getNet]
+      $input disconnect
+      $input connect $new_net
+      lappend changed [$new_net getName]
+      incr rehang_count
+    }
+  }
+  estimate_nets $changed
+  puts "eco: core_clk round $round, [dict size $edits] edits"
+}
+puts "eco: core_clk window, $delay_count delay cells, $rehang_count subtrees hung higher"
