@@ -16,7 +16,7 @@ help:
 	@echo "make model       Murphi models of the tag protocol (outside CI)"
 	@echo "make synth floorplan place   flow through global placement"
 	@echo "make gds         the whole flow to the final GDS"
-	@echo "make views       hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC"
+	@echo "make views       hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "make signoff     the whole flow, the sign-off run and the own measurements (outside CI)"
 
 include flow/flow.mk

@@ -12,11 +12,10 @@ figures here in *Baddeck-PG specification*.
 Hand-off views
 --------------
 
-``make views`` builds the views from the flow's final database and filled GDS
-into build/views/, running the flow first where it is not up to date. The
-views are build products and are not committed, so they are always rebuilt
-from the committed flow. Up to run 9, ``make views`` has not been run on a
-routed layout.
+``make views`` writes the views of the final routed database
+(6_final.odb) and the filled GDS into build/views/, running the flow first
+where it is not up to date. The views are build products and are not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -26,18 +25,99 @@ routed layout.
    * - baddeck_pg.gds
      - the whole die with its pad ring, bond pads and metal fill
    * - baddeck_pg.lef
-     - abstract with the die outline and the bond pads as pins
-   * - baddeck_pg_slow.lib, baddeck_pg_fast.lib
-     - pin timing at slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - abstract with the die outline, every bond pad as a pin shape on
+       TopMetal2, and Metal1 to TopMetal2 obstructed over the die inside
+       the 70 um edge band, bond pads included
+   * - baddeck_pg_slow.lib, baddeck_pg_typ.lib, baddeck_pg_fast.lib
+     - pin timing in functional mode at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C)
    * - baddeck_pg.v
-     - the final netlist, pads included
-   * - baddeck_pg.spef
-     - parasitics that the flow's final report extracts from the layout
+     - the final netlist with pads, bond pads and antenna diodes, without
+       physical-only cells
+   * - baddeck_pg_slow.spef, baddeck_pg_typ.spef, baddeck_pg_fast.spef
+     - parasitics extracted from the final database, with capacitance 12%
+       over the extracted figure at slow and 12% under at fast
    * - baddeck_pg_func.sdc, baddeck_pg_shift.sdc
      - the constraints of the two modes, as in constraints/
 
-Each Liberty view is written alone because with both corners loaded the fast
-view would take the slow corner's delays.
+Each Liberty view is written in an OpenROAD session of its own, because with
+several corners loaded the fast view takes the slow corner's delays. The
+typical libraries are named only on the command line of that session, since
+the flow itself times slow and fast alone. The Liberty views are modelled
+with baddeck_pg_func.sdc, so shift timing must be taken from the netlist and
+SPEF with baddeck_pg_shift.sdc. The netlist is written the way sign-off
+writes the final netlist it simulates, so the two can be compared byte for
+byte.
+
+The views of an earlier run can be written from a copy of its results. For
+run 9 we copied 6_final.odb, 6_final.sdc and 6_final.v into
+results/ihp-sg13g2/baddeck_pg/base/ of a side folder, with r9.gds as
+final.gds beside it, and ran::
+
+   make views FLOW_WORK=/var/cache/baddeck_pg/views9 VIEWS=/var/cache/baddeck_pg/views9/views \
+     VIEWS_FLOW= VIEWS_SIGNOFF=build/signoff/r9 FLOW_CORES=2
+
+``VIEWS_FLOW=`` keeps make from bringing the flow in that folder up to date.
+The whole target took 4 minutes.
+
+Checks
+~~~~~~
+
+The last step of ``make views`` is scripts/views/check.sh, which reads the
+views as a chip integrator would and fails the target on any finding.
+
+* Every view is present, and each SPEF carries its corner's C_UNIT (1.12,
+  1 and 0.88 PF).
+* The LEF's size equals the GDS top cell's extent, every LEF pin shape is
+  exactly a bond pad of the GDS and holds a text label of its name, and every
+  bond pad and label belongs to a LEF pin.
+* Each Liberty view reads in OpenSTA, and a board netlist around it is timed
+  against baddeck_pg_func.sdc with propagated clocks. Every port that the
+  SDC does not hold constant must have an arc to or from another pin, and
+  the worst setup and hold slack of each port is listed.
+* The netlist is identical to the one that sign-off simulated. Sign-off's
+  [files] names the synthesized netlist and the database, and sign-off
+  writes the final netlist from that database itself. The check takes the
+  netlist from the gate simulation's command line in the sign-off run
+  (VIEWS_SIGNOFF, build/signoff/full by default) and also compares the
+  database's sha256 with the one that the run recorded.
+
+tests/cases/views/run.sh makes a bad input for each check (a LEF with
+core_clk 10 um off its bond pad and the die 1 um wider, a Liberty view whose
+host_in_valid has lost its arcs, a Liberty view cut off halfway, and the
+flow's stock 6_final.v as the netlist) and reports any check that passes.
+Each of the four was seen to fail.
+
+.. list-table:: View checks on run 9
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SPEF scaling
+     - pass
+   * - LEF against GDS
+     - pass, 2,818 um square, 84 pin shapes on the 84 bond pads, 71 pins
+   * - Liberty, slow
+     - fail, worst port setup 0.233 ns (rx0_data[2]), hold 1.160 ns
+       (host_in_valid), outside the transmit lanes
+   * - Liberty, typical
+     - fail, setup 0.275 ns (rx0_data[2]), hold 1.453 ns (host_in_valid)
+   * - Liberty, fast
+     - fail, setup 0.369 ns (rx0_data[3]), hold 1.615 ns (host_in_valid)
+   * - netlist
+     - pass, identical to build/signoff/r9/layout/final.v, which passed all
+       10 gate simulation runs
+
+Every Liberty view of run 9 fails for the same six ports, so it is not ready
+for hand-off. The supply pins IOVDD, IOVSS, VDD and VSS are written as plain
+signal inputs without arcs rather than as supply pins. The forwarded clocks
+tx0_clk and tx1_clk carry only arcs from themselves, which OpenSTA drops with
+a warning (Warning 1212, timing group from output port). Their generated
+clocks then find no path from vclk, so the transmit data and strobes show a
+setup slack near -5.3 ns at the slow corner that the chip does not have. The
+transmit windows must be taken from :doc:`timing_tables` until the model
+carries an arc from vclk to each forwarded clock. test_mode and scan_en have
+no arcs, as expected, because the functional SDC holds them at 0.
 
 Pad ring
 --------

@@ -183,22 +183,41 @@ $(FLOW_WORK)/gds.done: $(FLOW_WORK)/gds.hash
 	touch $@
 
 # Hand-off views
-# Each corner's Liberty and LEF abstract is written in a session of its own,
-# since with both corners loaded the fast view takes the slow corner's delays.
-VIEWS := build/views
+# Written from the final database and the filled GDS, then checked by
+# scripts/views/check.sh. Each corner's Liberty is written in a session of its
+# own, since with several corners loaded the fast view takes the slow corner's
+# delays. The typical libraries are named only here, on that session's command
+# line. The slow SPEF has 12% more capacitance than extracted and the fast one
+# 12% less, as in flow/extract.tcl. VIEWS_FLOW= skips bringing the flow up to
+# date, for the views of a copy of an earlier run's results.
+VIEWS ?= build/views
+VIEWS_FLOW ?= $(FLOW_WORK)/gds.done
+VIEWS_SIGNOFF ?= build/signoff/full
+VIEWS_DB = $(abspath $(FLOW_RESULTS))/6_final.odb
+VIEWS_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEWS_TYP_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(VIEWS_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+VIEWS_RUN = $(FLOW_BACKEND) run VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_DB=$(VIEWS_DB) \
+  VIEWS_SDC=$(CURDIR)/constraints/baddeck_pg_func.sdc
 
 .PHONY: views
-views: $(FLOW_WORK)/gds.done
+views: $(VIEWS_FLOW)
 	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/baddeck_pg*
 	cp $(FLOW_WORK)/final.gds $(VIEWS)/baddeck_pg.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/baddeck_pg.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/baddeck_pg.spef
-	cp constraints/baddeck_pg_func.sdc constraints/baddeck_pg_shift.sdc $(VIEWS)/
-	for corner in slow fast; do \
-	  $(FLOW_BACKEND) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/baddeck_pg.lib $(VIEWS)/baddeck_pg_$$corner.lib; \
+	cp $(FLOW_SDC) $(VIEWS)/
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout
+	for scaled in slow:1.12 fast:0.88; do \
+	  corner=$${scaled%:*}; scale=$${scaled#*:}; \
+	  sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT '$$scale' PF/' $(VIEWS)/baddeck_pg_typ.spef > $(VIEWS)/baddeck_pg_$$corner.spef; \
+	  grep -q -m 1 -x "\*C_UNIT $$scale PF" $(VIEWS)/baddeck_pg_$$corner.spef || { echo "no *C_UNIT 1 PF line to scale"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/baddeck_pg.lef $(VIEWS)/baddeck_pg.lef
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_typ CORNERS=typ \
+	  "TYP_LIB_FILES=$(VIEWS_TYP_LIBS)"
+	scripts/views/check.sh $(VIEWS) $(VIEWS_DB) $(VIEWS_SIGNOFF)
 
 # Stage gates
 # Each saved database is read in a fresh session per mode. A gate fails on a
