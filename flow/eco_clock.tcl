@@ -88,8 +88,9 @@ proc output_fanout {iterm} {
 # with a register over 190 ps at slow is split by position into groups no
 # wider than 250 um (half perimeter), each behind a buf_8 at its centre.
 # Every group gets a buffer, so that the registers of one net stay together.
-set slew_limit 0.190
-set group_span [ord::microns_to_dbu 250]
+# A subtree hung higher later never skips these buffers.
+set ::slew_limit 0.190
+set ::group_span [ord::microns_to_dbu 250]
 
 proc split_groups {loads span} {
   set xs [lmap load $loads {lindex $load 1}]
@@ -106,45 +107,54 @@ proc split_groups {loads span} {
     [split_groups [lrange $sorted $half end] $span]]
 }
 
-set slow_nets {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[worst_slew $iterm] > $slew_limit} {
-    dict set slow_nets [[$iterm getNet] getName] 1
+proc split_slow_nets {stage} {
+  set block [ord::get_db_block]
+  set slow_nets {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[worst_slew $iterm] > $::slew_limit} {
+      dict set slow_nets [[$iterm getNet] getName] 1
+    }
   }
+
+  set added 0
+  set changed {}
+  foreach name [lsort [dict keys $slow_nets]] {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_location $iterm] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    set groups [split_groups $loads $::group_span]
+    if {[llength $groups] < 2} continue
+    lappend changed $name
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [ord::dbu_to_microns [expr {round($x / [llength $group])}]]
+      set y [ord::dbu_to_microns [expr {round($y / [llength $group])}]]
+      set buffer_name "eco_clock_split_[incr ::split_count]"
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {sta_pin [lindex $load 0]}] \
+        -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
+      lappend changed [[[lindex $group 0 0] getNet] getName]
+      incr added
+    }
+  }
+  if {[llength $changed]} {
+    estimate_nets $changed
+  }
+  puts "eco: clock slew $stage, [dict size $slow_nets] nets over [expr {$::slew_limit * 1000}] ps at slow, $added buffers added"
 }
 
 set split_count 0
-set changed {}
-foreach name [lsort [dict keys $slow_nets]] {
-  set net [$block findNet $name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [iterm_location $iterm] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  set groups [split_groups $loads $group_span]
-  if {[llength $groups] < 2} continue
-  lappend changed $name
-  foreach group $groups {
-    set x 0.0
-    set y 0.0
-    foreach load $group {
-      set x [expr {$x + [lindex $load 1]}]
-      set y [expr {$y + [lindex $load 2]}]
-    }
-    set x [ord::dbu_to_microns [expr {round($x / [llength $group])}]]
-    set y [ord::dbu_to_microns [expr {round($y / [llength $group])}]]
-    set buffer_name "eco_clock_split_[incr split_count]"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {sta_pin [lindex $load 0]}] \
-      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
-    lappend changed [[[lindex $group 0 0] getNet] getName]
-  }
-}
-estimate_nets $changed
-puts "eco: clock slew, [dict size $slow_nets] nets over [expr {$slew_limit * 1000}] ps at slow, $split_count buffers added"
+split_slow_nets "before balancing"
 
 # core_clk insertion window
 # Run 9 spread from 2.453 to 3.467 ns at slow against 2.5 to 3.5 ns and a
@@ -225,6 +235,7 @@ proc rehang_choice {input ancestors bounds} {
   foreach upper [lreverse $ancestors] {
     set skipped [[[$upper getInst] getMaster] getName]
     if {![string match sg13g2_buf_* $skipped] && ![string match sg13g2_dlygate* $skipped]} break
+    if {[string match *eco_clock_split_* [[$upper getInst] getName]]} break
     set saved [expr {$own - [slow_arrival $upper]}]
     if {$saved > $highest} break
     if {$saved < $lowest} continue
@@ -383,3 +394,7 @@ for {set round 0} {$round < 8} {incr round} {
   puts "eco: core_clk round $round, [dict size $edits] edits"
 }
 puts "eco: core_clk window, $delay_count delay cells, $rehang_count subtrees hung higher"
+
+# Nets that the balancing loaded, and any split that it undid in run 10 before
+# split buffers were kept out of the cells a subtree may skip, are split again.
+split_slow_nets "after balancing"

@@ -135,11 +135,15 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # It starts from the routed copy each time and leaves its result where the
 # finishing steps read it. With ECO=0 the routed database goes on unchanged,
 # which is how runs 8 and 9 were finished.
+# Each round starts from the last one's database. Run 10's one round left
+# nets that its own extraction showed (one hold miss, clock slew on 84 pins),
+# so the stage runs two.
 ECO ?= 1
+ECO_ROUNDS ?= 2
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)
-	@echo "ECO=$(ECO)" > $@.new
+	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl $(FLOW_WORK)/eco.setting
@@ -148,9 +152,11 @@ $(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done $(FLOW_WORK)/eco.setting,$$(
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
 	cp $(FLOW_WORK)/routed.odb $(FLOW_RESULTS)/5_route.odb
 	if [ "$(ECO)" = 1 ]; then \
-	  $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
-	  $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round && \
+	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round && \
+	    cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb || exit 1; \
+	  done; \
 	fi
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/eco.odb
 	touch $@
