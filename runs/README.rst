@@ -119,6 +119,17 @@ on, clocks are propagated through the built tree.
      - none from the router; drc not run
      - 56.3% with the repair buffers
      - run9.rst
+   * - 10
+     - ea99705 (frozen), run 9's routed database, ECO stage of bb66d61
+     - ECO with per-corner parasitics, clock slew splits, insertion
+       balancing and repair, rerouted; finishing, GDS, sign-off without drc
+     - met on internal paths; transmit outputs -0.028
+     - -0.159 (14 transmit outputs)
+     - -0.038 at slow, -0.017 at fast, on one scan path
+     - 0
+     - none from the router; drc not run (clean on run 9's GDS)
+     - 56.4% with the repair buffers
+     - run10.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -127,5 +138,6 @@ trees and repair add is counted.
 
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
-run8_layout.png and run9_layout.png are the filled GDS of runs 8 and 9,
-drawn by flow/gds_picture.py with the platform's layer colours.
+run8_layout.png, run9_layout.png and run10_layout.png are the filled GDS
+of runs 8, 9 and 10, drawn by flow/gds_picture.py with the platform's layer
+colours.
