@@ -17,17 +17,14 @@ proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Nets whose pins changed lose their extracted parasitics, and the estimate
-# fills them in. Extracted nets keep theirs. Estimating single nets stopped
-# on the second round's database (EST-0104, inconsistent parasitics state).
 proc estimate_nets {names} {
   foreach name [lsort -unique $names] {
     set net [sta::find_net $name]
     if {$net eq "NULL" || $net eq ""} {
       error "eco: no net $name to estimate"
     }
+    est::estimate_parasitic_net $net
   }
-  estimate_parasitics -placement
 }
 
 proc clock_input {inst} {
