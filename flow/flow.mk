@@ -135,11 +135,11 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # It starts from the routed copy each time and leaves its result where the
 # finishing steps read it. With ECO=0 the routed database goes on unchanged,
 # which is how runs 8 and 9 were finished.
-# Each round starts from the last one's database. Run 10's one round left
-# nets that its own extraction showed (one hold miss, clock slew on 84 pins),
-# so the stage runs two.
+# Each round starts from the last one's database. A second round on run
+# 10's database stopped at its first clock edit (EST-0104, inconsistent
+# parasitics state), so the stage runs one until that is understood.
 ECO ?= 1
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)
