@@ -134,8 +134,11 @@ Causes of what is left
 - core_clk skew. 25 registers behind u_checker1's gates stayed late, where
   the estimate of their changed nets read up to 0.18 ns early.
 
-27b7f76 also runs the ECO twice, the second round on the first one's
-extraction. That version has not built a layout from make yet.
+A second round on run 10's routed database, with 27b7f76's scripts in a
+side folder, stopped at its first clock edit with EST-0104 (inconsistent
+parasitics state) from OpenROAD's estimator. Estimating the whole design
+instead of single nets stopped the same way. The cause is not known, so
+the stage keeps one round (ECO_ROUNDS = 1).
 
 What was not run
 ----------------

@@ -78,7 +78,7 @@ Other targets:
 | `make model-test` | the reference model's tests (`model/baddeck_model.py`) |
 | `make model` | the Murphi models of the tag protocol (needs the Debian package rumur; outside CI) |
 | `make synth floorplan place` | the flow through global placement, in `build/flow/` |
-| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database in two rounds (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds), finishing and the filled GDS |
+| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds, one by default), finishing and the filled GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, then `scripts/views/check.sh` |
 | `make signoff` | the whole flow from a clean checkout, `signoff run` with `--record`, then `make measure` (takes hours; outside CI) |
 | `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, signal and clock wiring on Metal5 and below (`scripts/measure/signal_layers.tcl`, bond-pad ports aside), the pad order and timing tables in doc/, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS`, `SIGNOFF_OUT` and `MEASURE_RUN` choose another stage) |
@@ -111,8 +111,8 @@ but one hold path fails by 38 ps and the skew is 0.661 ns against 0.6. Every
 miss is listed in signoff/pending with its figure and cause. The figures
 above come from main at the commits that added runs/run8.rst,
 runs/run9.rst and runs/run10.rst and later commits that record their
-results. The ECO stage of 27b7f76 and later (two rounds, split buffers kept)
-has not yet built a layout through make.
+results. The ECO stage as it stands at the head of main (split buffers
+kept, the slew checked again after balancing) has not yet built a layout.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -139,9 +139,12 @@ Open, in the order they come:
   behind u_checker1's gates stayed late. The clock slew at typical corner
   fails on 84 pins (326 ps against 150) because the balancing hung some
   registers back above the split buffers. 27b7f76 keeps those buffers and
-  checks the slew again after balancing, and the stage now runs two
-  rounds. A second round on run 10 was started in a side folder and had not
-  finished at the time of writing.
+  checks the slew again after balancing; no layout has been built with
+  that version yet. A second ECO round on run 10's database, meant to take
+  the hold miss and the rest, stopped at its first clock edit with
+  EST-0104 (inconsistent parasitics state) from OpenROAD's estimator, with
+  single-net and with whole estimates, so the stage runs one round
+  (`ECO_ROUNDS`).
 - The transmit windows fail at the slow corner on 14 of 18 pins, all on
   setup by at most 0.028 ns (signoff/pending, tx_window_slow). The pads'
   OCV takes 0.795 ns and their rise and fall difference 0.247 ns of the
