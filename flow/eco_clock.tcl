@@ -88,7 +88,10 @@ proc output_fanout {iterm} {
 # with a register over 190 ps at slow is split by position into groups no
 # wider than 250 um (half perimeter), each behind a buf_8 at its centre.
 # Every group gets a buffer, so that the registers of one net stay together.
-# A subtree hung higher later never skips these buffers.
+# A subtree hung higher later never skips these buffers. A second pass after
+# the balancing put registers of the fail log up to 3.501 ns (a build of
+# this stage read with its own extraction), since its buffers came after the
+# window was set, so there is none.
 set ::slew_limit 0.190
 set ::group_span [ord::microns_to_dbu 250]
 
@@ -395,6 +398,3 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: core_clk window, $delay_count delay cells, $rehang_count subtrees hung higher"
 
-# Nets that the balancing loaded, and any split that it undid in run 10 before
-# split buffers were kept out of the cells a subtree may skip, are split again.
-split_slow_nets "after balancing"
