@@ -130,7 +130,12 @@ Causes of what is left
   buffers that the slew pass had just added, which undid the split (for
   example clknet_4_15__leaf_u_core/u_reorder_buffer1/beat_clock, still 682 um
   across). 27b7f76 keeps split buffers out of what a subtree may skip and
-  runs the slew pass again after the balancing.
+  ran the slew pass again after the balancing. A make build of that version
+  (run 11, not signed off) was read with the flow's own extraction after
+  its first reroute: 2.773 to 3.501 ns at slow, skew 0.728 ns, 0.379 at
+  fast. Its latest registers (u_fail_log/g_source[3] entry 1) sit behind
+  buffers of the second pass, which came after the window was set, so
+  46aca83 takes that pass out again.
 - core_clk skew. 25 registers behind u_checker1's gates stayed late, where
   the estimate of their changed nets read up to 0.18 ns early.
 

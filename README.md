@@ -111,8 +111,11 @@ but one hold path fails by 38 ps and the skew is 0.661 ns against 0.6. Every
 miss is listed in signoff/pending with its figure and cause. The figures
 above come from main at the commits that added runs/run8.rst,
 runs/run9.rst and runs/run10.rst and later commits that record their
-results. The ECO stage as it stands at the head of main (split buffers
-kept, the slew checked again after balancing) has not yet built a layout.
+results. A make build of the ECO with split buffers kept and a second slew
+pass after balancing (27b7f76, run 11) was read only with the flow's own
+extraction after its first reroute: 2.773 to 3.501 ns at slow, skew 0.728,
+the latest registers behind that second pass's buffers. The second pass is
+gone from the head of main, and the stage there has not built a layout.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -139,8 +142,9 @@ Open, in the order they come:
   behind u_checker1's gates stayed late. The clock slew at typical corner
   fails on 84 pins (326 ps against 150) because the balancing hung some
   registers back above the split buffers. 27b7f76 keeps those buffers and
-  checks the slew again after balancing; no layout has been built with
-  that version yet. A second ECO round on run 10's database, meant to take
+  no longer skips them (the second slew pass that it also added made the
+  window worse and was taken out again); no layout has been built with the
+  head's version. A second ECO round on run 10's database, meant to take
   the hold miss and the rest, stopped at its first clock edit with
   EST-0104 (inconsistent parasitics state) from OpenROAD's estimator, with
   single-net and with whole estimates, so the stage runs one round
