@@ -135,7 +135,12 @@ Causes of what is left
   its first reroute: 2.773 to 3.501 ns at slow, skew 0.728 ns, 0.379 at
   fast. Its latest registers (u_fail_log/g_source[3] entry 1) sit behind
   buffers of the second pass, which came after the window was set, so
-  46aca83 takes that pass out again.
+  46aca83 takes that pass out again. A partial sign-off of run 11's filled
+  layout (parasitics, corners, slack, clocks and electrical only,
+  build/signoff/r11) found clock slew at typical on 69 pins (271 ps), hold
+  misses on 3 to 7 fail log scan paths (-0.037 ns at slow, -0.029 at fast),
+  internal setup, slew and capacitance met, and the transmit outputs as
+  before. Run 10 stays the recorded run.
 - core_clk skew. 25 registers behind u_checker1's gates stayed late, where
   the estimate of their changed nets read up to 0.18 ns early.
 

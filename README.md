@@ -114,8 +114,11 @@ runs/run9.rst and runs/run10.rst and later commits that record their
 results. A make build of the ECO with split buffers kept and a second slew
 pass after balancing (27b7f76, run 11) was read only with the flow's own
 extraction after its first reroute: 2.773 to 3.501 ns at slow, skew 0.728,
-the latest registers behind that second pass's buffers. The second pass is
-gone from the head of main, and the stage there has not built a layout.
+the latest registers behind that second pass's buffers. A partial
+sign-off of it (slack, clocks, electrical) found clock slew on 69 pins and
+hold misses on 3 to 7 scan paths (-0.037 ns at slow), so run 10 stays the
+recorded run. The second pass is gone from the head of main, and the stage
+there has not built a layout.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
