@@ -3,7 +3,17 @@
 # so that port budgets count from the built tree, and timing is repaired.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# Clock wires
+# With the platform's clock wire values, run 9's registers read 0.38 ns later
+# at the median on placement estimates than extracted, half of it on the
+# 950 um trunk from the pad, and the host link's branch 0.59 ns; so the
+# balancing below aimed at a tree that the routed wires did not give, and run
+# 9 came out at a skew of 1.013 ns. These are the values that the clock ECO
+# uses (flow/eco_clock.tcl), with +0.17 ns left on the trunk.
+set_wire_rc -clock -resistance 1.2E-03 -capacitance 1.45E-04
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_common.tcl]
 
 # Insertion is the tree's own, so the derates are off until the constraints
 # are read again below.
@@ -174,6 +184,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "gated root buffers: %d moved beside their gates, longest gate to load %.1f um before" \
   $moved_roots [ord::dbu_to_microns $longest]]
+estimate_parasitics -placement
+
+# Clock slew
+# Run 10's ECO split 69 core_clk nets whose registers read over 190 ps at
+# slow once routed, and its reroute then had to reach the new buffers. The
+# same split (flow/clock_common.tcl) is made here on placement estimates,
+# ahead of the balancing, so that the routed tree starts with it.
+proc estimate_placement {names} {
+  estimate_parasitics -placement
+}
+split_slow_nets "after the tree" cts_clock_split_ estimate_placement
 detailed_placement
 estimate_parasitics -placement
 
@@ -191,16 +212,6 @@ set balance_cells {
   {sg13g2_dlygate4sd1_1 0.23}
   {sg13g2_buf_2 0.14}
   {sg13g2_buf_1 0.10}
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return "NULL"
 }
 
 set balance_count 0

@@ -55,6 +55,26 @@ source [file join $flow_dir eco_clock.tcl]
 read_sdc [file join $flow_dir ../constraints/baddeck_pg_func.sdc]
 set_propagated_clock [all_clocks]
 set_false_path -to [get_ports {tx0_data[*] tx0_strobe tx1_data[*] tx1_strobe}]
+
+# Registers whose clock an edit changed are repaired for hold with 80 ps
+# more than the others, the error that run 10's estimate of changed clock
+# nets showed. A clock pin's own uncertainty takes the place of its clock's
+# for setup and hold alike (a pin given only -hold read setup with none), so
+# both are set, from core_clk's figures in the SDC.
+set sdc_text [read [set sdc_file [open [file join $flow_dir ../constraints/baddeck_pg_func.sdc]]]]
+close $sdc_file
+foreach check {setup hold} {
+  if {![regexp "set_clock_uncertainty -$check (\\S+) \\\[get_clocks core_clk\\\]" $sdc_text -> core_clk_$check]} {
+    error "eco: no $check uncertainty for core_clk in the SDC"
+  }
+}
+set moved_pins [eco_moved_clock_pins]
+set hold_extra 0.08
+if {[llength $moved_pins]} {
+  set_clock_uncertainty -setup $core_clk_setup $moved_pins
+  set_clock_uncertainty -hold [expr {$core_clk_hold + $hold_extra}] $moved_pins
+}
+puts [format "eco: %d clock pins behind changed nets get %.2f ns more hold margin" [llength $moved_pins] $hold_extra]
 source $::env(PRE_RESIZE_TCL)
 repair_design -verbose -slew_margin 10 -cap_margin 10
 source $::env(POST_RESIZE_TCL)

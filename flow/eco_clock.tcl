@@ -13,38 +13,20 @@ set block [ord::get_db_block]
 # nets of modest span, where the estimate is closer still.
 set_wire_rc -clock -resistance 1.2E-03 -capacitance 1.45E-04
 
-proc sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
+source [file join [file dirname [info script]] clock_common.tcl]
 
+# Every net that an edit changes is recorded, for the hold margin that
+# flow/eco.tcl gives the registers behind it.
+set ::eco_changed_nets {}
 proc estimate_nets {names} {
   foreach name [lsort -unique $names] {
+    dict set ::eco_changed_nets $name 1
     set net [sta::find_net $name]
     if {$net eq "NULL" || $net eq ""} {
       error "eco: no net $name to estimate"
     }
     est::estimate_parasitic_net $net
   }
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc iterm_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
 }
 
 proc slow_arrival {iterm} {
@@ -55,109 +37,14 @@ proc slow_arrival {iterm} {
   return $value
 }
 
-proc worst_slew {iterm} {
-  set pin [sta_pin $iterm]
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-}
-
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [iterm_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc output_fanout {iterm} {
-  set count 0
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
 # Clock slew
-# Run 9's tree left leaf nets spread over up to 1 mm, with 313 ps at their
-# registers at the typical corner against a limit of 150 ps. At slow the same
-# pins read 1.27 to 1.93 times their typical slew, so every core_clk net
-# with a register over 190 ps at slow is split by position into groups no
-# wider than 250 um (half perimeter), each behind a buf_8 at its centre.
-# Every group gets a buffer, so that the registers of one net stay together.
-# A subtree hung higher later never skips these buffers. A second pass after
-# the balancing put registers of the fail log up to 3.501 ns (a build of
-# this stage read with its own extraction), since its buffers came after the
+# Nets left with a register over the slew bound after the tree's own split
+# (flow/cts_post.tcl) are split again on extracted parasitics. A subtree
+# hung higher later never skips a split buffer. A second pass after the
+# balancing put registers of the fail log up to 3.501 ns (a build of this
+# stage read with its own extraction), since its buffers came after the
 # window was set, so there is none.
-set ::slew_limit 0.190
-set ::group_span [ord::microns_to_dbu 250]
-
-proc split_groups {loads span} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] < 2 || $width + $height <= $span} {
-    return [list $loads]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_groups [lrange $sorted $half end] $span]]
-}
-
-proc split_slow_nets {stage} {
-  set block [ord::get_db_block]
-  set slow_nets {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[worst_slew $iterm] > $::slew_limit} {
-      dict set slow_nets [[$iterm getNet] getName] 1
-    }
-  }
-
-  set added 0
-  set changed {}
-  foreach name [lsort [dict keys $slow_nets]] {
-    set net [$block findNet $name]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [iterm_location $iterm] x y
-        lappend loads [list $iterm $x $y]
-      }
-    }
-    set groups [split_groups $loads $::group_span]
-    if {[llength $groups] < 2} continue
-    lappend changed $name
-    foreach group $groups {
-      set x 0.0
-      set y 0.0
-      foreach load $group {
-        set x [expr {$x + [lindex $load 1]}]
-        set y [expr {$y + [lindex $load 2]}]
-      }
-      set x [ord::dbu_to_microns [expr {round($x / [llength $group])}]]
-      set y [ord::dbu_to_microns [expr {round($y / [llength $group])}]]
-      set buffer_name "eco_clock_split_[incr ::split_count]"
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group {sta_pin [lindex $load 0]}] \
-        -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
-      lappend changed [[[lindex $group 0 0] getNet] getName]
-      incr added
-    }
-  }
-  if {[llength $changed]} {
-    estimate_nets $changed
-  }
-  puts "eco: clock slew $stage, [dict size $slow_nets] nets over [expr {$::slew_limit * 1000}] ps at slow, $added buffers added"
-}
-
-set split_count 0
-split_slow_nets "before balancing"
+split_slow_nets "before balancing" eco_clock_split_ estimate_nets
 
 # core_clk insertion window
 # Run 9 spread from 2.453 to 3.467 ns at slow against 2.5 to 3.5 ns and a
@@ -228,7 +115,11 @@ proc delay_choice {input bounds} {
 }
 
 # Net higher up the path that saves the delay nearest the aim
-# Strong buffers take up to 8 loads and weak ones or delay cells up to 3.
+# Only nets driven by strong buffers take a subtree, up to 8 loads. A weak
+# buffer or a delay cell has about 0.18 ns of output slew at slow with 23 fF
+# (the kit's slow Liberty), against 0.04 ns for a buf_8, so a register hung
+# 200 um away from one is a clock slew miss; in run 11, 25 nets still read
+# over 190 ps at slow after the balancing.
 proc rehang_choice {input ancestors bounds} {
   lassign $bounds lowest highest aim
   set own [slow_arrival $input]
@@ -238,7 +129,7 @@ proc rehang_choice {input ancestors bounds} {
   foreach upper [lreverse $ancestors] {
     set skipped [[[$upper getInst] getMaster] getName]
     if {![string match sg13g2_buf_* $skipped] && ![string match sg13g2_dlygate* $skipped]} break
-    if {[string match *eco_clock_split_* [[$upper getInst] getName]]} break
+    if {[string match *_split_* [[$upper getInst] getName]]} break
     set saved [expr {$own - [slow_arrival $upper]}]
     if {$saved > $highest} break
     if {$saved < $lowest} continue
@@ -247,8 +138,6 @@ proc rehang_choice {input ancestors bounds} {
     set driver_master [[[$driver getInst] getMaster] getName]
     if {[regexp {^sg13g2_buf_(4|8|16)$} $driver_master]} {
       set limit 8
-    } elseif {[regexp {^sg13g2_(buf_[12]|dlygate.*)$} $driver_master]} {
-      set limit 3
     } else {
       continue
     }
@@ -398,3 +287,27 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "eco: core_clk window, $delay_count delay cells, $rehang_count subtrees hung higher"
 
+
+# Clock pins behind a changed net
+# The changed nets carry estimates, whose error on the clock moved run 10's
+# fail log capture registers 69 ps later than the repair read (hold +0.031 ns
+# estimated, -0.038 ns at sign-off). Every core_clk register or SRAM clock
+# pin whose path from the pad passes a changed net is returned.
+proc eco_moved_clock_pins {} {
+  set moved {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      if {[dict exists $::eco_changed_nets [$net getName]]} {
+        lappend moved $pin
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} break
+      set input [clock_input [$driver getInst]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return $moved
+}

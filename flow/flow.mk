@@ -96,7 +96,7 @@ eco: $(FLOW_WORK)/eco.done
 finish: $(FLOW_WORK)/finish.done
 gds: $(FLOW_WORK)/gds.done
 
-FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/clock_gates.tcl flow/clock_fanout.tcl flow/cts_post.tcl flow/cts_finish.tcl $(FLOW_SDC)
+FLOW_CTS_INPUTS = $(FLOW_WORK)/resized.odb flow/backend.mk flow/cts.mk flow/clock_gates.tcl flow/clock_fanout.tcl flow/cts_post.tcl flow/clock_common.tcl flow/cts_finish.tcl $(FLOW_SDC)
 $(eval $(call flow_hash,cts,$(FLOW_WORK)/resize.done,$$(FLOW_CTS_INPUTS)))
 
 # The clock tree starts from the database repaired after placement.
@@ -146,7 +146,7 @@ $(FLOW_WORK)/eco.setting: flow-force
 	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl $(FLOW_WORK)/eco.setting
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_common.tcl $(FLOW_WORK)/eco.setting
 $(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done $(FLOW_WORK)/eco.setting,$$(FLOW_ECO_INPUTS)))
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
