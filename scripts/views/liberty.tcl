@@ -37,6 +37,8 @@ set ports [$cell liberty_port_iterator]
 while {[$ports has_next]} {
   set port [$ports next]
   set name [$port name]
+  # Supplies are pg_pins, which scripts/views/check.sh checks, and no signal.
+  if {[get_property $port direction] in {power ground}} continue
   set range ""
   if {[$port is_bus]} {
     set indices {}
@@ -132,7 +134,7 @@ foreach name [lsort [dict keys $board_ports]] {
   set setup [worst_slack $port max]
   set hold [worst_slack $port min]
   foreach {slack worst} [list $setup worst_setup $hold worst_hold] {
-    if {$slack ne "" && ([set $worst] eq "" || $slack < [set $worst])} {
+    if {$slack ne "" && ([set $worst] eq "" || $slack < [lindex [set $worst] 0])} {
       set $worst [list $slack $name]
     }
   }
