@@ -38,15 +38,7 @@ python3 $here/lef_gds.py "$views/baddeck_pg.lef" "$views/baddeck_pg.gds" || stat
 # against that mode's SDC only.
 for corner in slow typ fast; do
   echo "== Liberty, $corner corner"
-  for supply in VDD VSS IOVDD IOVSS; do
-    if [ "$(grep -c "pg_pin(\"$supply\")" "$views/baddeck_pg_$corner.lib" 2>/dev/null)" = 1 ] &&
-       grep -q "voltage_map ($supply, " "$views/baddeck_pg_$corner.lib"; then
-      echo "PASS  $supply is a pg_pin with a voltage"
-    else
-      echo "FAIL  $supply is not one pg_pin with a voltage_map entry"
-      status=1
-    fi
-  done
+  $here/supplies.sh "$views/baddeck_pg_$corner.lib" || status=1
   VIEWS_LIB=$views/baddeck_pg_$corner.lib VIEWS_SDC=$views/baddeck_pg_func.sdc VIEWS_WORK=$work \
     sta -no_splash -exit $here/liberty.tcl || status=1
 done

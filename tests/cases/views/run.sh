@@ -67,6 +67,10 @@ head -c $(( $(stat -c %s "$views/baddeck_pg_typ.lib") / 2 )) "$views/baddeck_pg_
 expect_failure liberty_cut env VIEWS_LIB="$work/baddeck_pg_typ.lib" VIEWS_SDC="$views/baddeck_pg_func.sdc" \
   VIEWS_WORK="$work" sta -no_splash -exit scripts/views/liberty.tcl
 
+# Liberty whose VDD is a plain input, as the model writer gives it
+sed 's/pg_pin("VDD")/pin("VDD")/' "$views/baddeck_pg_fast.lib" > "$work/baddeck_pg_fast.lib"
+expect_failure liberty_plain_supply scripts/views/supplies.sh "$work/baddeck_pg_fast.lib"
+
 # The flow's stock netlist, which leaves out the antenna diodes and bond pads
 expect_failure netlist_stock python3 scripts/views/netlist.py "$results/6_final.v" "$database" "$signoff"
 
