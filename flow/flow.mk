@@ -6,7 +6,11 @@ endif
 
 FLOW_WORK ?= build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/baddeck_pg/base
-FLOW_CORES ?= 4
+# Threads
+# Results repeat exactly only at a fixed thread count, so it is pinned:
+# eight for every stage, twelve for detailed routing and the ECO's reroute.
+FLOW_CORES ?= 8
+FLOW_ROUTE_CORES ?= 12
 FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -87,6 +91,10 @@ FLOW_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_WORK) \
   NUM_CORES=$(FLOW_CORES) "FLOW_RTL=$(abspath $(FLOW_RTL))"
 
+FLOW_BACKEND_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=$(FLOW_ROUTE_CORES) "FLOW_RTL=$(abspath $(FLOW_RTL))"
+
 .PHONY: cts grt route eco finish gds
 
 cts: $(FLOW_WORK)/cts.done
@@ -127,7 +135,7 @@ FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/route.mk
 $(eval $(call flow_hash,route,$(FLOW_WORK)/grt.done,$$(FLOW_ROUTE_INPUTS)))
 
 $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
-	$(FLOW_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_BACKEND_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/routed.odb
 	touch $@
 
@@ -154,7 +162,7 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
 	if [ "$(ECO)" = 1 ]; then \
 	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round && \
-	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round && \
+	    $(FLOW_BACKEND_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round && \
 	    cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb || exit 1; \
 	  done; \
 	fi
