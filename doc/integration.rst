@@ -119,6 +119,18 @@ transmit windows must be taken from :doc:`timing_tables` until the model
 carries an arc from vclk to each forwarded clock. test_mode and scan_en have
 no arcs, as expected, because the functional SDC holds them at 0.
 
+flow/views_timing.tcl now deletes the two generated clocks, and the lanes'
+output delays that name them, before it writes the model, so that each
+forwarded clock is an output that vclk launches, as the lanes' data are;
+the board's SDC then defines the clocks on the ports again. It also
+rewrites the four supplies as pg_pins with the corner's voltage_map, and
+scripts/views/supplies.sh checks them. This has been tried only on a model
+written from the placed database, before the clock tree: there no port
+lacks an arc, but the forwarded clocks' edge arcs carry values that say
+nothing of a routed tree (a cell_fall of -1.5 ns on the falling edge), so
+whether the model times the transmit windows correctly is open until the
+views of a routed run are built with it.
+
 Pad ring
 --------
 

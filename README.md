@@ -159,10 +159,13 @@ Open, in the order they come:
   attempt), setup plus hold slack is positive on every pin: +0.020 to
   +0.072 ns on tx0 and +0.001 to +0.067 ns on tx1, whose pins behind the
   second leaf have almost nothing to centre.
-- The Liberty views of `make views` leave six ports without an arc: the
-  supplies, and the forwarded clocks, whose generated clocks lose their path
-  from vclk in the model. The LEF and netlist views pass their checks
-  (run 9's layout). doc/integration.rst lists what the views hold.
+- The Liberty views of `make views` on run 9 left six ports without an arc:
+  the supplies, and the forwarded clocks, whose generated clocks lost their
+  path from vclk in the model. The views session now models the forwarded
+  clocks as outputs launched by vclk and writes the supplies as pg_pins;
+  this was tried only on a model of the placed database, and no view of a
+  routed run has been built with it. The LEF and netlist views pass their
+  checks (run 9's layout). doc/integration.rst lists what the views hold.
 - Detailed routing took 2 h 22 min on 12 threads in run 9, with 86% of
   the wire on Metal2 and Metal3. Global routing finds no congestion, so it
   keeps nets on the lowest layers; a resistance-aware layer assignment is
