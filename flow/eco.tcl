@@ -77,6 +77,51 @@ if {[llength $moved_pins]} {
 puts [format "eco: %d clock pins behind changed nets get %.2f ns more hold margin" [llength $moved_pins] $hold_extra]
 source $::env(PRE_RESIZE_TCL)
 repair_design -verbose -slew_margin 10 -cap_margin 10
+
+# Slew left after repair
+# repair_design decides a net's buffering on its estimate, so a net whose
+# route took a long detour stays over its limit: in run 12,
+# u_core/fetch_data[32] spans 290 um but carries 0.204 pF extracted at slow,
+# and its a22oi_1 (the family's only size) gave 2.67 ns against 2.507. Each
+# net still over gets a buf_4 at its driver, which then drives the wire.
+# The pads' board-side pins are left to the sign-off configuration.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_nets {}
+foreach name [slew_violators] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco: no pin $name, which the slew report names"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $slew_nets [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {[$master isPad] || [$master isBlock]} continue
+  dict set slew_nets [$net getName] $driver
+}
+set slew_buffers 0
+dict for {name driver} $slew_nets {
+  lassign [iterm_location $driver] x y
+  set buffer_name "eco_slew_buffer_[incr slew_buffers]"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  estimate_nets [list $name ${buffer_name}_net]
+}
+puts "eco: $slew_buffers nets still over their slew limit after repair get a buffer at the driver"
 source $::env(POST_RESIZE_TCL)
 # Pin swaps and buffer removal are left out: a removed buffer's loads and a
 # swapped pin keep wires that no longer reach them, and with buffer removal

@@ -46,6 +46,55 @@ proc slow_arrival {iterm} {
 # window was set, so there is none.
 split_slow_nets "before balancing" eco_clock_split_ estimate_nets
 
+# Far leaf buffers
+# In run 12, 17 core_clk nets still had registers over 190 ps at slow after
+# the split, though their loads lie within 60 um of each other: the net's
+# buffer stood up to 600 um away (clkbuf_4_15__f_u_core/u_reorder_buffer1/
+# beat_clock drives four filing_select registers from 681 um), so the split,
+# which groups loads only, found one group and left it. Every net still
+# over the bound whose driver is more than 100 um from the centre of its
+# loads gets a buf_8 at that centre, so that the long wire drives one input.
+proc buffer_far_leaves {reach} {
+  set block [ord::get_db_block]
+  set slow_nets {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[worst_slew $iterm] > $::slew_limit} {
+      dict set slow_nets [[$iterm getNet] getName] 1
+    }
+  }
+  set changed {}
+  foreach name [lsort [dict keys $slow_nets]] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_location $iterm] load_x load_y
+        lappend loads [sta_pin $iterm]
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    set x [expr {round($x / [llength $loads])}]
+    set y [expr {round($y / [llength $loads])}]
+    lassign [iterm_location $driver] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} continue
+    set buffer_name "eco_clock_split_[incr ::split_count]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
+    lappend changed $name ${buffer_name}_net
+  }
+  if {[llength $changed]} {
+    estimate_nets $changed
+  }
+  puts "eco: clock slew, [dict size $slow_nets] nets still over [expr {$::slew_limit * 1000}] ps at slow, [expr {[llength $changed] / 2}] far leaf buffers added"
+}
+buffer_far_leaves [ord::microns_to_dbu 100]
+
 # core_clk insertion window
 # Run 9 spread from 2.453 to 3.467 ns at slow against 2.5 to 3.5 ns and a
 # skew of 0.6 ns. Early subtrees get a delay cell at their input, and late
