@@ -130,6 +130,17 @@ on, clocks are propagated through the built tree.
      - none from the router; drc not run (clean on run 9's GDS)
      - 56.4% with the repair buffers
      - run10.rst
+   * - 12
+     - ea99705 (frozen), flow of 558e492 from an empty build folder
+     - the whole flow by make, ECO included; finishing, GDS, sign-off
+       without drc
+     - met on internal paths; transmit outputs -0.066
+     - -0.353 (10 transmit outputs)
+     - met (+0.005)
+     - 0
+     - none from the router; drc not run
+     - 56.7% with the repair buffers
+     - run12.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -138,6 +149,6 @@ trees and repair add is counted.
 
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
-run8_layout.png, run9_layout.png and run10_layout.png are the filled GDS
-of runs 8, 9 and 10, drawn by flow/gds_picture.py with the platform's layer
+run8_layout.png, run9_layout.png, run10_layout.png and run12_layout.png
+are the filled GDS of runs 8, 9, 10 and 12, drawn by flow/gds_picture.py with the platform's layer
 colours.

@@ -9,7 +9,7 @@ under a mask. Fails go to a log that the host reads back. The chip runs a
 120 MHz core clock and four more clocks, has about 40,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Run 10, the filled GDS: pad ring, nine SRAMs and the routed core](runs/run10_layout.png)
+![Run 12, the filled GDS: pad ring, nine SRAMs and the routed core](runs/run12_layout.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -19,38 +19,37 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 10 unless a row names run 8 or run 9. Run 10 is run
-9's routed database (RTL ea99705, frozen; flow of 4a17296 to detailed
-routing) taken through the ECO stage of bb66d61 by `make gds`. They were
-measured on the routed and filled layout with parasitics extracted by the
-sign-off command, at the slow corner with 5% OCV and the specified
-uncertainty, and hold also at the fast corner, one corner loaded at a time.
-runs/run8.rst, runs/run9.rst and runs/run10.rst hold the records, and
-runs/signoff.csv the figures that `signoff run --record` wrote for run 10.
-The design is not signed off (see Status).
+Figures come from run 12 unless a row names another run. Run 12 is the
+frozen RTL (ea99705) built by make from an empty build folder with the
+flow of 558e492, ECO included. The figures were measured on the routed and
+filled layout with parasitics extracted by the sign-off command, at the
+slow corner with 5% OCV and the specified uncertainty, and hold also at the
+fast corner, one corner loaded at a time. runs/run8.rst to runs/run12.rst
+hold the records, and runs/signoff.csv the figures that `signoff run
+--record` wrote for run 12. The design is not signed off (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 8, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | met on every internal path at slow (run 9: -0.039 ns on one SRAM read; run 8: -1.590 ns on 371); the transmit outputs are the row below | run 10, `signoff` slack |
-| hold | 50 ps uncertainty | fails on one scan path between two fail log entries: -0.038, -0.016, -0.017 ns at slow, typical, fast in both modes (run 9 met; run 8: -0.245 ns) | run 10, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.694 to 3.356 ns, mean 2.942; skew fails, 0.661 ns (25 registers more than 0.6 ns after the earliest; 98% within 2.750 to 3.221); skew 0.355 at fast (run 9: 2.453 to 3.467, skew 1.013) | run 10, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.324, hclk 0.095 at slow (0.140, 0.037 at fast) | same |
-| receive capture skew | 0.5 ns per lane | 0.073 and 0.052 ns at slow | same |
-| receive window | 2.5 ns either side | setup +0.090 ns, hold +1.924 ns worst at slow; +0.260, +2.248 at fast | run 10, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.298 to +0.592 ns); slow corner fails on 14 of 18 pins, all on setup by at most 0.028 ns (offsets -0.714 to +0.769 ns); setup plus hold slack positive on every pin; the ECO leaves the lanes as run 9 had them | same |
+| setup, every clock | 8.333, 10, 20 ns | met on every internal path at slow (run 10 met; run 9: -0.039 ns on one SRAM read; run 8: -1.590 ns on 371); the transmit outputs are the transmit window row | run 12, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.005 ns (run 10: -0.038 ns on one scan path; run 8: -0.245 ns) | run 12, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.534 to 3.176 ns, mean 2.786; skew fails, 0.642 ns; skew 0.385 at fast (run 10: 2.694 to 3.356, skew 0.661; run 9: skew 1.013) | run 12, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.365, hclk 0.069 at slow (0.155, 0.032 at fast) | same |
+| receive capture skew | 0.5 ns per lane | 0.065 and 0.062 ns at slow | same |
+| receive window | 2.5 ns either side | setup +0.089 ns, hold +1.889 ns worst at slow; +0.260, +2.237 at fast | run 12, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.308 to +0.605 ns); slow corner fails on 10 of 18 pins, all on setup: tx1's second leaf (data[4] to [7], strobe) by up to 0.066 ns, tx0_data[0] to [3] and tx1_data[3] by up to 0.008 (run 10: 14 pins by up to 0.028); setup plus hold slack +0.007 to +0.071 ns a pin; `signoff` output_setup fails 10 of 28 endpoints at slow (-0.066 ns) and 5 at typical (-0.004 ns) | same, and `signoff` slack |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
-| slew, capacitance, fanout | Liberty limits | met (run 9: one pin over slew and one over capacitance; run 8: 150 and 35) | run 10, `signoff` electrical |
-| clock slew | 150 ps at typical | fails on 84 of 11,368 register clock pins, worst 326 ps (run 9: 161 pins, 313 ps) | run 10, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.4% with the repair buffers | run 10, `scripts/measure/core_shape.tcl` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 10, `scripts/measure/pad_order.tcl` |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 9, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 73,378 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65), and the strict antenna deck finds no marker on the GDS | run 10, `signoff` routing, antenna; `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
-| static IR drop | 3% per rail | 0.53% (6.3 mV), `ir` passes | run 10, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items) on runs 8, 9 and 10. DRC is clean on run 9's GDS (3 h 1 min; Metal2 38.04% over the chip), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; it has not run on run 10's GDS, which the same fill step made (run 8 failed M2.j and M2Fil.h) | runs 9 and 10, `signoff` drc, lvs |
-| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 10, `signoff` |
-| gate-level bench | pass on both netlists | pass | run 10, `signoff` gatesim |
+| slew, capacitance, fanout | Liberty limits | slew fails on one net at slow, u_core/fetch_data[32] (2.674 ns against 2.507, a detoured route from an a22oi_1); capacitance and fanout met (run 10 met; run 8: 150 and 35 pins) | run 12, `signoff` electrical |
+| clock slew | 150 ps at typical | fails on 56 of 11,368 register clock pins, worst 251 ps (run 10: 84 pins, 326 ps; run 9: 161, 313) | run 12, `signoff` clocks |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 12, `scripts/measure/core_shape.tcl` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 12, `scripts/measure/pad_order.tcl` |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 12, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,058 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65); the strict antenna deck found no marker on run 10's GDS | run 12, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`; run 10, `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | 0.57% (6.9 mV) on VDD, 0.53% on VSS, `ir` passes | run 12, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items) on runs 8, 9, 10 and 12. DRC is clean on run 9's GDS (3 h 1 min; Metal2 38.04% over the chip), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; it has not run on the GDS of runs 10 and 12, which the same fill step made (run 8 failed M2.j and M2Fil.h) | runs 9 and 12, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 12, `signoff` |
+| gate-level bench | pass on both netlists | pass | run 12, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, in CI |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | `signoff` mutants, in CI |
 | tx_word_pct, rx_beat_pct | 100 | 100, 100 | bench, workload run |
@@ -99,26 +98,22 @@ rumur.
 
 ## Status
 
-The design is not signed off. Run 10 (runs/run10.rst) is run 9's routed
-layout after the new ECO stage: per-corner parasitics read as sign-off reads
-them, clock slew splits, balancing of the core_clk insertion, and repair,
-all rerouted by make. The sign-off command judged it in both modes at the
-three corners with every check but drc, coverage and mutants: 23 checks
-pass, slack fails (one hold path and the transmit outputs) and clocks are
-open (clock slew at typical corner on 84 pins). Against run 9, setup, slew
-and capacitance now pass and the core_clk insertion is inside its bounds,
-but one hold path fails by 38 ps and the skew is 0.661 ns against 0.6. Every
-miss is listed in signoff/pending with its figure and cause. The figures
-above come from main at the commits that added runs/run8.rst,
-runs/run9.rst and runs/run10.rst and later commits that record their
-results. A make build of the ECO with split buffers kept and a second slew
-pass after balancing (27b7f76, run 11) was read only with the flow's own
-extraction after its first reroute: 2.773 to 3.501 ns at slow, skew 0.728,
-the latest registers behind that second pass's buffers. A partial
-sign-off of it (slack, clocks, electrical) found clock slew on 69 pins and
-hold misses on 3 to 7 scan paths (-0.037 ns at slow), so run 10 stays the
-recorded run. The second pass is gone from the head of main, and the stage
-there has not built a layout.
+The design is not signed off. Run 12 (runs/run12.rst) is the first build of
+the whole flow by make from an empty build folder, ECO included, at the
+thread counts that flow/flow.mk pins (3 h 26 min). The sign-off command
+judged it in both modes at the three corners with every check but drc,
+coverage and mutants: 23 checks pass, slack fails on the transmit outputs
+only, electrical fails on one net's slew and clocks are open on the clock
+slew at typical corner (56 pins). Against run 10, hold now passes at every
+corner, the clock slew misses fell from 84 pins to 56 and the core_clk
+skew from 0.661 to 0.642 ns, while one signal net came out over its slew
+limit and the transmit windows moved (10 pins miss at slow, by up to 0.066
+ns). Every miss is listed in signoff/pending with its figure and cause. The
+figures above come from main at the commit that added runs/run12.rst and
+from earlier records where a row names another run. The head's ECO adds
+two steps that no recorded run has built yet: a buf_8 at the centre of
+each slow leaf whose buffer stands far from its registers, and a buffer at
+the driver of each net still over its slew limit after repair.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -131,34 +126,35 @@ in CI), the constraints for both modes, the flow from synthesis to the
 filled GDS with its own floorplan, pad ring, macro placement, power grid,
 scan stitching, clock tree, ECO and fill scripts, and the project's own
 checks, which now also write doc/pad_order.rst and doc/timing_tables.rst.
-On run 10's layout the sign-off command's logic checks pass (design, size,
+On run 12's layout the sign-off command's logic checks pass (design, size,
 structure, crossings, equiv, rtl, gatesim, bench), as do placement, macros,
 grid, power, ir, routing, antenna, lvs, parasitics, corners, constrained,
 exceptions, sdc and goals; drc passed on run 9's GDS.
 
 Open, in the order they come:
 
-- Hold fails by 38 ps at slow on one scan path, u_fail_log/g_source[2]
-  entry 5 to entry 4, whose capture clock the ECO's balancing moved. Repair
-  saw +0.031 ns on the estimated clock nets.
-- core_clk skew at slow is 0.661 ns (2.694 to 3.356 ns): 25 registers
-  behind u_checker1's gates stayed late. The clock slew at typical corner
-  fails on 84 pins (326 ps against 150) because the balancing hung some
-  registers back above the split buffers. 27b7f76 keeps those buffers and
-  no longer skips them (the second slew pass that it also added made the
-  window worse and was taken out again); no layout has been built with the
-  head's version. A second ECO round on run 10's database, meant to take
-  the hold miss and the rest, stopped at its first clock edit with
-  EST-0104 (inconsistent parasitics state) from OpenROAD's estimator, with
-  single-net and with whole estimates, so the stage runs one round
-  (`ECO_ROUNDS`).
-- The transmit windows fail at the slow corner on 14 of 18 pins, all on
-  setup by at most 0.028 ns (signoff/pending, tx_window_slow). The pads'
-  OCV takes 0.795 ns and their rise and fall difference 0.247 ns of the
-  1.4 ns window. With a branch of its own for each lane (the third
-  attempt), setup plus hold slack is positive on every pin: +0.020 to
-  +0.072 ns on tx0 and +0.001 to +0.067 ns on tx1, whose pins behind the
-  second leaf have almost nothing to centre.
+- Clock slew at typical corner fails on 56 pins (251 ps against 150). They
+  sit on 17 leaf nets whose registers lie within 60 um of each other but
+  whose buffer stands up to 600 um away; the splits of the tree step and of
+  the ECO group loads only and left them. The head's ECO buffers such
+  leaves at their registers' centre; not yet built.
+- Signal slew fails on u_core/fetch_data[32] at slow (2.674 ns against
+  2.507): a 290 um net whose route carries 0.204 pF, which repair judged on
+  its estimate. The head's ECO buffers every net still over after repair at
+  its driver; not yet built.
+- core_clk skew at slow is 0.642 ns against 0.6 (2.534 to 3.176 ns). The
+  ECO balanced it to 2.570 to 3.081 on estimates of its changed nets. A
+  second ECO round, which could judge the tree on extracted figures again,
+  stopped on run 10's database at its first clock edit with EST-0104
+  (inconsistent parasitics state) from OpenROAD's estimator, so the stage
+  runs one round (`ECO_ROUNDS`).
+- The transmit windows fail at the slow corner on 10 of 18 pins, all on
+  setup (signoff/pending, tx_window_slow). The pads' OCV takes 0.795 ns and
+  their rise and fall difference 0.247 ns of the 1.4 ns window. In each
+  lane the registers behind the two leaves launch 0.03 to 0.05 ns apart, so
+  one forwarded-clock delay cannot centre both; tx1's late group has only
+  +0.007 ns of setup plus hold a pin. Three attempts are recorded (runs 6,
+  8 and 9).
 - The Liberty views of `make views` on run 9 left six ports without an arc:
   the supplies, and the forwarded clocks, whose generated clocks lost their
   path from vclk in the model. The views session now models the forwarded
@@ -166,10 +162,9 @@ Open, in the order they come:
   this was tried only on a model of the placed database, and no view of a
   routed run has been built with it. The LEF and netlist views pass their
   checks (run 9's layout). doc/integration.rst lists what the views hold.
-- Detailed routing took 2 h 22 min on 12 threads in run 9, with 86% of
-  the wire on Metal2 and Metal3. Global routing finds no congestion, so it
-  keeps nets on the lowest layers; a resistance-aware layer assignment is
-  the next step.
+- Detailed routing took 1 h 53 min on 12 threads in run 12, antenna rounds
+  included, with 86% of the wire on Metal2 and Metal3. Global routing
+  finds no congestion, so it keeps nets on the lowest layers.
 - The chip has 39,835 cells in the synthesised netlist against the planned
   33,000 (sign-off ceiling 66,000), and 63,286 placed cells with the repair
   buffers, diodes and taps.
@@ -185,6 +180,8 @@ Open, in the order they come:
   stated there: a commit in the running half's last-fetch cycle does not
   chain, a beat within a cycle of its read's timeout is filed silently, and
   lane and port resets clear the lane counters.
-- `make signoff` has not run from a clean checkout. Run 9 passed its
-  global-route gate only after grt.done was touched past a 2 ps setup miss
-  and one SRAM clock slew miss.
+- `make signoff` has not run whole from a clean checkout: run 12 built the
+  flow from an empty build folder through make's stage targets and then
+  ran the sign-off command without drc, and its global-route gate passed
+  (setup +0.051 ns, hold +0.080 ns). drc has not run on run 12's GDS, and
+  release 1.0 is not marked.
