@@ -115,11 +115,22 @@ foreach name [slew_violators] {
 set slew_buffers 0
 dict for {name driver} $slew_nets {
   lassign [iterm_location $driver] x y
+  set load ""
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
   set buffer_name "eco_slew_buffer_[incr slew_buffers]"
   insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net
-  estimate_nets [list $name ${buffer_name}_net]
+  # The new net may take a module path, so both nets are found through pins.
+  set changed [list [[$driver getNet] getName]]
+  if {$load ne ""} {
+    lappend changed [[$load getNet] getName]
+  }
+  estimate_nets $changed
 }
 puts "eco: $slew_buffers nets still over their slew limit after repair get a buffer at the driver"
 source $::env(POST_RESIZE_TCL)

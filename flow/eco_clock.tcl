@@ -75,6 +75,7 @@ proc buffer_far_leaves {reach} {
       if {[$iterm isInputSignal]} {
         lassign [iterm_location $iterm] load_x load_y
         lappend loads [sta_pin $iterm]
+        set first_load $iterm
         set x [expr {$x + $load_x}]
         set y [expr {$y + $load_y}]
       }
@@ -86,7 +87,9 @@ proc buffer_far_leaves {reach} {
     set buffer_name "eco_clock_split_[incr ::split_count]"
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer_name -net_name ${buffer_name}_net
-    lappend changed $name ${buffer_name}_net
+    # The buffer and its net take the loads' module path, so the new net is
+    # found through a load.
+    lappend changed $name [[$first_load getNet] getName]
   }
   if {[llength $changed]} {
     estimate_nets $changed
