@@ -45,7 +45,7 @@ hold the records, and runs/signoff.csv the figures that `signoff run
 | floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 12, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 12, `scripts/measure/pad_order.tcl` |
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 12, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,058 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65); the strict antenna deck found no marker on run 10's GDS | run 12, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`; run 10, `scripts/measure/strict_antenna.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,058 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65), and the strict antenna deck finds no marker on the GDS (25 min) | run 12, `signoff` routing, antenna; `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | 0.57% (6.9 mV) on VDD, 0.53% on VSS, `ir` passes | run 12, `signoff` ir |
 | GDS, DRC, LVS | clean | LVS passes (27 of 27 items) on runs 8, 9, 10 and 12. DRC is clean on run 9's GDS (3 h 1 min; Metal2 38.04% over the chip), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; it has not run on the GDS of runs 10 and 12, which the same fill step made (run 8 failed M2.j and M2Fil.h) | runs 9 and 12, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 12, `signoff` |
