@@ -141,6 +141,17 @@ on, clocks are propagated through the built tree.
      - none from the router; drc not run
      - 56.7% with the repair buffers
      - run12.rst
+   * - 13
+     - ea99705 (frozen), run 12's routed database, ECO of f5578e0
+     - ECO with far-leaf and slew-driver buffers, rerouted; finishing, GDS,
+       sign-off without drc
+     - met on internal paths; transmit outputs -0.066
+     - -0.353 (10 transmit outputs)
+     - met
+     - 0
+     - none from the router; drc not run
+     - 56.7% with the repair buffers
+     - run13.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -150,5 +161,6 @@ trees and repair add is counted.
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
 run8_layout.png, run9_layout.png, run10_layout.png and run12_layout.png
-are the filled GDS of runs 8, 9, 10 and 12, drawn by flow/gds_picture.py with the platform's layer
+are the filled GDS of runs 8, 9, 10 and 12 (run 13 differs from run 12 by
+a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.

@@ -19,29 +19,30 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 12 unless a row names another run. Run 12 is the
+Figures come from run 13 unless a row names another run. Run 12 is the
 frozen RTL (ea99705) built by make from an empty build folder with the
-flow of 558e492, ECO included. The figures were measured on the routed and
+flow of 558e492, ECO included; run 13 is run 12's routed database taken
+through the ECO of f5578e0 by `make gds`. The figures were measured on the routed and
 filled layout with parasitics extracted by the sign-off command, at the
 slow corner with 5% OCV and the specified uncertainty, and hold also at the
 fast corner, one corner loaded at a time. runs/run8.rst to runs/run12.rst
 hold the records, and runs/signoff.csv the figures that `signoff run
---record` wrote for run 12. The design is not signed off (see Status).
+--record` wrote for run 13. The design is not signed off (see Status).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 8, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | met on every internal path at slow (run 10 met; run 9: -0.039 ns on one SRAM read; run 8: -1.590 ns on 371); the transmit outputs are the transmit window row | run 12, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.005 ns (run 10: -0.038 ns on one scan path; run 8: -0.245 ns) | run 12, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.534 to 3.176 ns, mean 2.786; skew fails, 0.642 ns; skew 0.385 at fast (run 10: 2.694 to 3.356, skew 0.661; run 9: skew 1.013) | run 12, `scripts/measure/clock_insertion.tcl` |
+| setup, every clock | 8.333, 10, 20 ns | met on every internal path at slow (runs 10 and 12 met; run 9: -0.039 ns on one SRAM read; run 8: -1.590 ns on 371); the transmit outputs are the transmit window row | run 13, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes (run 12 too; run 10: -0.038 ns on one scan path; run 8: -0.245 ns) | run 13, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.575 to 3.288 ns, mean 2.842; skew fails, 0.713 ns; skew 0.408 at fast (run 12: skew 0.642; run 10: 0.661; run 9: 1.013) | run 13, `scripts/measure/clock_insertion.tcl` |
 | vclk, hclk skew | 0.5 ns | vclk 0.365, hclk 0.069 at slow (0.155, 0.032 at fast) | same |
 | receive capture skew | 0.5 ns per lane | 0.065 and 0.062 ns at slow | same |
-| receive window | 2.5 ns either side | setup +0.089 ns, hold +1.889 ns worst at slow; +0.260, +2.237 at fast | run 12, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.308 to +0.605 ns); slow corner fails on 10 of 18 pins, all on setup: tx1's second leaf (data[4] to [7], strobe) by up to 0.066 ns, tx0_data[0] to [3] and tx1_data[3] by up to 0.008 (run 10: 14 pins by up to 0.028); setup plus hold slack +0.007 to +0.071 ns a pin; `signoff` output_setup fails 10 of 28 endpoints at slow (-0.066 ns) and 5 at typical (-0.004 ns) | same, and `signoff` slack |
+| receive window | 2.5 ns either side | setup +0.097 ns, hold +1.889 ns worst at slow | run 13, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.308 to +0.605 ns); slow corner fails on 10 of 18 pins, all on setup: tx1's second leaf (data[4] to [7], strobe) by up to 0.066 ns, tx0_data[0] to [3] and tx1_data[3] by up to 0.008 (run 10: 14 pins by up to 0.028); setup plus hold slack +0.007 to +0.071 ns a pin; `signoff` output_setup fails 10 of 28 endpoints at slow (-0.066 ns) and 5 at typical (-0.004 ns) | runs 12 and 13 (the same figures), `scripts/measure/lane_tables.tcl` and `signoff` slack |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
-| slew, capacitance, fanout | Liberty limits | slew fails on one net at slow, u_core/fetch_data[32] (2.674 ns against 2.507, a detoured route from an a22oi_1); capacitance and fanout met (run 10 met; run 8: 150 and 35 pins) | run 12, `signoff` electrical |
-| clock slew | 150 ps at typical | fails on 56 of 11,368 register clock pins, worst 251 ps (run 10: 84 pins, 326 ps; run 9: 161, 313) | run 12, `signoff` clocks |
+| slew, capacitance, fanout | Liberty limits | slew fails at slow on two SRAM inputs, u_checker1's expected-data A_DIN[8] (0.6245 ns against 0.5952) and u_checker0's A_DIN[52] (0.5955); capacitance and fanout met (run 12: one signal net over; run 10 met; run 8: 150 and 35 pins) | run 13, `signoff` electrical |
+| clock slew | 150 ps at typical | met on all 11,368 register clock pins (run 12: 56 pins, 251 ps; run 10: 84, 326; run 9: 161, 313) | run 13, `signoff` clocks |
 | floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 12, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 12, `scripts/measure/pad_order.tcl` |
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 12, `scripts/scan_shift_sim.sh` |
@@ -100,20 +101,18 @@ rumur.
 
 The design is not signed off. Run 12 (runs/run12.rst) is the first build of
 the whole flow by make from an empty build folder, ECO included, at the
-thread counts that flow/flow.mk pins (3 h 26 min). The sign-off command
-judged it in both modes at the three corners with every check but drc,
-coverage and mutants: 23 checks pass, slack fails on the transmit outputs
-only, electrical fails on one net's slew and clocks are open on the clock
-slew at typical corner (56 pins). Against run 10, hold now passes at every
-corner, the clock slew misses fell from 84 pins to 56 and the core_clk
-skew from 0.661 to 0.642 ns, while one signal net came out over its slew
-limit and the transmit windows moved (10 pins miss at slow, by up to 0.066
-ns). Every miss is listed in signoff/pending with its figure and cause. The
-figures above come from main at the commit that added runs/run12.rst and
-from earlier records where a row names another run. The head's ECO adds
-two steps that no recorded run has built yet: a buf_8 at the centre of
-each slow leaf whose buffer stands far from its registers, and a buffer at
-the driver of each net still over its slew limit after repair.
+thread counts that flow/flow.mk pins (3 h 26 min). Run 13 (runs/run13.rst)
+takes its routed database through the ECO of f5578e0, which buffers far
+clock leaves at their registers and nets still over their slew limit at
+their drivers. The sign-off command judged both in both modes at the three
+corners with every check but drc, coverage and mutants. On run 13 setup on
+every internal path, hold at every corner and the clock slew pass; what
+fails is the transmit outputs at slow (and by 4 ps at typical), two SRAM
+input pins over their slew limit by 29 ps and 0.3 ps, and, among the own
+checks, the core_clk skew (0.713 ns against 0.6) and the transmit windows.
+Every miss is listed in signoff/pending with its figure and cause. The
+figures above come from main at the commits that added runs/run12.rst and
+runs/run13.rst, and from earlier records where a row names another run.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -126,28 +125,25 @@ in CI), the constraints for both modes, the flow from synthesis to the
 filled GDS with its own floorplan, pad ring, macro placement, power grid,
 scan stitching, clock tree, ECO and fill scripts, and the project's own
 checks, which now also write doc/pad_order.rst and doc/timing_tables.rst.
-On run 12's layout the sign-off command's logic checks pass (design, size,
+On run 13's layout the sign-off command's logic checks pass (design, size,
 structure, crossings, equiv, rtl, gatesim, bench), as do placement, macros,
 grid, power, ir, routing, antenna, lvs, parasitics, corners, constrained,
 exceptions, sdc and goals; drc passed on run 9's GDS.
 
 Open, in the order they come:
 
-- Clock slew at typical corner fails on 56 pins (251 ps against 150). They
-  sit on 17 leaf nets whose registers lie within 60 um of each other but
-  whose buffer stands up to 600 um away; the splits of the tree step and of
-  the ECO group loads only and left them. The head's ECO buffers such
-  leaves at their registers' centre; not yet built.
-- Signal slew fails on u_core/fetch_data[32] at slow (2.674 ns against
-  2.507): a 290 um net whose route carries 0.204 pF, which repair judged on
-  its estimate. The head's ECO buffers every net still over after repair at
-  its driver; not yet built.
-- core_clk skew at slow is 0.642 ns against 0.6 (2.534 to 3.176 ns). The
-  ECO balanced it to 2.570 to 3.081 on estimates of its changed nets. A
-  second ECO round, which could judge the tree on extracted figures again,
-  stopped on run 10's database at its first clock edit with EST-0104
-  (inconsistent parasitics state) from OpenROAD's estimator, so the stage
-  runs one round (`ECO_ROUNDS`).
+- Two SRAM inputs miss their slew limit at slow, u_checker1's expected-data
+  A_DIN[8] (0.6245 ns against 0.5952) and u_checker0's A_DIN[52] (0.5955).
+  The ECO reroutes every net on an SRAM pin, since the router cannot read
+  back its own wires to those off-grid pins, and repairs them on estimates.
+- core_clk skew at slow is 0.713 ns against 0.6 (2.575 to 3.288 ns; run
+  12: 0.642). The ECO balances on estimates of the nets it changes, and the
+  latest register sits behind one of its split buffers; why run 13 came out
+  0.112 ns later there than run 12 is not traced. A second ECO round, which
+  could judge the tree on extracted figures again, stopped on run 10's
+  database at its first clock edit with EST-0104 (inconsistent parasitics
+  state) from OpenROAD's estimator, so the stage runs one round
+  (`ECO_ROUNDS`).
 - The transmit windows fail at the slow corner on 10 of 18 pins, all on
   setup (signoff/pending, tx_window_slow). The pads' OCV takes 0.795 ns and
   their rise and fall difference 0.247 ns of the 1.4 ns window. In each
