@@ -43,14 +43,14 @@ hold the records, and runs/signoff.csv the figures that `signoff run
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
 | slew, capacitance, fanout | Liberty limits | slew fails at slow on two SRAM inputs, u_checker1's expected-data A_DIN[8] (0.6245 ns against 0.5952) and u_checker0's A_DIN[52] (0.5955); capacitance and fanout met (run 12: one signal net over; run 10 met; run 8: 150 and 35 pins) | run 13, `signoff` electrical |
 | clock slew | 150 ps at typical | met on all 11,368 register clock pins (run 12: 56 pins, 251 ps; run 10: 84, 326; run 9: 161, 313) | run 13, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 12, `scripts/measure/core_shape.tcl` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 12, `scripts/measure/pad_order.tcl` |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 12, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,058 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65), and the strict antenna deck finds no marker on the GDS (25 min) | run 12, `signoff` routing, antenna; `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
-| static IR drop | 3% per rail | 0.57% (6.9 mV) on VDD, 0.53% on VSS, `ir` passes | run 12, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items) on runs 8, 9, 10 and 12. DRC is clean on run 9's GDS (3 h 1 min; Metal2 38.04% over the chip), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; it has not run on the GDS of runs 10 and 12, which the same fill step made (run 8 failed M2.j and M2Fil.h) | runs 9 and 12, `signoff` drc, lvs |
-| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 12, `signoff` |
-| gate-level bench | pass on both netlists | pass | run 12, `signoff` gatesim |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 13, `scripts/measure/core_shape.tcl` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 13, `scripts/measure/pad_order.tcl` |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 13, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,088 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65), and the strict antenna deck finds no marker on run 12's GDS | run 13, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`; run 12, `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | 0.57% (6.9 mV) on VDD, 0.53% on VSS, `ir` passes | run 13, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items) on runs 8, 9, 10, 12 and 13. DRC is clean on run 9's GDS (3 h 1 min; Metal2 38.04% over the chip), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; it has not run on the GDS of runs 10, 12 and 13, which the same fill step made (run 8 failed M2.j and M2Fil.h) | runs 9 and 13, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 13, `signoff` |
+| gate-level bench | pass on both netlists | pass | run 13, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.7% lines, 98.7% branches | `signoff` coverage, in CI |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | `signoff` mutants, in CI |
 | tx_word_pct, rx_beat_pct | 100 | 100, 100 | bench, workload run |
@@ -177,7 +177,8 @@ Open, in the order they come:
   chain, a beat within a cycle of its read's timeout is filed silently, and
   lane and port resets clear the lane counters.
 - `make signoff` has not run whole from a clean checkout: run 12 built the
-  flow from an empty build folder through make's stage targets and then
-  ran the sign-off command without drc, and its global-route gate passed
-  (setup +0.051 ns, hold +0.080 ns). drc has not run on run 12's GDS, and
-  release 1.0 is not marked.
+  flow from an empty build folder through make's stage targets, its
+  global-route gate passing (setup +0.051 ns, hold +0.080 ns), and run 13
+  changed only the ECO; the sign-off command then ran without drc. drc has
+  not run on the GDS of runs 12 and 13, `make views` has not run on them,
+  and release 1.0 is not marked.
