@@ -84,9 +84,14 @@ Results
      - 10 of 18 pins fail at slow
      - the same figures
 
-Sign-off of run 13: the clock slew class is closed, and its pending row is
-removed. Hold and internal setup stay met. Slack is open only on the
-transmit outputs; electrical is open on the two SRAM inputs.
+Sign-off of run 13 gave 23 checks passed (lvs 27 of 27 in 21 min, ir
+0.57%), slack and electrical open, and clocks failed only because its
+pending row no longer had anything under it: the clock slew class is
+closed, and that row is removed. Hold (worst +0.001 ns) and internal setup
+stay met. Slack is open only on the transmit outputs; electrical is open on
+the two SRAM inputs. The own checks fail on the core_clk skew and the
+transmit windows at slow and pass on everything else that make measure
+runs.
 
 Causes of what is left
 ----------------------

@@ -33,7 +33,7 @@ hold the records, and runs/signoff.csv the figures that `signoff run
 |---|---|---|---|
 | size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 8, `signoff` |
 | setup, every clock | 8.333, 10, 20 ns | met on every internal path at slow (runs 10 and 12 met; run 9: -0.039 ns on one SRAM read; run 8: -1.590 ns on 371); the transmit outputs are the transmit window row | run 13, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes (run 12 too; run 10: -0.038 ns on one scan path; run 8: -0.245 ns) | run 13, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.001 ns (run 12 too; run 10: -0.038 ns on one scan path; run 8: -0.245 ns) | run 13, `signoff` slack |
 | core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.575 to 3.288 ns, mean 2.842; skew fails, 0.713 ns; skew 0.408 at fast (run 12: skew 0.642; run 10: 0.661; run 9: 1.013) | run 13, `scripts/measure/clock_insertion.tcl` |
 | vclk, hclk skew | 0.5 ns | vclk 0.365, hclk 0.069 at slow (0.155, 0.032 at fast) | same |
 | receive capture skew | 0.5 ns per lane | 0.065 and 0.062 ns at slow | same |
