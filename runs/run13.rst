@@ -89,9 +89,14 @@ Sign-off of run 13 gave 23 checks passed (lvs 27 of 27 in 21 min, ir
 pending row no longer had anything under it: the clock slew class is
 closed, and that row is removed. Hold (worst +0.001 ns) and internal setup
 stay met. Slack is open only on the transmit outputs; electrical is open on
-the two SRAM inputs. The own checks fail on the core_clk skew and the
-transmit windows at slow and pass on everything else that make measure
-runs.
+the two SRAM inputs. The own checks fail on the core_clk skew, the
+transmit windows at slow and the strict antenna deck, and pass on
+everything else that make measure runs. The strict deck (28 min) found one
+gate area at (1656.6, 2188.5 to 2191.1) with a cumulative ratio of 224.9
+on every layer from Metal2 up, above the allowance of 220 (12 markers,
+two polygons on six layers); run 12's GDS had none, and OpenROAD's
+check_antennas passed the ECO's reroute. Which net it is, and whether an
+ECO buffer made it, is not traced.
 
 Causes of what is left
 ----------------------
@@ -108,6 +113,8 @@ Causes of what is left
   same spread as in run 12 (2.570 to 3.081 ns). Why the extracted figure
   rose by 0.112 ns is not traced.
 - Transmit windows: as in run 12.
+- Strict antenna: one gate at a ratio of 224.9 against the allowance of
+  220, new in run 13's reroute; not traced.
 
 What was not run
 ----------------

@@ -46,7 +46,7 @@ hold the records, and runs/signoff.csv the figures that `signoff run
 | floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 13, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 13, `scripts/measure/pad_order.tcl` |
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 13, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,088 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65), and the strict antenna deck finds no marker on run 12's GDS | run 13, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`; run 12, `scripts/measure/strict_antenna.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,088 signal nets (the bond pads' own ports aside); no antenna net (run 8 had one at 454.65), the strict antenna deck finds no marker on run 12's GDS and one gate at a ratio of 224.9 (allowance 220) on run 13's, new in its ECO reroute and not traced | run 13, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | 0.57% (6.9 mV) on VDD, 0.53% on VSS, `ir` passes | run 13, `signoff` ir |
 | GDS, DRC, LVS | clean | LVS passes (27 of 27 items) on runs 8, 9, 10, 12 and 13. DRC is clean on run 9's GDS (3 h 1 min; Metal2 38.04% over the chip), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; it has not run on the GDS of runs 10, 12 and 13, which the same fill step made (run 8 failed M2.j and M2Fil.h) | runs 9 and 13, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 13, `signoff` |
@@ -109,7 +109,8 @@ corners with every check but drc, coverage and mutants. On run 13 setup on
 every internal path, hold at every corner and the clock slew pass; what
 fails is the transmit outputs at slow (and by 4 ps at typical), two SRAM
 input pins over their slew limit by 29 ps and 0.3 ps, and, among the own
-checks, the core_clk skew (0.713 ns against 0.6) and the transmit windows.
+checks, the core_clk skew (0.713 ns against 0.6), the transmit windows
+and the strict antenna deck (one gate at a ratio of 224.9 against 220).
 Every miss is listed in signoff/pending with its figure and cause. The
 figures above come from main at the commits that added runs/run12.rst and
 runs/run13.rst, and from earlier records where a row names another run.
@@ -136,6 +137,10 @@ Open, in the order they come:
   A_DIN[8] (0.6245 ns against 0.5952) and u_checker0's A_DIN[52] (0.5955).
   The ECO reroutes every net on an SRAM pin, since the router cannot read
   back its own wires to those off-grid pins, and repairs them on estimates.
+- The strict antenna deck finds one gate on run 13's GDS at a cumulative
+  ratio of 224.9 against the allowance of 220, at (1656.6, 2189 to 2191),
+  on every layer from Metal2 up; run 12's GDS had none and check_antennas
+  passed the ECO's reroute. The net is not traced.
 - core_clk skew at slow is 0.713 ns against 0.6 (2.575 to 3.288 ns; run
   12: 0.642). The ECO balances on estimates of the nets it changes, and the
   latest register sits behind one of its split buffers; why run 13 came out
