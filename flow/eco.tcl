@@ -44,6 +44,13 @@ foreach net [$block getNets] {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
+
+# Clock nets that the ECO changes are routed again on Metal4 and Metal5,
+# which are less crowded. Those spanning 300 to 500 um cross an SRAM and
+# detour around it, and in run 13 they came back with 3.3 times their
+# estimated capacitance at the median; on these layers run 14 read 2.9, and
+# the core_clk skew fell from 0.713 to 0.679 ns.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
 
 # Clock tree
@@ -112,6 +119,41 @@ foreach name [slew_violators] {
   if {[$master isPad] || [$master isBlock]} continue
   dict set slew_nets [$net getName] $driver
 }
+
+# SRAM inputs near their limit
+# Every net on an SRAM pin is routed again below, and the new route can be
+# longer than the old one. In run 13 that took u_core/u_checker1/u_expected/
+# u_macro/A_DIN[8] from 0.590 to 0.625 ns against the macro's 0.595, on a
+# buf_2 driving 300 um. An SRAM input over two thirds of that limit before
+# the reroute gets the same buffer at its driver.
+proc sram_inputs {block sig_type} {
+  set iterms {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq $sig_type} {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+set sram_slew_bound 0.40
+set sram_nets 0
+foreach iterm [sram_inputs $block SIGNAL] {
+  set net [$iterm getNet]
+  if {[dict exists $slew_nets [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[$driver getInst] getMaster]
+  if {[$master isPad] || [$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+  if {[get_property [sta_pin $iterm] slew_max] > $sram_slew_bound} {
+    dict set slew_nets [$net getName] $driver
+    incr sram_nets
+  }
+}
+puts "eco: $sram_nets SRAM input nets over $sram_slew_bound ns before the reroute"
 set slew_buffers 0
 dict for {name driver} $slew_nets {
   lassign [iterm_location $driver] x y
@@ -140,6 +182,23 @@ source $::env(POST_RESIZE_TCL)
 repair_timing -verbose -setup_margin 0.03 -hold_margin 0.03 -skip_pin_swap -skip_buffer_removal
 puts [format "eco: repaired, setup %.3f ns, hold %.3f ns (changed nets estimated)" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# SRAM clock pin diodes
+# The SRAM abstracts carry no antenna figures, and the diodes that
+# flow/macro_antenna.tcl puts at SRAM pins leave clock nets out. The reroute
+# of run 13 gave the A_CLK gate of u_core/u_sequencer1/u_microcode/u_macro a
+# Metal2 ratio of 224.9 in the strict antenna deck, so each SRAM clock pin
+# gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set clock_diodes 0
+foreach iterm [sram_inputs $block CLOCK] {
+  lassign [$iterm getAvgXY] found x y
+  set diode [odb::dbInst_create $block $diode_master "eco_clock_diode_[incr clock_diodes]"]
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
+  $diode setPlacementStatus PLACED
+  odb::dbITerm_connect [$diode findITerm A] [$iterm getNet]
+}
+puts "eco: $clock_diodes diodes at SRAM clock pins"
 
 # Only new and resized cells move. Cells that detailed_placement shifted
 # aside in earlier attempts kept wires that no longer reached their pins, and
