@@ -2,12 +2,13 @@ Integration notes
 =================
 
 Baddeck-PG is handed over as a complete padded die, ``baddeck_pg``, for the
-channel card's package and board. In run 9, the latest routed layout of the
-frozen RTL, the die is 2,818 um square (7,941,124 um2) with a 2,056.80 x
-2,056.32 um core inside a ring of 84 pads. Run 9 has not passed sign-off, and
-the targets it misses are listed at the end. The pin functions, packets and
-registers are defined in *Baddeck-PG interface*, and the budgets behind the
-figures here in *Baddeck-PG specification*.
+channel card's package and board. In run 14, the latest layout of the frozen
+RTL (run 12's routed database taken through the current ECO stage), the die is
+2,818 um square (7,941,124 um2) with a 2,056.80 x 2,056.32 um core inside a
+ring of 84 pads. Run 14 has not passed sign-off, and the targets it misses are
+listed at the end. Every figure below names the run it was measured on. The
+pin functions, packets and registers are defined in *Baddeck-PG interface*,
+and the budgets behind the figures here in *Baddeck-PG specification*.
 
 Hand-off views
 --------------
@@ -49,16 +50,13 @@ SPEF with baddeck_pg_shift.sdc. The netlist is written the way sign-off
 writes the final netlist it simulates, so the two can be compared byte for
 byte.
 
-The views of an earlier run can be written from a copy of its results. For
-run 9 we copied 6_final.odb, 6_final.sdc and 6_final.v into
-results/ihp-sg13g2/baddeck_pg/base/ of a side folder, with r9.gds as
-final.gds beside it, and ran::
-
-   make views FLOW_WORK=/var/cache/baddeck_pg/views9 VIEWS=/var/cache/baddeck_pg/views9/views \
-     VIEWS_FLOW= VIEWS_SIGNOFF=build/signoff/r9 FLOW_CORES=2
-
-``VIEWS_FLOW=`` keeps make from bringing the flow in that folder up to date.
-The whole target took 4 minutes.
+The views of an earlier run can be written from a copy of its results. We
+copy 6_final.odb, 6_final.sdc and 6_final.v into
+results/ihp-sg13g2/baddeck_pg/base/ of a side folder, put the run's GDS at the
+top of that folder as final.gds, and run ``make views VIEWS_FLOW=
+VIEWS_SIGNOFF=<that run's sign-off folder>`` with FLOW_WORK pointing at the
+side folder. ``VIEWS_FLOW=`` keeps make from bringing the flow there up to
+date. For run 13 the whole target took about 2 minutes.
 
 Checks
 ~~~~~~
@@ -71,24 +69,27 @@ views as a chip integrator would and fails the target on any finding.
 * The LEF's size equals the GDS top cell's extent, every LEF pin shape is
   exactly a bond pad of the GDS and holds a text label of its name, and every
   bond pad and label belongs to a LEF pin.
-* Each Liberty view reads in OpenSTA, and a board netlist around it is timed
-  against baddeck_pg_func.sdc with propagated clocks. Every port that the
-  SDC does not hold constant must have an arc to or from another pin, and
-  the worst setup and hold slack of each port is listed.
+* Each Liberty view has VDD, VSS, IOVDD and IOVSS as pg_pins with a voltage
+  (scripts/views/supplies.sh). It is read in OpenSTA, and a board netlist
+  around it is timed against baddeck_pg_func.sdc with propagated clocks.
+  Every port that the SDC does not hold constant must have an arc to or from
+  another pin. The worst setup and hold slack of each port is listed but not
+  judged.
 * The netlist is identical to the one that sign-off simulated. Sign-off's
   [files] names the synthesized netlist and the database, and sign-off
   writes the final netlist from that database itself. The check takes the
   netlist from the gate simulation's command line in the sign-off run
   (VIEWS_SIGNOFF, build/signoff/full by default) and also compares the
-  database's sha256 with the one that the run recorded.
+  database's sha256 with the one that the run recorded under that name.
 
 tests/cases/views/run.sh makes a bad input for each check (a LEF with
 core_clk 10 um off its bond pad and the die 1 um wider, a Liberty view whose
-host_in_valid has lost its arcs, a Liberty view cut off halfway, and the
-flow's stock 6_final.v as the netlist) and reports any check that passes.
-Each of the four was seen to fail.
+host_in_valid has lost its arcs, a Liberty view cut off halfway, a Liberty
+view whose VDD is a plain input, and the flow's stock 6_final.v as the
+netlist) and reports any check that passes. Each of the five was seen to
+fail.
 
-.. list-table:: View checks on run 9
+.. list-table:: View checks on run 13
    :header-rows: 1
 
    * - check
@@ -98,43 +99,48 @@ Each of the four was seen to fail.
    * - LEF against GDS
      - pass, 2,818 um square, 84 pin shapes on the 84 bond pads, 71 pins
    * - Liberty, slow
-     - fail, worst port setup 0.233 ns (rx0_data[2]), hold 1.160 ns
+     - pass, worst port setup 0.246 ns (rx0_data[2]), hold 1.172 ns
        (host_in_valid), outside the transmit lanes
    * - Liberty, typical
-     - fail, setup 0.275 ns (rx0_data[2]), hold 1.453 ns (host_in_valid)
+     - pass, setup 0.283 ns (rx0_data[2]), hold 1.464 ns (host_in_valid)
    * - Liberty, fast
-     - fail, setup 0.369 ns (rx0_data[3]), hold 1.615 ns (host_in_valid)
+     - pass, setup 0.375 ns (rx0_data[2]), hold 1.625 ns (host_in_valid)
    * - netlist
-     - pass, identical to build/signoff/r9/layout/final.v, which passed all
-       10 gate simulation runs
+     - pass, identical to the final netlist of run 13's sign-off, which
+       passed all 10 gate simulation runs
+   * - database
+     - fail, no sha256 recorded under build/flow/final.odb
 
-Every Liberty view of run 9 fails for the same six ports, so it is not ready
-for hand-off. The supply pins IOVDD, IOVSS, VDD and VSS are written as plain
-signal inputs without arcs rather than as supply pins. The forwarded clocks
-tx0_clk and tx1_clk carry only arcs from themselves, which OpenSTA drops with
-a warning (Warning 1212, timing group from output port). Their generated
-clocks then find no path from vclk, so the transmit data and strobes show a
-setup slack near -5.3 ns at the slow corner that the chip does not have. The
-transmit windows must be taken from :doc:`timing_tables` until the model
-carries an arc from vclk to each forwarded clock. test_mode and scan_en have
-no arcs, as expected, because the functional SDC holds them at 0.
+Each Liberty view of run 13 reads without a warning, and the SDC applies to
+it without one. Every port has an arc except test_mode and scan_en, which the
+functional SDC holds at 0, and the four supplies are pg_pins at the corner's
+voltages. The database line fails because the check resolves the database's
+name with the sign-off settings' default stage (build/flow/final.odb), while
+run 13's sign-off ran with ``-D stage=r13`` and recorded it as
+build/flow/r13.odb. The sha256 recorded there (649f6d20cfc6) is that of the
+database the views were written from.
 
-flow/views_timing.tcl now deletes the two generated clocks, and the lanes'
-output delays that name them, before it writes the model, so that each
-forwarded clock is an output that vclk launches, as the lanes' data are;
-the board's SDC then defines the clocks on the ports again. It also
-rewrites the four supplies as pg_pins with the corner's voltage_map, and
-scripts/views/supplies.sh checks them. This has been tried only on a model
-written from the placed database, before the clock tree: there no port
-lacks an arc, but the forwarded clocks' edge arcs carry values that say
-nothing of a routed tree (a cell_fall of -1.5 ns on the falling edge), so
-whether the model times the transmit windows correctly is open until the
-views of a routed run are built with it.
+flow/views_timing.tcl deletes the two generated clocks, and the lanes'
+output delays that name them, before it writes the model. Each forwarded
+clock is then an output that vclk launches, as the lanes' data are, and the
+board's SDC defines the clocks on the ports again. The same script rewrites
+the four supplies as pg_pins with the corner's voltage_map. Both changes
+were checked on the views of run 13, a routed run, as described above. Run
+9's views, written before them, had plain supply inputs and forwarded clocks
+whose arcs OpenSTA dropped (Warning 1212).
+
+The model still does not time the transmit lanes as the chip does. On the
+board the transmit data and strobes of run 13 show a setup slack of -5.03 to
+-5.20 ns at the slow corner (-4.76 to -4.85 ns at fast), about half a vclk
+period, and a hold slack down to -0.063 ns (tx0_data[5]) at slow. Sign-off
+of the same database gives -0.066 ns and +0.005 ns for these outputs at
+slow. The transmit windows must be taken from :doc:`timing_tables` until the
+model agrees with sign-off there.
 
 Pad ring
 --------
 
-In run 9 the ring holds 67 signal pads and 17 supply pads, 22 on the west
+In run 14 the ring holds 67 signal pads and 17 supply pads, 22 on the west
 side, 22 on the south, 19 on the east and 21 on the north. The host link takes
 the west side, the receive lanes the south, transmit lane 0 and the test pins
 the east, and the clocks, start and transmit lane 1 the north. Every pad has a
@@ -187,23 +193,23 @@ core_clk insertion and the start strobe
 The card's timing generators present a core_clk insertion of 3.0 ns, and ours
 is specified as 2.5 to 3.5 ns at every flop and SRAM clock pin at the slow
 corner, so that the chips and the timing generators clock their registers at
-about the same time. In run 9 the insertion from the core_clk pin is 2.453 to
-3.467 ns (mean 2.732 ns) at the slow corner and 0.997 to 1.475 ns (mean 1.113
-ns) at the fast corner. At the slow corner the early end falls below the
-window and the skew is 1.013 ns against 0.6 ns (see Targets not met).
+about the same time. In run 14 the insertion from the core_clk pin is 2.568 to
+3.246 ns (mean 2.826 ns) at the slow corner and 1.024 to 1.406 ns (mean 1.161
+ns) at the fast corner. Both ends are inside the window at the slow corner,
+but the skew there is 0.679 ns against 0.6 ns (see Targets not met).
 
 start is shared by the four pattern generators of a card and launched by the
 card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
 edge until 2.0 ns after the next edge, and it is taken on that next edge.
 Inside the chip the strobe passes three delay cells on its way to its capture
 register (u_core/u_clock_reset/start_pulse), because without them hold would
-fail at the top of the insertion window. In run 9 the register meets setup by
+fail at the top of the insertion window. In run 9 the register met setup by
 1.634 ns and hold by 1.389 ns at the slow corner, and by 2.001 and 1.735 ns at
 the fast corner (report_checks from start, with
 scripts/measure/load_timing.tcl and the sign-off parasitics of each corner).
-Every chip therefore takes the strobe on the edge after launch, the same edge
-as the timing generators, as long as the card delivers core_clk to all pads in
-phase.
+These margins have not been measured on a later run. With them every chip
+takes the strobe on the edge after launch, the same edge as the timing
+generators, as long as the card delivers core_clk to all pads in phase.
 
 A strobe starts each idle port that has a committed half, and is ignored by a
 port that is running or has nothing committed. Each cycle in which start is
@@ -242,7 +248,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of run 9 for every pin at both corners, and the clock
+The lane figures of run 14 for every pin at both corners, and the clock
 insertion and skews, are in :doc:`timing_tables`.
 
 Resets and bring-up
@@ -271,6 +277,10 @@ while their bits are set.
    * - rx lane N (CONTROL)
      - the lane's rx_clkN side and FIFO. The frame in progress is lost and its
        reads time out.
+
+A four-state simulation of run 14's netlist (scripts/measure/reset_x_sim.sh)
+saw no unknown output in 2,032 samples over 300 core_clk cycles after rst_n
+was released. Before the first reset most outputs are unknown.
 
 The complete rules are in *Baddeck-PG interface*, section Resets. A chip is
 brought up as follows.
@@ -314,14 +324,16 @@ Supplies, IR drop and power
      - five (one west, two east, two north)
      - sg13g2_IOPadIOVss
 
-The sign-off run of run 9 found a static drop of 6.23 mV (0.519%) on VDD and
-6.09 mV (0.507%) on VSS against the 3% limit, with ideal supplies at the four
-VDD and four VSS bond pads at 1.20 V. The pads' own current is left out, and
-IOVDD and IOVSS are not analysed because they feed no logic cell or macro.
+IR drop and power were last analysed in the sign-off of run 13, which has
+the same routed database as run 14 and differs only in the ECO. It found a
+static drop of 6.89 mV (0.57%) on VDD and 6.41 mV (0.53%) on VSS against the
+3% limit, with ideal supplies at the four VDD and four VSS bond pads at 1.20
+V. The pads' own current is left out, and IOVDD and IOVSS are not analysed
+because they feed no logic cell or macro.
 
-Power in the same run is 69.65 mW on the testbench's workload (test=workload,
+Power in run 13 is 70.27 mW on the testbench's workload (test=workload,
 seed 3) in functional mode at the typical corner (1.20 V, 25 C). The pads take
-34.93 mW of it and the clock network 14.84 mW, and leakage is 0.02 mW. The
+35.07 mW of it and the clock network 15.32 mW, and leakage is 0.02 mW. The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -339,7 +351,7 @@ test_mode and scan_en high and rst_n held high. The core_clk flops are split
 into four chains of equal count, west and east halves each split into south
 and north.
 
-.. list-table:: Scan chains in run 9
+.. list-table:: Scan chains in run 14
    :header-rows: 1
 
    * - chain
@@ -381,55 +393,60 @@ and north.
 
 The 11,368 flops take 2,566 shifts to load, 102.64 us at 25 MHz. The lengths
 are those that flow/scan_stitch.tcl stitched, and scripts/scan_shift_sim.sh
-shifted all eight chains through run 9's netlist without an error.
+shifted all eight chains through run 14's netlist without an error.
 
 Targets not met
 ---------------
 
-Run 9 ended SIGNOFF FAIL. Its sign-off run left out drc, and the misses below
-are those that the sign-off run and the project's own checks found on run 9,
-except the Metal2 density rules, which drc found on run 8.
+Run 14's sign-off judged routing, antenna, parasitics, corners, slack, clocks
+and electrical, and ended FAIL. Slack is open only on the transmit outputs.
+Electrical failed only because a pending row for SRAM input slew no longer
+has anything under it. The project's own checks on run 14 fail on the
+transmit windows and the core_clk skew, and pass on everything else (scan
+shift, four-state reset, strict antenna, pad order, core shape, signal
+layers). lvs, ir, power, gate simulation and equivalence did not run on run
+14. They passed on run 13. drc, with the kit's main and extra rules, ran on
+its own on run 13's GDS (1 h 43 min) and passed. Its only markers were the
+1,023 Pad.fR markers where the bond pads meet their I/O cells, which the
+sign-off command notes and does not count. drc has not run on run 14's
+GDS.
 
-.. list-table::
+.. list-table:: Open targets, run 14
    :header-rows: 1
 
    * - target
      - limit
      - measured
-   * - setup at the slow corner
-     - 0 ns
-     - -0.039 ns on one of 23,610 endpoints, an SRAM read into
-       u_core/u_cmd_buffer/u_bank_b/read_data[27] (run 9)
    * - transmit window at the slow corner
-     - 0.7 ns either side
-     - 14 of 18 pins miss setup by up to 0.028 ns (tx1_strobe worst), hold
-       is met on every pin (run 9)
-   * - core_clk insertion and skew at the slow corner
-     - 2.5 to 3.5 ns, skew 0.6 ns
-     - 2.453 to 3.467 ns, skew 1.013 ns, earliest at
-       u_core/u_host_link/u_input_fifo/read_valid (run 9)
-   * - data slew at the slow corner
-     - 0.595 ns
-     - 0.622 ns on one pin, u_core/u_checker1/u_expected/u_macro/A_DIN[53]
-       (run 9)
-   * - capacitance at the slow corner
-     - 300 fF
-     - 314.5 fF on one pin, u_core/u_cmd_buffer/g_port[1].u_port/fanout4054/X
-       (run 9)
-   * - clock slew at the typical corner
-     - 150 ps
-     - 313 ps on 161 of 11,368 clock pins (run 9)
-   * - Metal2 density (M2.j, M2Fil.h)
-     - 35% over the chip, 25% in every 800 um window
-     - 34.8% over the chip, five windows under 25% (worst 21.0%) (run 8,
-       drc not run on run 9)
+     - 0.7 ns either side of txN_clk falling
+     - 10 of 18 pins miss setup, worst -0.066 ns (tx1_strobe), and hold is
+       met on every pin (+0.005 to +0.078 ns)
+   * - output setup in sign-off
+     - 0 ns
+     - -0.066 ns at slow on 10 of 28 outputs, -0.004 ns at typical on 5
+   * - core_clk skew at the slow corner
+     - 0.6 ns
+     - 0.679 ns, insertion 2.568 to 3.246 ns (mean 2.826 ns). 18 clock
+       pins are more than 0.6 ns after the earliest, the latest being
+       u_core/u_checker1/first_beat, first_tag and first_timeout
 
-In run 9 the core_clk tree was balanced on wire estimates that read it 0.38 ns
-slower than extraction at the median register and up to 0.59 ns slower on the
-host link's branch, so that branch came out early. 98% of the registers lie
-within 2.519 to 3.114 ns. On the transmit lanes the pads' 5% OCV (0.795 ns)
-and their rise and fall difference (0.247 ns) leave 0.255 ns of the 1.4 ns
-window for the chip. Setup plus hold slack is positive on every pin, so a
-later clock edge by a few tens of picoseconds would centre most of them. The
-fill step now gives 38.04% Metal2 over run 9's layout and 28.12% in its worst
-window, but drc has not judged a layout filled this way.
+The output setup misses are the transmit windows seen by sign-off. On the
+transmit lanes the pads' 5% OCV (0.795 ns) and their rise and fall
+difference (0.247 ns) leave 0.255 ns of the 1.4 ns window for the chip. The
+fanout limit of 8 keeps a lane's nine launch registers and its clock gate off
+a single leaf, so each lane is clocked from two leaves, which launch 0.03 to
+0.05 ns apart. The late group is data[0] to [3] in tx0, and data[4] to [7]
+with the strobe in tx1. No single delay of the forwarded clock centres both
+groups, although setup plus hold slack is positive on every pin (+0.021 to
++0.071 ns in tx0, +0.007 to +0.071 ns in tx1). The fast corner passes.
+
+The ECO balances the core_clk tree on placement estimates of the nets it
+changes. The inputs of its far-leaf and split buffers cross a 512 x 64 SRAM
+(784 um wide), whose Metal2 and Metal4 obstructions force a detour around
+the macro. Those 33 nets, of 300 to 500 um span, extract at about three
+times their estimate (2.86 times at the median in run 14), so the registers
+behind them arrive later than the balancing judged. Routing them on Metal4
+and Metal5 in run 14 cut their capacitance but did not shorten them. The
+remedy belongs before the ECO, in the tree step, which could keep a leaf's
+driver on its registers' side of an SRAM or balance on global-route
+parasitics. The skew at the fast corner is 0.382 ns and passes.

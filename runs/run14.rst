@@ -140,9 +140,10 @@ estimated.
 Routing these nets on Metal4 and Metal5 moved them off Metal2 and Metal3
 but did not shorten them, because the detour comes from the macro and not
 from congestion. Their capacitance over the estimate fell from 3.3 to 2.9
-times, and the skew from 0.713 to 0.679 ns, with 18 registers
-of u_checker1 (first_beat, first_tag, first_timeout) now latest at 3.246
-ns. The remedy belongs before the ECO. The tree step could keep a leaf's
+times, and the skew from 0.713 to 0.679 ns. 18 registers lie above the
+earliest pin plus 0.6 ns: u_checker1's first_tag, first_beat, first_timeout
+and record_read_number (10) and u_reorder_buffer1's filing_select and
+filing_tag (8), with u_checker1/first_beat[2] latest at 3.246 ns. The remedy belongs before the ECO. The tree step could keep a leaf's
 driver on its registers' side of an SRAM, or balance on global-route
 parasitics, which see the macro. Both change the tree step and need the
 flow rebuilt from there.
