@@ -56,16 +56,28 @@ ci-floorplan: place
 	scripts/check_floorplan.sh build/flow/placed.odb
 
 # Full sign-off (outside CI)
-# Every check of the sign-off configuration, recorded into runs/signoff.csv,
-# then the project's own measurements. A failure of the first does not stop
-# the second.
+# A recorded run of every check but drc writes runs/signoff.csv. The release
+# run then judges every check, drc with the kit's main rules included, against
+# that record, while the project's own measurements run on the recorded run's
+# parasitics. The sign-off command takes no --record at a release. A failure
+# of one run does not stop the others.
 SIGNOFF_OUT := build/signoff/full
-SIGNOFF_FLAGS ?= --record -j 8
+SIGNOFF_RELEASE_OUT := build/signoff/release
+SIGNOFF_RECORDED := lock design bench coverage mutants gatesim size equiv rtl structure crossings frozen \
+  placement macros grid routing antenna power ir lvs corners parasitics slack clocks electrical sdc \
+  constrained exceptions rebuilt levels goals faults record
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 signoff: gds
+	mkdir -p build/measure
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) measure || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j 8 --only $(subst $(space),$(comma),$(strip $(SIGNOFF_RECORDED))) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) measure > build/measure/signoff_measure.log 2>&1 & measure=$$!; \
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(SIGNOFF_RELEASE_OUT) || status=1; \
+	wait $$measure || status=1; \
+	cat build/measure/signoff_measure.log; \
 	exit $$status
 
 # Own measurements of the final layout
