@@ -2,10 +2,10 @@ Integration notes
 =================
 
 Baddeck-PG is handed over as a complete padded die, ``baddeck_pg``, for the
-channel card's package and board. In run 14, the latest layout of the frozen
-RTL (run 12's routed database taken through the current ECO stage), the die is
-2,818 um square (7,941,124 um2) with a 2,056.80 x 2,056.32 um core inside a
-ring of 84 pads. Run 14 has not passed sign-off, and the targets it misses are
+channel card's package and board. Release 1.0 is run 15, built from the
+frozen RTL by ``make signoff`` in a clean checkout. Its die is 2,818 um
+square (7,941,124 um2) with a 2,056.80 x 2,056.32 um core inside a ring of
+84 pads. Run 15 has not passed sign-off, and the targets it misses are
 listed at the end. Every figure below names the run it was measured on. The
 pin functions, packets and registers are defined in *Baddeck-PG interface*,
 and the budgets behind the figures here in *Baddeck-PG specification*.
@@ -140,7 +140,7 @@ model agrees with sign-off there.
 Pad ring
 --------
 
-In run 14 the ring holds 67 signal pads and 17 supply pads, 22 on the west
+In run 15 the ring holds 67 signal pads and 17 supply pads, 22 on the west
 side, 22 on the south, 19 on the east and 21 on the north. The host link takes
 the west side, the receive lanes the south, transmit lane 0 and the test pins
 the east, and the clocks, start and transmit lane 1 the north. Every pad has a
@@ -193,10 +193,10 @@ core_clk insertion and the start strobe
 The card's timing generators present a core_clk insertion of 3.0 ns, and ours
 is specified as 2.5 to 3.5 ns at every flop and SRAM clock pin at the slow
 corner, so that the chips and the timing generators clock their registers at
-about the same time. In run 14 the insertion from the core_clk pin is 2.568 to
-3.246 ns (mean 2.826 ns) at the slow corner and 1.024 to 1.406 ns (mean 1.161
+about the same time. In run 15 the insertion from the core_clk pin is 2.640 to
+3.402 ns (mean 2.916 ns) at the slow corner and 1.078 to 1.446 ns (mean 1.196
 ns) at the fast corner. Both ends are inside the window at the slow corner,
-but the skew there is 0.679 ns against 0.6 ns (see Targets not met).
+but the skew there is 0.762 ns against 0.6 ns (see Targets not met).
 
 start is shared by the four pattern generators of a card and launched by the
 card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
@@ -248,7 +248,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of run 14 for every pin at both corners, and the clock
+The lane figures of run 15 for every pin at both corners, and the clock
 insertion and skews, are in :doc:`timing_tables`.
 
 Resets and bring-up
@@ -278,7 +278,7 @@ while their bits are set.
      - the lane's rx_clkN side and FIFO. The frame in progress is lost and its
        reads time out.
 
-A four-state simulation of run 14's netlist (scripts/measure/reset_x_sim.sh)
+A four-state simulation of run 15's netlist (scripts/measure/reset_x_sim.sh)
 saw no unknown output in 2,032 samples over 300 core_clk cycles after rst_n
 was released. Before the first reset most outputs are unknown.
 
@@ -324,16 +324,14 @@ Supplies, IR drop and power
      - five (one west, two east, two north)
      - sg13g2_IOPadIOVss
 
-IR drop and power were last analysed in the sign-off of run 13, which has
-the same routed database as run 14 and differs only in the ECO. It found a
-static drop of 6.89 mV (0.57%) on VDD and 6.41 mV (0.53%) on VSS against the
-3% limit, with ideal supplies at the four VDD and four VSS bond pads at 1.20
+The sign-off of run 15 found a static drop of 6.36 mV (0.53%) on VDD and
+6.54 mV (0.55%) on VSS against the 3% limit, with ideal supplies at the four VDD and four VSS bond pads at 1.20
 V. The pads' own current is left out, and IOVDD and IOVSS are not analysed
 because they feed no logic cell or macro.
 
-Power in run 13 is 70.27 mW on the testbench's workload (test=workload,
+Power in run 15 is 70.33 mW on the testbench's workload (test=workload,
 seed 3) in functional mode at the typical corner (1.20 V, 25 C). The pads take
-35.07 mW of it and the clock network 15.32 mW, and leakage is 0.02 mW. The
+35.06 mW of it and the clock network 15.36 mW, and leakage is 0.02 mW. The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -351,7 +349,7 @@ test_mode and scan_en high and rst_n held high. The core_clk flops are split
 into four chains of equal count, west and east halves each split into south
 and north.
 
-.. list-table:: Scan chains in run 14
+.. list-table:: Scan chains in run 15
    :header-rows: 1
 
    * - chain
@@ -393,42 +391,48 @@ and north.
 
 The 11,368 flops take 2,566 shifts to load, 102.64 us at 25 MHz. The lengths
 are those that flow/scan_stitch.tcl stitched, and scripts/scan_shift_sim.sh
-shifted all eight chains through run 14's netlist without an error.
+shifted all eight chains through run 15's netlist without an error.
 
 Targets not met
 ---------------
 
-Run 14's sign-off judged routing, antenna, parasitics, corners, slack, clocks
-and electrical, and ended FAIL. Slack is open only on the transmit outputs.
-Electrical failed only because a pending row for SRAM input slew no longer
-has anything under it. The project's own checks on run 14 fail on the
-transmit windows and the core_clk skew, and pass on everything else (scan
-shift, four-state reset, strict antenna, pad order, core shape, signal
-layers). lvs, ir, power, gate simulation and equivalence did not run on run
-14. They passed on run 13. drc, with the kit's main and extra rules, ran on
-its own on run 13's GDS (1 h 43 min) and passed. Its only markers were the
-1,023 Pad.fR markers where the bond pads meet their I/O cells, which the
-sign-off command notes and does not count. drc has not run on run 14's
-GDS.
+Run 15's recorded sign-off run judged every check but drc and ended SIGNOFF
+FAIL on slack alone. The release run then judged every check, drc with the
+kit's main rules included. Its verdict is in the README. The project's own
+checks on run 15 fail on the transmit windows and the core_clk skew, and
+pass on everything else (scan shift, four-state reset, strict antenna, pad
+order, core shape, signal layers). drc with the kit's extra rules as well
+ran on its own on run 13's GDS (1 h 43 min) and passed. The only markers in
+both were the 1,023 Pad.fR markers where the bond pads meet their I/O
+cells, which the sign-off command notes and does not count.
 
-.. list-table:: Open targets, run 14
+.. list-table:: Open targets, run 15
    :header-rows: 1
 
    * - target
      - limit
      - measured
+   * - setup at the slow corner, internal paths
+     - 0 ns
+     - -0.050 ns on one of 23,610 endpoints, the enable of the clock gate
+       u_core/u_reorder_buffer0/u_timestamps/g_entry[25].u_clock_gate
+       (runs 10, 12, 13 and 14 met every internal path)
    * - transmit window at the slow corner
      - 0.7 ns either side of txN_clk falling
-     - 10 of 18 pins miss setup, worst -0.066 ns (tx1_strobe), and hold is
-       met on every pin (+0.005 to +0.078 ns)
+     - 10 of 18 pins miss setup, worst -0.034 ns (tx1_strobe), and hold is
+       met on every pin (+0.003 to +0.077 ns)
    * - output setup in sign-off
      - 0 ns
-     - -0.066 ns at slow on 10 of 28 outputs, -0.004 ns at typical on 5
+     - -0.034 ns at slow on 10 of 28 outputs; typical and fast met
    * - core_clk skew at the slow corner
      - 0.6 ns
-     - 0.679 ns, insertion 2.568 to 3.246 ns (mean 2.826 ns). 18 clock
-       pins are more than 0.6 ns after the earliest, the latest being
-       u_core/u_checker1/first_beat, first_tag and first_timeout
+     - 0.762 ns, insertion 2.640 to 3.402 ns (mean 2.916 ns), with 41
+       clock pins more than 0.6 ns after the earliest, most of them in
+       u_core/u_checker1 (best run 14, 0.679 ns)
+
+The internal setup miss sits behind a nand3b_1 (u_core/u_reorder_buffer0/
+_11140_) that drives 130 fF, so its slew is 1.76 ns. The ECO judged the
+path at +0.040 ns on placement estimates and did not size it.
 
 The output setup misses are the transmit windows seen by sign-off. On the
 transmit lanes the pads' 5% OCV (0.795 ns) and their rise and fall
@@ -437,8 +441,9 @@ fanout limit of 8 keeps a lane's nine launch registers and its clock gate off
 a single leaf, so each lane is clocked from two leaves, which launch 0.03 to
 0.05 ns apart. The late group is data[0] to [3] in tx0, and data[4] to [7]
 with the strobe in tx1. No single delay of the forwarded clock centres both
-groups, although setup plus hold slack is positive on every pin (+0.021 to
-+0.071 ns in tx0, +0.007 to +0.071 ns in tx1). The fast corner passes.
+groups. In run 15 setup plus hold slack is +0.010 to +0.070 ns a pin in
+tx0 and -0.001 to +0.070 ns in tx1, whose second leaf therefore cannot be
+centred at all. The fast corner passes.
 
 The ECO balances the core_clk tree on placement estimates of the nets it
 changes. The inputs of its far-leaf and split buffers cross a 512 x 64 SRAM
@@ -449,4 +454,4 @@ behind them arrive later than the balancing judged. Routing them on Metal4
 and Metal5 in run 14 cut their capacitance but did not shorten them. The
 remedy belongs before the ECO, in the tree step, which could keep a leaf's
 driver on its registers' side of an SRAM or balance on global-route
-parasitics. The skew at the fast corner is 0.382 ns and passes.
+parasitics. The skew at the fast corner is 0.368 ns in run 15 and passes.
