@@ -56,7 +56,7 @@ results/ihp-sg13g2/baddeck_pg/base/ of a side folder, put the run's GDS at the
 top of that folder as final.gds, and run ``make views VIEWS_FLOW=
 VIEWS_SIGNOFF=<that run's sign-off folder>`` with FLOW_WORK pointing at the
 side folder. ``VIEWS_FLOW=`` keeps make from bringing the flow there up to
-date. For run 13 the whole target took about 2 minutes.
+date.
 
 Checks
 ~~~~~~
@@ -89,7 +89,7 @@ view whose VDD is a plain input, and the flow's stock 6_final.v as the
 netlist) and reports any check that passes. Each of the five was seen to
 fail.
 
-.. list-table:: View checks on run 13
+.. list-table:: View checks on run 15
    :header-rows: 1
 
    * - check
@@ -99,43 +99,45 @@ fail.
    * - LEF against GDS
      - pass, 2,818 um square, 84 pin shapes on the 84 bond pads, 71 pins
    * - Liberty, slow
-     - pass, worst port setup 0.246 ns (rx0_data[2]), hold 1.172 ns
+     - pass, worst port setup 0.347 ns (rx0_data[2]), hold 1.169 ns
        (host_in_valid), outside the transmit lanes
    * - Liberty, typical
-     - pass, setup 0.283 ns (rx0_data[2]), hold 1.464 ns (host_in_valid)
+     - pass, setup 0.342 ns (rx0_data[2]), hold 1.462 ns (host_in_valid)
    * - Liberty, fast
-     - pass, setup 0.375 ns (rx0_data[2]), hold 1.625 ns (host_in_valid)
+     - pass, setup 0.414 ns (rx0_data[2]), hold 1.624 ns (host_in_valid)
    * - netlist
-     - pass, identical to the final netlist of run 13's sign-off, which
+     - pass, identical to the final netlist of run 15's sign-off, which
        passed all 10 gate simulation runs
    * - database
-     - fail, no sha256 recorded under build/flow/final.odb
+     - pass, the views' 6_final.odb has the sha256 that the sign-off run
+       recorded for build/flow/final.odb
 
-Each Liberty view of run 13 reads without a warning, and the SDC applies to
-it without one. Every port has an arc except test_mode and scan_en, which the
-functional SDC holds at 0, and the four supplies are pg_pins at the corner's
-voltages. The database line fails because the check resolves the database's
-name with the sign-off settings' default stage (build/flow/final.odb), while
-run 13's sign-off ran with ``-D stage=r13`` and recorded it as
-build/flow/r13.odb. The sha256 recorded there (649f6d20cfc6) is that of the
-database the views were written from.
+``make views`` ran in run 15's clone after ``make signoff`` and took about
+2 minutes. Each Liberty view reads without a warning, and the SDC applies to
+it without one. Every port has an arc except test_mode and scan_en, which
+the functional SDC holds at 0, and the four supplies are pg_pins at the
+corner's voltages. On run 13's views, written from a side copy, the database
+line failed only because that sign-off ran with ``-D stage=r13`` and
+recorded the database under another name.
 
 flow/views_timing.tcl deletes the two generated clocks, and the lanes'
 output delays that name them, before it writes the model. Each forwarded
 clock is then an output that vclk launches, as the lanes' data are, and the
 board's SDC defines the clocks on the ports again. The same script rewrites
 the four supplies as pg_pins with the corner's voltage_map. Both changes
-were checked on the views of run 13, a routed run, as described above. Run
+were checked on the views of runs 13 and 15, both routed, as described above. Run
 9's views, written before them, had plain supply inputs and forwarded clocks
 whose arcs OpenSTA dropped (Warning 1212).
 
 The model still does not time the transmit lanes as the chip does. On the
-board the transmit data and strobes of run 13 show a setup slack of -5.03 to
--5.20 ns at the slow corner (-4.76 to -4.85 ns at fast), about half a vclk
-period, and a hold slack down to -0.063 ns (tx0_data[5]) at slow. Sign-off
-of the same database gives -0.066 ns and +0.005 ns for these outputs at
-slow. The transmit windows must be taken from :doc:`timing_tables` until the
-model agrees with sign-off there.
+board the transmit data and strobes of run 15 show a setup slack of -5.03 to
+-5.29 ns at the slow corner (-4.75 to -4.88 ns at fast), about half a vclk
+period, and a hold slack down to -0.066 ns (tx0_data[5]) at slow. Sign-off
+of the same database gives -0.034 ns and +0.003 ns for these outputs at
+slow. A generated clock defined on an output port of the model finds no
+latency through it, so the forwarded clock edges arrive early. The transmit
+windows must be taken from :doc:`timing_tables` until the model agrees with
+sign-off there.
 
 Pad ring
 --------
@@ -398,7 +400,8 @@ Targets not met
 
 Run 15's recorded sign-off run judged every check but drc and ended SIGNOFF
 FAIL on slack alone. The release run then judged every check, drc with the
-kit's main rules included. Its verdict is in the README. The project's own
+kit's main rules included, and ended SIGNOFF FAIL on slack alone. drc
+passed there with 590 rules and the density deck (59 min). The project's own
 checks on run 15 fail on the transmit windows and the core_clk skew, and
 pass on everything else (scan shift, four-state reset, strict antenna, pad
 order, core shape, signal layers). drc with the kit's extra rules as well

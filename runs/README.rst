@@ -152,6 +152,28 @@ on, clocks are propagated through the built tree.
      - none from the router; drc not run
      - 56.7% with the repair buffers
      - run13.rst
+   * - 14
+     - ea99705 (frozen), run 12's routed database, ECO of ad72c89
+     - ECO with SRAM input buffers, SRAM clock diodes and clock nets on
+       Metal4 and Metal5; finishing, GDS, timing and electrical sign-off
+     - met on internal paths; transmit outputs -0.066
+     - -0.353 (10 transmit outputs)
+     - met (+0.005)
+     - 0
+     - none from the router; drc not run (clean on run 13's GDS)
+     - 56.7% with the repair buffers
+     - run14.rst
+   * - 15
+     - ea99705 (frozen), flow of d783e75, clean clone
+     - release 1.0: the whole flow by make signoff, recorded sign-off and
+       release run
+     - -0.050 (one clock-gate enable); transmit outputs -0.034
+     - -0.239 (1 internal path and 10 transmit outputs)
+     - met (+0.003)
+     - 0
+     - clean (release run, main rules and density)
+     - 56.9% with the repair buffers
+     - run15.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -160,7 +182,7 @@ trees and repair add is counted.
 
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
-run8_layout.png, run9_layout.png, run10_layout.png and run12_layout.png
-are the filled GDS of runs 8, 9, 10 and 12 (run 13 differs from run 12 by
+run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png and
+run15_layout.png are the filled GDS of runs 8, 9, 10, 12 and 15 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.

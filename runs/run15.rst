@@ -75,9 +75,21 @@ at +0.040 ns. A repair on extracted figures after the reroute would size
 that driver. It is now in signoff/pending.
 
 The release run (``signoff run --release -j 8``, build/signoff/release)
-judges every check again, drc with the kit's main rules included, and
-compares its figures with the record. Its drc density deck takes about an
-hour and a half on this die; the run had not ended at this commit.
+judged every check again, drc with the kit's main rules included, and ended
+SIGNOFF FAIL with 29 checks passed and slack failed on the same two items.
+At a release nothing may be open, so the pending rows do not hold there.
+
+::
+
+   PASS  drc          3 of 3 items passed, 3535 s
+         ran 590 KLayout rules, density
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: not counted: 1023 markers inside black boxes, where a bond pad meets its I/O cell
+   SIGNOFF FAIL baddeck_pg (not signed off): 29 passed; failed: slack
+
+``make measure`` ran beside it on the recorded run's parasitics, and ``make
+views`` after it. Every view check passed, the database's sha256 included
+(doc/integration.rst).
 
 Results
 -------

@@ -19,10 +19,10 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Release 1.0 is run 15 (runs/run15.rst): `make signoff` in a fresh clone of
-main whose build folder started empty, finished at d783e75 (RTL ea99705,
-frozen). The design is not signed off: the release run of the sign-off
-command ends SIGNOFF FAIL on the misses listed under Status. Figures come
+Release 1.0, tagged v1.0, is run 15 (runs/run15.rst): `make signoff` in a
+fresh clone of main whose build folder started empty, finished at d783e75
+(RTL ea99705, frozen). The design is not signed off: the release run of
+the sign-off command ends SIGNOFF FAIL on the misses listed under Status. Figures come
 from run 15 unless a row names another run. They were measured on the
 routed and filled layout with parasitics extracted by the sign-off command,
 at the slow corner with 5% OCV and the specified uncertainty, and hold also
@@ -49,7 +49,7 @@ run 15's recorded sign-off run wrote.
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 15, `scripts/scan_shift_sim.sh` |
 | routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,507 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker (runs 14 and 15; run 13 had one gate at 224.9 against 220) | run 15, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | 0.55% (6.5 mV) on VSS, 0.53% on VDD, `ir` passes | run 15, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC with the kit's main and extra rules passes on run 13's GDS (1 h 43 min), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; run 15's drc runs in the release run, which had not ended at this commit | run 15, `signoff` drc, lvs |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC with the kit's main and extra rules passes on run 13's GDS (1 h 43 min), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; on run 15 the release run's drc passes with the main rules and the density deck (590 rules, 59 min), the extra rules being left out at a release of this size | run 15, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 15, `signoff` |
 | gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 15, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 15, `signoff` coverage |
@@ -104,10 +104,11 @@ rumur.
 Release 1.0 (tag v1.0) is run 15, and the design is not signed off. Its
 `make signoff` in a fresh clone built synthesis to the filled GDS in 2 h 51
 min and ran the recorded sign-off run, the release run and the project's
-own checks. The release run had not ended at this commit. Every miss stands in
-signoff/pending with its figure and cause. The figures above come from run
-15, built at d783e75, and are recorded at the commit that added
-runs/run15.rst. Rows that name another run come from that run's record.
+own checks. The release run ended SIGNOFF FAIL with 29 checks passed, drc
+among them, and slack failed. Every miss stands in signoff/pending with its
+figure and cause. The figures above come from run 15, built at d783e75, and
+are recorded at the release commit that v1.0 tags. Rows that name another
+run come from that run's record.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -124,7 +125,7 @@ doc/pad_order.rst and doc/timing_tables.rst. On run 15's layout the sign-off
 command passes design, size, structure, crossings, equiv, rtl, gatesim,
 bench, coverage, mutants, placement, macros, grid, power, ir, routing,
 antenna, lvs, parasitics, corners, clocks, electrical, constrained,
-exceptions, sdc and goals, and drc passes on run 13's GDS.
+exceptions, sdc, goals and drc (main rules; the extra rules pass on run 13's GDS). `make views` passes every view check on run 15.
 
 Open, in the order they come:
 
