@@ -10,17 +10,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set flow_dir [file dirname [info script]]
 
-# Parasitics
-# Unchanged nets keep their extracted parasitics, each corner its own file.
-# New and changed nets are estimated from placement.
-estimate_parasitics -placement
-read_spef -corner slow $::env(RESULTS_DIR)/5_3_eco_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_3_eco_fast.spef
-set setup_before [sta::worst_slack -max]
-set hold_before [sta::worst_slack -min]
-set antennas_before [check_antennas]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
-
 # Connections before any edit
 # A net is routed again when its pins change, whatever changed them: new or
 # resized cells, subtrees hung elsewhere, or buffers that repair removed.
@@ -41,6 +30,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
+set antennas_before [check_antennas]
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -52,6 +42,61 @@ source $::env(FASTROUTE_TCL)
 # the core_clk skew fell from 0.713 to 0.679 ns.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 global_route -start_incremental
+
+# Parasitics
+# Unchanged nets keep their extracted parasitics, each corner its own file.
+# New and changed nets are estimated from placement. The estimate comes after
+# the fillers are gone and the incremental route has started: on a database
+# that this stage wrote, an estimate made before them stopped the first
+# repair with EST-0104 (inconsistent parasitics state), which had kept the
+# stage to one round since run 10.
+estimate_parasitics -placement
+read_spef -corner slow $::env(RESULTS_DIR)/5_3_eco_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_3_eco_fast.spef
+
+# Clock wires for the changed nets
+# With the platform's clock wire values, run 9's registers read 0.38 ns later
+# at the median on placement estimates than extracted, half of it on the
+# trunk from the pad. These values give +0.17 ns there, and edits are kept to
+# nets of modest span, where the estimate is closer still.
+set_wire_rc -clock -resistance 1.2E-03 -capacitance 1.45E-04
+
+# Every net that an edit changes is estimated again from placement and
+# recorded, for the hold margin given below to the registers behind it.
+set ::eco_changed_nets {}
+proc estimate_nets {names} {
+  foreach name [lsort -unique $names] {
+    dict set ::eco_changed_nets $name 1
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "eco: no net $name to estimate"
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
+# Transmit lanes (flow/eco_lanes.tcl), before any timing is read: a change
+# on a forwarded clock's source path after a timing search left its
+# generated clock with the old latency, and the next search crashed.
+set ::eco_moved_cells {}
+source [file join $flow_dir clock_common.tcl]
+source [file join $flow_dir eco_lanes.tcl]
+# The gate stays with its four registers behind the first group's buffer,
+# both groups on buf_16. scripts/tx_budget/lane_choice.tcl on run 15's
+# sign-off parasitics read, at slow, the worst setup and hold of each lane
+# for each choice (runs/run16.rst); run 16's first build, with the delay
+# cell and inverter left as they were, then measured them routed:
+# tx0 +0.002 and +0.041 ns, tx1 -0.022 and +0.058. A delay cell of the
+# next size with a stronger inverter moves the forwarded clock later and
+# widens the pad's window; on estimates it moved tx0 by +0.017 and -0.001
+# ns with inv_4, and tx1 by +0.052 and -0.035 with inv_8.
+foreach {lane inverter} {0 sg13g2_inv_4 1 sg13g2_inv_8} {
+  lane_buffers $lane sg13g2_dlygate4sd2_1 {sg13g2_buf_16 sg13g2_buf_16} 0 $inverter
+}
+
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
 
 # Clock tree
 source [file join $flow_dir eco_clock.tcl]
@@ -192,6 +237,14 @@ puts [format "eco: repaired, setup %.3f ns, hold %.3f ns (changed nets estimated
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set clock_diodes 0
 foreach iterm [sram_inputs $block CLOCK] {
+  # A second round finds the first round's diode there.
+  set protected 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[string match eco_clock_diode_* [[$other getInst] getName]]} {
+      set protected 1
+    }
+  }
+  if {$protected} continue
   lassign [$iterm getAvgXY] found x y
   set diode [odb::dbInst_create $block $diode_master "eco_clock_diode_[incr clock_diodes]"]
   $diode setLocation [expr {int($x)}] [expr {int($y)}]
@@ -208,6 +261,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
   if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+  if {[dict exists $::eco_moved_cells $name]} continue
   dict set held $name [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }

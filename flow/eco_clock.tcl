@@ -2,32 +2,10 @@
 # Sourced by flow/eco.tcl with extracted parasitics loaded. Both edits are
 # judged at the slow corner with the derates off, since clock slew and
 # insertion are the tree's own. Every net that an edit changes is estimated
-# again from placement, and the other nets keep their extracted parasitics.
+# again from placement (estimate_nets in flow/eco.tcl), and the other nets
+# keep their extracted parasitics.
 unset_timing_derate
 set block [ord::get_db_block]
-
-# Clock wires for the changed nets
-# With the platform's clock wire values, run 9's registers read 0.38 ns later
-# at the median on placement estimates than extracted, half of it on the
-# trunk from the pad. These values give +0.17 ns there, and edits are kept to
-# nets of modest span, where the estimate is closer still.
-set_wire_rc -clock -resistance 1.2E-03 -capacitance 1.45E-04
-
-source [file join [file dirname [info script]] clock_common.tcl]
-
-# Every net that an edit changes is recorded, for the hold margin that
-# flow/eco.tcl gives the registers behind it.
-set ::eco_changed_nets {}
-proc estimate_nets {names} {
-  foreach name [lsort -unique $names] {
-    dict set ::eco_changed_nets $name 1
-    set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} {
-      error "eco: no net $name to estimate"
-    }
-    est::estimate_parasitic_net $net
-  }
-}
 
 proc slow_arrival {iterm} {
   set value [get_property [sta_pin $iterm] arrival_max_rise]

@@ -143,18 +143,19 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # It starts from the routed copy each time and leaves its result where the
 # finishing steps read it. With ECO=0 the routed database goes on unchanged,
 # which is how runs 8 and 9 were finished.
-# Each round starts from the last one's database. A second round on run
-# 10's database stopped at its first clock edit (EST-0104, inconsistent
-# parasitics state), so the stage runs one until that is understood.
+# Each round starts from the last one's database, extracted again, so the
+# second round repairs and balances on the wires that the first one routed:
+# in run 15, one round left a clock-gate enable at -0.050 ns whose rerouted
+# net its estimate had read at +0.040.
 ECO ?= 1
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 2
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)
 	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/clock_common.tcl $(FLOW_WORK)/eco.setting
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_lanes.tcl flow/clock_common.tcl $(FLOW_WORK)/eco.setting
 $(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done $(FLOW_WORK)/eco.setting,$$(FLOW_ECO_INPUTS)))
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
