@@ -143,12 +143,15 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # It starts from the routed copy each time and leaves its result where the
 # finishing steps read it. With ECO=0 the routed database goes on unchanged,
 # which is how runs 8 and 9 were finished.
-# Each round starts from the last one's database, extracted again, so the
-# second round repairs and balances on the wires that the first one routed:
-# in run 15, one round left a clock-gate enable at -0.050 ns whose rerouted
-# net its estimate had read at +0.040.
+# Each round starts from the last one's database, extracted again, so a
+# round repairs and balances on the wires that the one before routed. In run
+# 15, one round left a clock-gate enable at -0.050 ns whose rerouted net its
+# estimate had read at +0.040. In run 16's first build, a second round took
+# it to +0.03 and core_clk's skew from 0.762 to 0.673 ns, but its own edits
+# left two endpoints at -0.01 (the flow's extraction at slow), so there are
+# three rounds.
 ECO ?= 1
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)
