@@ -99,7 +99,20 @@ set hold_before [sta::worst_slack -min]
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_before $hold_before $antennas_before]
 
 # Clock tree
-source [file join $flow_dir eco_clock.tcl]
+# Clock edits are judged on placement estimates of the nets they change, so
+# each round of them leaves new errors for the next: run 16's second round
+# took setup from -0.058 to +0.031 ns on estimates, and extraction read
+# -0.016. Its third round, with clock edits, stopped with EST-0104 at a delay
+# cell to be hung below one that the second round had added. Rounds after
+# ECO_CLOCK_ROUNDS leave the clock alone and only repair, on the wires that
+# the round before routed.
+set eco_round $::env(ECO_ROUND)
+if {$eco_round <= $::env(ECO_CLOCK_ROUNDS)} {
+  source [file join $flow_dir eco_clock.tcl]
+} else {
+  unset_timing_derate
+  puts "eco: round $eco_round leaves the clock tree alone"
+}
 
 # Timing repair
 # The constraints are read again for their derates, which the clock edits
@@ -119,6 +132,29 @@ foreach check {setup hold} {
   if {![regexp "set_clock_uncertainty -$check (\\S+) \\\[get_clocks core_clk\\\]" $sdc_text -> core_clk_$check]} {
     error "eco: no $check uncertainty for core_clk in the SDC"
   }
+}
+# Clock pins behind a changed net
+# The changed nets carry estimates, whose error on the clock moved run 10's
+# fail log capture registers 69 ps later than the repair read (hold +0.031 ns
+# estimated, -0.038 ns at sign-off). Every core_clk register or SRAM clock
+# pin whose path from the pad passes a changed net is returned.
+proc eco_moved_clock_pins {} {
+  set moved {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      if {[dict exists $::eco_changed_nets [$net getName]]} {
+        lappend moved $pin
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} break
+      set input [clock_input [$driver getInst]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return $moved
 }
 set moved_pins [eco_moved_clock_pins]
 set hold_extra 0.08

@@ -316,28 +316,3 @@ for {set round 0} {$round < 8} {incr round} {
   puts "eco: core_clk round $round, [dict size $edits] edits"
 }
 puts "eco: core_clk window, $delay_count delay cells, $rehang_count subtrees hung higher"
-
-
-# Clock pins behind a changed net
-# The changed nets carry estimates, whose error on the clock moved run 10's
-# fail log capture registers 69 ps later than the repair read (hold +0.031 ns
-# estimated, -0.038 ns at sign-off). Every core_clk register or SRAM clock
-# pin whose path from the pad passes a changed net is returned.
-proc eco_moved_clock_pins {} {
-  set moved {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {$net ne "NULL"} {
-      if {[dict exists $::eco_changed_nets [$net getName]]} {
-        lappend moved $pin
-        break
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[[$driver getInst] getMaster] isPad]} break
-      set input [clock_input [$driver getInst]]
-      if {$input eq "NULL"} break
-      set net [$input getNet]
-    }
-  }
-  return $moved
-}

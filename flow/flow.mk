@@ -149,13 +149,15 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # estimate had read at +0.040. In run 16's first build, a second round took
 # it to +0.03 and core_clk's skew from 0.762 to 0.673 ns, but its own edits
 # left two endpoints at -0.01 (the flow's extraction at slow), so there are
-# three rounds.
+# three rounds. The last of them leaves the clock alone (ECO_CLOCK_ROUNDS
+# counts the rounds that edit it; see flow/eco.tcl).
 ECO ?= 1
 ECO_ROUNDS ?= 3
+ECO_CLOCK_ROUNDS ?= 2
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)
-	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS)" > $@.new
+	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_lanes.tcl flow/clock_common.tcl $(FLOW_WORK)/eco.setting
@@ -166,7 +168,8 @@ $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
 	if [ "$(ECO)" = 1 ]; then \
 	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round && \
-	    $(FLOW_BACKEND_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round && \
+	    $(FLOW_BACKEND_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	      ECO_ROUND=$$round ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) && \
 	    cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb || exit 1; \
 	  done; \
 	fi
