@@ -2,13 +2,26 @@ Integration notes
 =================
 
 Baddeck-PG is handed over as a complete padded die, ``baddeck_pg``, for the
-channel card's package and board. Release 1.0 is run 15, built from the
-frozen RTL by ``make signoff`` in a clean checkout. Its die is 2,818 um
-square (7,941,124 um2) with a 2,056.80 x 2,056.32 um core inside a ring of
-84 pads. Run 15 has not passed sign-off, and the targets it misses are
-listed at the end. Every figure below names the run it was measured on. The
-pin functions, packets and registers are defined in *Baddeck-PG interface*,
-and the budgets behind the figures here in *Baddeck-PG specification*.
+channel card's package and board. Its die is 2,818 um square (7,941,124
+um2) with a 2,056.80 x 2,056.32 um core inside a ring of 84 pads. The pin
+functions, packets and registers are defined in *Baddeck-PG interface*, and
+the budgets behind the figures here in *Baddeck-PG specification*.
+
+The figures below are those of run 16, and every figure names the run it was
+measured on. Release 1.0 (tag v1.0) stays run 15, which was built from the
+frozen RTL by ``make signoff`` in a clean checkout. Run 16 was not built that
+way. It takes run 15's routed database, from the same RTL, through a changed
+ECO stage in main's cached build folder, and its third ECO round was run on
+the stage's own command line rather than by ``make`` (runs/run16.rst has the
+details). The ECO now runs three rounds on extracted parasitics and rebuilds
+both transmit lanes around one lane buffer with two buf_16 group buffers. The
+forwarded-clock gate sits behind the first group's buffer and is followed by a
+dlygate4sd2 delay cell and a stronger pad inverter (inv_4 on tx0, inv_8 on
+tx1).
+
+Run 16 meets setup and hold at every corner, and the transmit windows pass.
+It still misses the core_clk skew target, and the Liberty views do not time
+the transmit lanes as sign-off does. Both are listed at the end.
 
 Hand-off views
 --------------
@@ -89,7 +102,7 @@ view whose VDD is a plain input, and the flow's stock 6_final.v as the
 netlist) and reports any check that passes. Each of the five was seen to
 fail.
 
-.. list-table:: View checks on run 15
+.. list-table:: View checks on run 16
    :header-rows: 1
 
    * - check
@@ -99,41 +112,41 @@ fail.
    * - LEF against GDS
      - pass, 2,818 um square, 84 pin shapes on the 84 bond pads, 71 pins
    * - Liberty, slow
-     - pass, worst port setup 0.347 ns (rx0_data[2]), hold 1.169 ns
+     - pass, worst port setup 0.344 ns (rx0_data[1]), hold 1.171 ns
        (host_in_valid), outside the transmit lanes
    * - Liberty, typical
-     - pass, setup 0.342 ns (rx0_data[2]), hold 1.462 ns (host_in_valid)
+     - pass, setup 0.342 ns (rx0_data[1]), hold 1.463 ns (host_in_valid)
    * - Liberty, fast
-     - pass, setup 0.414 ns (rx0_data[2]), hold 1.624 ns (host_in_valid)
+     - pass, setup 0.414 ns (rx0_data[2]), hold 1.625 ns (host_in_valid)
    * - netlist
-     - pass, identical to the final netlist of run 15's sign-off, which
-       passed all 10 gate simulation runs
+     - pass, identical to the final netlist of run 16's recorded sign-off
+       run, which passed all 10 gate simulation runs
    * - database
-     - pass, the views' 6_final.odb has the sha256 that the sign-off run
-       recorded for build/flow/final.odb
+     - pass, the views' 6_final.odb has the sha256 (3cfcbbf48109) that the
+       recorded sign-off run gave for build/flow/final.odb
 
-``make views`` ran in run 15's clone after ``make signoff`` and took about
-2 minutes. Each Liberty view reads without a warning, and the SDC applies to
-it without one. Every port has an arc except test_mode and scan_en, which
-the functional SDC holds at 0, and the four supplies are pg_pins at the
-corner's voltages. On run 13's views, written from a side copy, the database
-line failed only because that sign-off ran with ``-D stage=r13`` and
-recorded the database under another name.
+For run 16, ``make views`` ran in main's build folder after ``make signoff``
+and took about 2 minutes. Each Liberty view reads without a warning, and the
+SDC applies to it without one. Every port has an arc except test_mode and
+scan_en, which the functional SDC holds at 0, and the four supplies are
+pg_pins at the corner's voltages. On run 13's views, written from a side
+copy, the database line failed only because that sign-off ran with
+``-D stage=r13`` and recorded the database under another name.
 
 flow/views_timing.tcl deletes the two generated clocks, and the lanes'
 output delays that name them, before it writes the model. Each forwarded
 clock is then an output that vclk launches, as the lanes' data are, and the
 board's SDC defines the clocks on the ports again. The same script rewrites
 the four supplies as pg_pins with the corner's voltage_map. Both changes
-were checked on the views of runs 13 and 15, both routed, as described above. Run
-9's views, written before them, had plain supply inputs and forwarded clocks
-whose arcs OpenSTA dropped (Warning 1212).
+were checked on the views of runs 13, 15 and 16, all routed, as described
+above. Run 9's views, written before them, had plain supply inputs and
+forwarded clocks whose arcs OpenSTA dropped (Warning 1212).
 
 The model still does not time the transmit lanes as the chip does. On the
-board the transmit data and strobes of run 15 show a setup slack of -5.03 to
--5.29 ns at the slow corner (-4.75 to -4.88 ns at fast), about half a vclk
-period, and a hold slack down to -0.066 ns (tx0_data[5]) at slow. Sign-off
-of the same database gives -0.034 ns and +0.003 ns for these outputs at
+board the transmit data and strobes of run 16 show a setup slack of -4.965 to
+-5.239 ns at the slow corner (-4.727 to -4.869 ns at fast), about half a vclk
+period, and a hold slack down to -0.063 ns (tx1_data[1]) at slow. Sign-off
+of the same database gives +0.011 ns and +0.031 ns for these outputs at
 slow. A generated clock defined on an output port of the model finds no
 latency through it, so the forwarded clock edges arrive early. The transmit
 windows must be taken from :doc:`timing_tables` until the model agrees with
@@ -142,7 +155,7 @@ sign-off there.
 Pad ring
 --------
 
-In run 15 the ring holds 67 signal pads and 17 supply pads, 22 on the west
+In run 16 the ring holds 67 signal pads and 17 supply pads, 22 on the west
 side, 22 on the south, 19 on the east and 21 on the north. The host link takes
 the west side, the receive lanes the south, transmit lane 0 and the test pins
 the east, and the clocks, start and transmit lane 1 the north. Every pad has a
@@ -195,10 +208,10 @@ core_clk insertion and the start strobe
 The card's timing generators present a core_clk insertion of 3.0 ns, and ours
 is specified as 2.5 to 3.5 ns at every flop and SRAM clock pin at the slow
 corner, so that the chips and the timing generators clock their registers at
-about the same time. In run 15 the insertion from the core_clk pin is 2.640 to
-3.402 ns (mean 2.916 ns) at the slow corner and 1.078 to 1.446 ns (mean 1.196
+about the same time. In run 16 the insertion from the core_clk pin is 2.733 to
+3.383 ns (mean 3.042 ns) at the slow corner and 1.109 to 1.442 ns (mean 1.248
 ns) at the fast corner. Both ends are inside the window at the slow corner,
-but the skew there is 0.762 ns against 0.6 ns (see Targets not met).
+but the skew there is 0.650 ns against 0.6 ns (see Targets not met).
 
 start is shared by the four pattern generators of a card and launched by the
 card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
@@ -250,7 +263,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of run 15 for every pin at both corners, and the clock
+The lane figures of run 16 for every pin at both corners, and the clock
 insertion and skews, are in :doc:`timing_tables`.
 
 Resets and bring-up
@@ -280,9 +293,10 @@ while their bits are set.
      - the lane's rx_clkN side and FIFO. The frame in progress is lost and its
        reads time out.
 
-A four-state simulation of run 15's netlist (scripts/measure/reset_x_sim.sh)
-saw no unknown output in 2,032 samples over 300 core_clk cycles after rst_n
-was released. Before the first reset most outputs are unknown.
+A four-state simulation of run 16's final netlist
+(scripts/measure/reset_x_sim.sh) saw no unknown output in 2,032 samples over
+300 core_clk cycles after rst_n was released. Before the first reset most
+outputs are unknown.
 
 The complete rules are in *Baddeck-PG interface*, section Resets. A chip is
 brought up as follows.
@@ -326,14 +340,14 @@ Supplies, IR drop and power
      - five (one west, two east, two north)
      - sg13g2_IOPadIOVss
 
-The sign-off of run 15 found a static drop of 6.36 mV (0.53%) on VDD and
-6.54 mV (0.55%) on VSS against the 3% limit, with ideal supplies at the four VDD and four VSS bond pads at 1.20
-V. The pads' own current is left out, and IOVDD and IOVSS are not analysed
-because they feed no logic cell or macro.
+The sign-off of run 16 found a static drop of 6.43 mV (0.54%) on VDD and
+6.64 mV (0.55%) on VSS against the 3% limit, with ideal supplies at the four
+VDD and four VSS bond pads at 1.20 V. The pads' own current is left out, and
+IOVDD and IOVSS are not analysed because they feed no logic cell or macro.
 
-Power in run 15 is 70.33 mW on the testbench's workload (test=workload,
+Power in run 16 is 70.96 mW on the testbench's workload (test=workload,
 seed 3) in functional mode at the typical corner (1.20 V, 25 C). The pads take
-35.06 mW of it and the clock network 15.36 mW, and leakage is 0.02 mW. The
+35.08 mW of it and the clock network 15.97 mW, and leakage is 0.02 mW. The
 activity comes from a simulation without cell delays, so glitch power is left
 out.
 
@@ -351,7 +365,7 @@ test_mode and scan_en high and rst_n held high. The core_clk flops are split
 into four chains of equal count, west and east halves each split into south
 and north.
 
-.. list-table:: Scan chains in run 15
+.. list-table:: Scan chains in run 16
    :header-rows: 1
 
    * - chain
@@ -391,70 +405,101 @@ and north.
      - whole domain
      - 119
 
-The 11,368 flops take 2,566 shifts to load, 102.64 us at 25 MHz. The lengths
-are those that flow/scan_stitch.tcl stitched, and scripts/scan_shift_sim.sh
-shifted all eight chains through run 15's netlist without an error.
+The 11,368 flops take 2,566 shifts to load, 102.64 us at 25 MHz. The chains
+were stitched by flow/scan_stitch.tcl in run 15, whose routed database run 16
+starts from. scripts/scan_shift_sim.sh read the same lengths from run 16's
+final database and shifted all eight chains without an error. The regions
+are those of run 15's stitch, since the simulation checks only the length and
+the clock of each chain.
 
 Targets not met
 ---------------
 
-Run 15's recorded sign-off run judged every check but drc and ended SIGNOFF
-FAIL on slack alone. The release run then judged every check, drc with the
-kit's main rules included, and ended SIGNOFF FAIL on slack alone. drc
-passed there with 590 rules and the density deck (59 min). The project's own
-checks on run 15 fail on the transmit windows and the core_clk skew, and
-pass on everything else (scan shift, four-state reset, strict antenna, pad
-order, core shape, signal layers). drc with the kit's extra rules as well
-ran on its own on run 13's GDS (1 h 43 min) and passed. The only markers in
-both were the 1,023 Pad.fR markers where the bond pads meet their I/O
-cells, which the sign-off command notes and does not count.
+Run 16's recorded sign-off run judged every check but drc and ended SIGNOFF
+FAIL, with 27 checks passed and slack failed. Slack failed only because the
+two pending rows kept for run 15's internal setup miss and its transmit
+outputs had nothing left under them. Both rows were removed, and the release
+run, which judges every check with drc included, passed slack with 36 of 36
+items. The release run ended SIGNOFF PASS at the level baddeck_pg, with 30 checks passed, drc with the kit's main rules and the density deck among them.
 
-.. list-table:: Open targets, run 15
+Run 15's release run, the one behind release 1.0, ended SIGNOFF FAIL on
+slack alone. drc passed there with the kit's main rules, 590 rules and the
+density deck (59 min). drc with the kit's extra rules as well ran on its own
+on run 13's GDS (1 h 43 min) and passed. The only markers in both were the
+1,023 Pad.fR markers where the bond pads meet their I/O cells, which the
+sign-off command notes and does not count.
+
+The project's own checks on run 16 fail on the core_clk skew alone. They pass
+on the transmit and receive windows, scan shift, four-state reset, strict
+antenna, pad order, core shape and signal layers.
+
+.. list-table:: Open targets, run 16
    :header-rows: 1
 
    * - target
      - limit
      - measured
-   * - setup at the slow corner, internal paths
-     - 0 ns
-     - -0.050 ns on one of 23,610 endpoints, the enable of the clock gate
-       u_core/u_reorder_buffer0/u_timestamps/g_entry[25].u_clock_gate
-       (runs 10, 12, 13 and 14 met every internal path)
-   * - transmit window at the slow corner
-     - 0.7 ns either side of txN_clk falling
-     - 10 of 18 pins miss setup, worst -0.034 ns (tx1_strobe), and hold is
-       met on every pin (+0.003 to +0.077 ns)
-   * - output setup in sign-off
-     - 0 ns
-     - -0.034 ns at slow on 10 of 28 outputs; typical and fast met
    * - core_clk skew at the slow corner
      - 0.6 ns
-     - 0.762 ns, insertion 2.640 to 3.402 ns (mean 2.916 ns), with 41
-       clock pins more than 0.6 ns after the earliest, most of them in
-       u_core/u_checker1 (best run 14, 0.679 ns)
+     - 0.650 ns, insertion 2.733 to 3.383 ns (mean 3.042 ns), with 14 clock
+       pins more than 0.6 ns after the earliest, 10 of them in
+       u_core/u_checker0 and 4 in u_core/u_reorder_buffer0 (run 15: 0.762 ns)
+   * - transmit lanes in the Liberty views
+     - the timing that sign-off gives
+     - setup slack -4.965 to -5.239 ns and hold down to -0.063 ns at the slow
+       corner against the board's SDC, where sign-off gives +0.011 and +0.031
+       ns (see Hand-off views)
 
-The internal setup miss sits behind a nand3b_1 (u_core/u_reorder_buffer0/
-_11140_) that drives 130 fF, so its slew is 1.76 ns. The ECO judged the
-path at +0.040 ns on placement estimates and did not size it.
+The transmit windows and setup were open in run 15 and are met in run 16.
 
-The output setup misses are the transmit windows seen by sign-off. On the
-transmit lanes the pads' 5% OCV (0.795 ns) and their rise and fall
+.. list-table:: Targets closed in run 16, slow corner unless named
+   :header-rows: 1
+
+   * - target
+     - run 15
+     - run 16
+   * - setup, internal paths
+     - -0.050 ns on one of 23,610 endpoints, the enable of the clock gate
+       u_core/u_reorder_buffer0/u_timestamps/g_entry[25].u_clock_gate
+     - met, worst +0.021 ns (u_core/u_fail_log/u_log/read_data[37])
+   * - transmit window, 0.7 ns either side of txN_clk falling
+     - 10 of 18 pins miss setup, worst -0.034 ns (tx1_strobe), setup plus
+       hold -0.001 to +0.070 ns a pin
+     - all 18 pins pass, worst setup +0.011 ns (tx0_data[4]) and hold +0.031
+       ns (tx1_data[5]), setup plus hold +0.057 to +0.093 ns a pin
+   * - output setup in sign-off
+     - -0.034 ns on 10 of 28 outputs, typical and fast met
+     - output setup and hold met at every corner
+
+Hold is met at every corner in run 16, worst +0.031 ns at slow and +0.082 ns
+at fast. At the fast corner the transmit offsets are -0.291 to +0.589 ns.
+
+Run 15's internal miss sat behind a nand3b_1 (u_core/u_reorder_buffer0/
+_11140_) that drove 130 fF, so its slew was 1.76 ns. The ECO had judged the
+path at +0.040 ns on placement estimates and did not size it. Run 16's later
+ECO rounds repair on the extracted wires of the round before, and that path
+no longer limits setup.
+
+On the transmit lanes the pads' 5% OCV (0.795 ns) and their rise and fall
 difference (0.247 ns) leave 0.255 ns of the 1.4 ns window for the chip. The
 fanout limit of 8 keeps a lane's nine launch registers and its clock gate off
-a single leaf, so each lane is clocked from two leaves, which launch 0.03 to
-0.05 ns apart. The late group is data[0] to [3] in tx0, and data[4] to [7]
-with the strobe in tx1. No single delay of the forwarded clock centres both
-groups. In run 15 setup plus hold slack is +0.010 to +0.070 ns a pin in
-tx0 and -0.001 to +0.070 ns in tx1, whose second leaf therefore cannot be
-centred at all. The fast corner passes.
+a single buffer. In run 15 each lane was clocked from two leaves hanging side
+by side, which launched 0.03 to 0.05 ns apart, and no single delay of the
+forwarded clock centred both groups. In run 16 the lane buffer drives two
+group buffers, one at the centre of each group of registers, so every pin's
+clock parts from the forwarded clock's at the lane buffer or below. The
+dlygate4sd2 and the pad inverter then place the whole lane in its window.
+The inverter was made stronger because at size 1 it gave the clock's pad a
+slow input edge, which cost every pin part of its window.
 
 The ECO balances the core_clk tree on placement estimates of the nets it
 changes. The inputs of its far-leaf and split buffers cross a 512 x 64 SRAM
 (784 um wide), whose Metal2 and Metal4 obstructions force a detour around
-the macro. Those 33 nets, of 300 to 500 um span, extract at about three
-times their estimate (2.86 times at the median in run 14), so the registers
-behind them arrive later than the balancing judged. Routing them on Metal4
-and Metal5 in run 14 cut their capacitance but did not shorten them. The
-remedy belongs before the ECO, in the tree step, which could keep a leaf's
-driver on its registers' side of an SRAM or balance on global-route
-parasitics. The skew at the fast corner is 0.368 ns in run 15 and passes.
+the macro. In run 14 those nets extracted at 2.86 times their estimate at the
+median, so the registers behind them arrived later than the balancing
+judged. Run 16's second round balanced on the first round's extracted wires,
+which brought the skew from run 15's 0.762 ns to 0.650 ns, but it still
+judged its own delay cells and moved subtrees on estimates. The remedy
+belongs before the ECO, in the tree step, which could keep a leaf's driver
+on its registers' side of an SRAM or balance on global-route parasitics. The
+skew at the fast corner is 0.333 ns in run 16 and passes.

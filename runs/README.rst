@@ -174,6 +174,17 @@ on, clocks are propagated through the built tree.
      - clean (release run, main rules and density)
      - 56.9% with the repair buffers
      - run15.rst
+   * - 16
+     - ea99705 (frozen), run 15's routed database, ECO of a3481dd
+     - three ECO rounds (the third by the stage's command line), make
+       signoff's recorded and release runs
+     - +0.011 (all met; internal paths +0.021)
+     - 0
+     - met (+0.031)
+     - 0
+     - clean (release run, main rules and density)
+     - 57.1% with the repair buffers
+     - run16.rst
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
@@ -182,7 +193,7 @@ trees and repair add is counted.
 
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
-run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png and
-run15_layout.png are the filled GDS of runs 8, 9, 10, 12 and 15 (run 13 differs from run 12 by
+run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png,
+run15_layout.png and run16_layout.png are the filled GDS of runs 8, 9, 10, 12, 15 and 16 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.

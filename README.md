@@ -9,7 +9,7 @@ under a mask. Fails go to a log that the host reads back. The chip runs a
 120 MHz core clock and four more clocks, has about 40,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Run 15, the release 1.0 layout: pad ring, nine SRAMs and the routed, filled core](runs/run15_layout.png)
+![Run 16: pad ring, nine SRAMs and the routed, filled core](runs/run16_layout.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -19,43 +19,43 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Release 1.0, tagged v1.0, is run 15 (runs/run15.rst): `make signoff` in a
-fresh clone of main whose build folder started empty, finished at d783e75
-(RTL ea99705, frozen). The design is not signed off: the release run of
-the sign-off command ends SIGNOFF FAIL on the misses listed under Status. Figures come
-from run 15 unless a row names another run. They were measured on the
-routed and filled layout with parasitics extracted by the sign-off command,
-at the slow corner with 5% OCV and the specified uncertainty, and hold also
-at the fast corner, one corner loaded at a time. runs/run8.rst to
-runs/run15.rst hold the records, and runs/signoff.csv the figures that
-run 15's recorded sign-off run wrote.
+Figures come from run 16 (runs/run16.rst) unless a row names another run:
+run 15's routed database taken through the ECO stage of a3481dd (RTL
+ea99705, frozen) in the cached build folder, rounds 1 and 2 by `make gds` and
+round 3 by the stage's own command line, then `make signoff`. Release 1.0,
+tagged v1.0, is run 15 (runs/run15.rst), the last `make signoff` from a fresh
+clone. Figures were measured on the routed and filled layout with parasitics
+extracted by the sign-off command, at the slow corner with 5% OCV and the
+specified uncertainty, and hold also at the fast corner, one corner loaded at
+a time. runs/run8.rst to runs/run16.rst hold the records, and
+runs/signoff.csv the figures that run 16's recorded sign-off run wrote.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 15, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | fails on one internal path at slow, -0.050 ns into a clock-gate enable of u_reorder_buffer0 (runs 10, 12, 13 and 14 met every internal path); typical and fast met; the transmit outputs are the transmit window row | run 15, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.003 ns | run 15, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.640 to 3.402 ns, mean 2.916; skew fails, 0.762 ns (best run 14: 0.679); skew 0.368 at fast | run 15, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.351, hclk 0.085 at slow (0.130, 0.031 at fast) | same |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 16, `signoff` |
+| setup, every clock | 8.333, 10, 20 ns | met at slow, typical and fast in both modes; worst +0.011 ns at slow (tx0_data[4], a transmit output), +0.021 on an internal path (u_fail_log/u_log/read_data[37]); run 15 failed one internal path by 0.050 | run 16, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.031 ns (tx1_data[5] at slow), +0.082 at fast | run 16, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.733 to 3.383 ns, mean 3.042; skew fails, 0.650 ns (run 15: 0.762; best run 12: 0.642); skew 0.333 at fast | run 16, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.348, hclk 0.083 at slow (0.126, 0.029 at fast) | same |
 | receive capture skew | 0.5 ns per lane | 0.062 and 0.037 ns at slow | same |
-| receive window | 2.5 ns either side | setup +0.190 ns, hold +1.862 ns worst at slow | run 15, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | fast corner met (-0.300 to +0.595 ns); slow corner fails on 10 of 18 pins, all on setup: tx1's second leaf (data[4] to [7], strobe) by up to 0.034 ns, tx0_data[0] to [3] by up to 0.007, tx1_data[3] by 0.002; setup plus hold slack -0.001 to +0.070 ns a pin; `signoff` output_setup fails 10 of 28 endpoints at slow (-0.034 ns), typical and fast met | run 15, `scripts/measure/lane_tables.tcl` and `signoff` slack |
+| receive window | 2.5 ns either side | setup +0.190 ns, hold +1.862 ns worst at slow | run 16, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at slow (offsets -0.731 to +0.755 ns; worst setup slack +0.011, hold +0.031; setup plus hold +0.057 to +0.093 a pin) and at fast (-0.291 to +0.589 ns); `signoff` output setup and hold met at every corner (typical +0.043) | run 16, `scripts/measure/lane_tables.tcl` and `signoff` slack |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
-| slew, capacitance, fanout | Liberty limits | met at every corner in both modes (run 13: two SRAM inputs over) | run 15, `signoff` electrical |
-| clock slew | 150 ps at typical | met on all 11,368 register clock pins, worst 135 ps | run 15, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.9% with the repair buffers | run 15, `scripts/measure/core_shape.tcl` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 15, `scripts/measure/pad_order.tcl` |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist | run 15, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,507 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker (runs 14 and 15; run 13 had one gate at 224.9 against 220) | run 15, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
-| static IR drop | 3% per rail | 0.55% (6.5 mV) on VSS, 0.53% on VDD, `ir` passes | run 15, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). DRC with the kit's main and extra rules passes on run 13's GDS (1 h 43 min), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; on run 15 the release run's drc passes with the main rules and the density deck (590 rules, 59 min), the extra rules being left out at a release of this size | run 15, `signoff` drc, lvs |
-| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 15, `signoff` |
-| gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 15, `signoff` gatesim |
-| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 15, `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 15, `signoff` mutants |
-| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 15, `signoff` bench |
-| power | workload at typical | 70.33 mW, of which the pads take 35.06 mW and the clock network 15.36 mW | run 15, `signoff` power |
+| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 16, `signoff` electrical |
+| clock slew | 150 ps at typical | met on all 11,368 register clock pins, worst 131 ps | run 16, `signoff` clocks |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 57.1% with the repair buffers | run 16, `scripts/measure/core_shape.tcl` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 16, `scripts/measure/pad_order.tcl` |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,566) | run 16, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 75,073 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker (runs 14 to 16; run 13 had one gate at 224.9 against 220) | run 16, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | 0.55% (6.6 mV) on VSS, 0.54% on VDD, `ir` passes | run 16, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes in run 16's release run with the kit's main rules and the density deck (1 h 2 min), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra rules, left out at a release of this size, pass on run 13's GDS (1 h 43 min) | run 16, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 16, `signoff` |
+| gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 16, `signoff` gatesim |
+| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 16, `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 16, `signoff` mutants |
+| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 16, `signoff` bench |
+| power | workload at typical | 70.96 mW, of which the pads take 35.08 mW and the clock network 15.97 mW | run 16, `signoff` power |
 
 ## Building and testing
 
@@ -101,14 +101,18 @@ rumur.
 
 ## Status
 
-Release 1.0 (tag v1.0) is run 15, and the design is not signed off. Its
-`make signoff` in a fresh clone built synthesis to the filled GDS in 2 h 51
-min and ran the recorded sign-off run, the release run and the project's
-own checks. The release run ended SIGNOFF FAIL with 29 checks passed, drc
-among them, and slack failed. Every miss stands in signoff/pending with its
-figure and cause. The figures above come from run 15, built at d783e75, and
-are recorded at the release commit that v1.0 tags. Rows that name another
-run come from that run's record.
+Run 16's release run of the sign-off command (`signoff run --release`, every check with drc on the kit's main rules and the density deck) ends SIGNOFF PASS at the level baddeck_pg, with 30 checks passed and nothing pending. Of the project's own checks, only the core_clk skew at slow fails (0.650 ns against 0.6), and it stands in signoff/pending.
+
+Run 16 is not a build from a clean checkout. It continued run 15's routed
+database in the cached build folder: `make gds` ran the ECO's first two
+rounds and stopped in the third, which then still edited the clock, with
+EST-0104; the stage was changed so that its last round only repairs
+(a3481dd), that round ran by the stage's own command line, and the stage's
+stamp was written by hand (runs/run16.rst). A `make signoff` from a clean
+checkout at a3481dd or later has not been run; it would take about 5 hours
+(run 15: 2 h 51 min to the GDS with one ECO round; run 16's three rounds
+about 80 min). Release 1.0 (tag v1.0) stays run 15, whose release run ended
+SIGNOFF FAIL on slack. The figures above come from run 16, built at a3481dd.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -121,38 +125,34 @@ in CI), the constraints for both modes, the flow from synthesis to the
 filled GDS with its own floorplan, pad ring, macro placement, power grid,
 scan stitching, clock tree, ECO and fill scripts, the hand-off views and
 their checks, and the project's own checks, which also write
-doc/pad_order.rst and doc/timing_tables.rst. On run 15's layout the sign-off
+doc/pad_order.rst and doc/timing_tables.rst. On run 16's layout the sign-off
 command passes design, size, structure, crossings, equiv, rtl, gatesim,
 bench, coverage, mutants, placement, macros, grid, power, ir, routing,
-antenna, lvs, parasitics, corners, clocks, electrical, constrained,
-exceptions, sdc, goals and drc (main rules; the extra rules pass on run 13's GDS). `make views` passes every view check on run 15.
+antenna, lvs, parasitics, corners, clocks, electrical, slack, constrained,
+exceptions, sdc, goals and drc (main rules and density; the extra rules, which the command leaves out at a release of this size, pass on run 13's GDS). `make views` passes every view check on run 16.
 
 Open, in the order they come:
 
-- Setup fails at slow on one internal path of run 15 by 0.050 ns, from
-  u_core/u_reorder_buffer0/retired to the enable of a clock gate in
-  u_reorder_buffer0's timestamps. A nand3b_1 drives 130 fF there, and the
-  ECO's repair, which judges the nets it changes on placement estimates,
-  read +0.040 ns. Runs 10, 12, 13 and 14 met every internal path. A repair
-  on extracted figures after the reroute would size that driver. The ECO's
-  second round, which would give one, stopped on run 10 with EST-0104
-  (inconsistent parasitics state) from OpenROAD's estimator, so the stage
-  runs one round (`ECO_ROUNDS`).
-- The transmit windows fail at the slow corner on 10 of 18 pins, all on
-  setup, and sign-off's output setup with them (-0.034 ns on 10 of 28
-  outputs). The pads' OCV takes 0.795 ns and their rise and fall
-  difference 0.247 ns of the 1.4 ns window. In each lane the registers
-  behind the two leaves launch 0.03 to 0.05 ns apart, so one
-  forwarded-clock delay cannot centre both. tx1's second leaf has -0.001 ns
-  of setup plus hold in run 15 (+0.007 in runs 12 to 14). Three attempts
-  are recorded (runs 6, 8 and 9). The fast corner passes.
-- core_clk skew at slow is 0.762 ns against 0.6 (2.640 to 3.402 ns; best
-  run 14, 0.679). The ECO balances on estimates of the nets it changes, and
-  the inputs of its far-leaf and split buffers cross a 512 x 64 SRAM. Metal2
-  and Metal4 are obstructed over the macro, so those nets detour around it
-  and extract at about three times their estimate (runs/run14.rst). The
-  remedy is in the tree step, which could keep a leaf's driver on its
-  registers' side of an SRAM or balance on global-route parasitics.
+- core_clk skew at slow is 0.650 ns against 0.6 (2.733 to 3.383 ns; run
+  15: 0.762, best run 12: 0.642). The ECO balances the tree on estimates
+  of the nets it changes; its first round's far-leaf and split buffers take
+  inputs across a 512 x 64 SRAM, whose obstructions make those nets detour
+  and extract at about three times their estimate (runs/run14.rst). Run 16's
+  second round balanced on the first round's extracted wires and aimed at
+  2.798 to 3.318 ns; extraction read each end about 0.065 ns outside, on the
+  estimates of its own 140 delay cells. A third round with clock edits
+  stopped with EST-0104 (cause not found), so the last round leaves the
+  clock alone. The remedy left is in the tree step: keep a leaf's driver on
+  its registers' side of an SRAM, or balance on global-route parasitics.
+- The tree step (flow/cts_post.tcl) still looks up the transmit lanes' leaf
+  buffers without the number that insert_buffer appends, so its lane root is
+  never built; the ECO rebuilds both lanes (flow/eco_lanes.tcl). Fixing the
+  tree step rebuilds the flow from the tree. The lookup of a lane's launch
+  registers appears in both files, a known duplicate for the same reason.
+- The transmit windows at slow pass with +0.011 ns of setup and +0.031 ns
+  of hold at worst, chosen on estimates of the rebuilt lane nets that were
+  0.01 to 0.02 ns off after routing (runs/run16.rst); a new route can move
+  them by that much.
 - The Liberty views time the transmit outputs against the board's SDC with
   a setup slack near -5 ns. The forwarded clocks are modelled as outputs
   that vclk launches, and a generated clock defined on such a port finds no
