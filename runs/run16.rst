@@ -3,8 +3,9 @@ Run 16: ECO rounds on extracted parasitics and rebuilt transmit lanes
 
 Run 16 takes run 15's routed database (the same RTL, ea99705, and the same
 flow up to detailed routing; its stage caches were copied from run 15's clone,
-and their input hashes match main's) through a changed ECO stage. Three
-things changed, each at a cause found in run 15's reports.
+and their input hashes match main's) through a changed ECO stage. It
+runs several rounds, each on the wires of the one before, and it rebuilds
+the transmit lanes, each change at a cause found in run 15's reports.
 
 ECO rounds
 ----------
