@@ -103,12 +103,69 @@ puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup_
 # each round of them leaves new errors for the next: run 16's second round
 # took setup from -0.058 to +0.031 ns on estimates, and extraction read
 # -0.016. Its third round, with clock edits, stopped with EST-0104 at a delay
-# cell to be hung below one that the second round had added. Rounds after
-# ECO_CLOCK_ROUNDS leave the clock alone and only repair, on the wires that
-# the round before routed.
+# cell to be hung below one that the second round had added (see below).
+# Rounds after ECO_CLOCK_ROUNDS leave the clock alone and only repair, on the
+# wires that the round before routed.
 set eco_round $::env(ECO_ROUND)
+
+# Parasitics again after the clock edits
+# The clock edits change nets through the database and estimate each changed
+# net on its own (estimate_nets). A resizer command after that stopped with
+# EST-0104 (inconsistent parasitics state): insert_buffer on such a net in
+# run 16's third round, and repair_design once the delay cells were put in
+# through the database (runs/run18.rst). So the parasitics are set up again
+# as at the start: every net estimated, then the extracted ones read back for
+# each net that no edit changed.
+proc spef_without {in out names} {
+  set skip {}
+  foreach name $names {
+    dict set skip [string map {\\ ""} $name] 1
+  }
+  set input [open $in]
+  set output [open $out w]
+  set map {}
+  set section header
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*NAME_MAP"} {
+      set section map
+    } elseif {[string match "\*D_NET *" $line]} {
+      set section net
+      set index [lindex $line 1]
+      set name [expr {[dict exists $map $index] ? [dict get $map $index] : [string range $index 1 end]}]
+      set keep [expr {![dict exists $skip [string map {\\ ""} $name]]}]
+      if {!$keep} {
+        incr dropped
+      }
+    } elseif {$section eq "map" && [regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
+      dict set map $index $name
+    }
+    if {$section ne "net" || $keep} {
+      puts $output $line
+    }
+    if {$section eq "net" && $line eq "*END"} {
+      set section between
+      set keep 1
+    }
+  }
+  close $input
+  close $output
+  return $dropped
+}
+proc reload_parasitics {} {
+  set names [dict keys $::eco_changed_nets]
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    set kept $::env(RESULTS_DIR)/5_3_eco_${corner}_kept.spef
+    set dropped [spef_without $::env(RESULTS_DIR)/5_3_eco_$corner.spef $kept $names]
+    read_spef -corner $corner $kept
+    puts "eco: $corner parasitics read again without $dropped changed nets"
+  }
+}
+
 if {$eco_round <= $::env(ECO_CLOCK_ROUNDS)} {
   source [file join $flow_dir eco_clock.tcl]
+  reload_parasitics
 } else {
   unset_timing_derate
   puts "eco: round $eco_round leaves the clock tree alone"

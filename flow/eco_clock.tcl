@@ -83,13 +83,17 @@ buffer_far_leaves [ord::microns_to_dbu 100]
 # made them late (in run 9 a buf_2 and a delay cell of the balancing ahead of
 # a leaf shared with earlier branches). Only buffers and delay cells are
 # skipped, never a clock gate. Where no node's subtree fits the window whole,
-# the highest one that can is moved part of the way. Each round takes the highest node of
-# every pin outside the window whose whole subtree can move into it, and the
-# tree is timed again between rounds. The window leaves 40 to 60 ps for the
-# reroute, and rises where a late subtree cannot be moved.
+# the highest one that can is moved part of the way. Each round takes the
+# highest node of every pin outside the window whose whole subtree can move
+# into it, and the tree is timed again between rounds. The window is 0.50 ns
+# wide, which leaves 0.1 ns of the skew limit for the reroute; it is placed
+# where it holds the most clock pins (densest_window below), within 2.54 to
+# 3.46 ns, and rises where a late subtree cannot be moved.
+set window_bounds_low 2.54
+set window_bounds_high 3.46
+set window_width 0.50
 set window_low 2.54
-set window_high 3.06
-set window_width [expr {$window_high - $window_low}]
+set window_high [expr {$window_low + $window_width}]
 set window_ceiling 3.40
 set late_edits 1
 set ::delay_cells {
@@ -190,6 +194,76 @@ proc rehang_choice {input ancestors bounds} {
   return $best
 }
 
+# Delay cells are put in by the database, as the subtrees are rehung:
+# insert_buffer on a net that an earlier edit of the same session had changed
+# and estimated stopped with EST-0104 (inconsistent parasitics state), in run
+# 16's third round and again on its result. The cell is placed at the input
+# it drives and legalised with the other new cells.
+proc insert_delay {input master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set old_net [$input getNet]
+  # Names stay unique across the rounds of the stage.
+  set base $name
+  set suffix 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name "${base}_[incr suffix]"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType [$old_net getSigType]
+  $input disconnect
+  $input connect $new_net
+  [$inst findITerm A] connect $old_net
+  [$inst findITerm X] connect $new_net
+  return [$new_net getName]
+}
+
+# Window from the arrivals
+# A window fixed ahead of the tree (2.54 to 3.06 ns) sent run 16's second
+# round after 229 subtrees, since the routed tree sat 0.1 to 0.3 ns later:
+# each edit is judged on estimates, and extraction read each end of the
+# window 0.065 ns outside its aim. The window is placed where it holds the
+# most clock pins, within the insertion bounds, so that only the tails move.
+proc densest_window {arrivals width lowest highest} {
+  set values [lsort -real $arrivals]
+  set count [llength $values]
+  set best_low $lowest
+  set best_inside -1
+  set j 0
+  for {set i 0} {$i < $count} {incr i} {
+    set low [lindex $values $i]
+    if {$low < $lowest} continue
+    if {$low + $width > $highest} break
+    if {$j < $i} {
+      set j $i
+    }
+    while {$j < $count && [lindex $values $j] <= $low + $width} {
+      incr j
+    }
+    if {$j - $i > $best_inside} {
+      set best_inside [expr {$j - $i}]
+      set best_low $low
+    }
+  }
+  if {$best_inside < 0} {
+    # No window within the bounds starts at a pin: it ends at the upper bound.
+    set best_low [expr {$highest - $width}]
+    set best_inside 0
+    foreach value $values {
+      if {$value >= $best_low && $value <= $highest} {
+        incr best_inside
+      }
+    }
+  }
+  return [list $best_low [expr {$count - $best_inside}]]
+}
+
 set delay_count 0
 set rehang_count 0
 for {set round 0} {$round < 8} {incr round} {
@@ -210,6 +284,11 @@ for {set round 0} {$round < 8} {incr round} {
         dict set high $input $arrival
       }
     }
+  }
+  if {$round == 0} {
+    lassign [densest_window [lmap entry $paths {lindex $entry 0}] $window_width $window_bounds_low $window_bounds_high] window_low outside
+    set window_high [expr {$window_low + $window_width}]
+    puts [format "eco: core_clk window %.3f to %.3f ns holds all but %d clock pins" $window_low $window_high $outside]
   }
   # A late subtree that no edit could move lifts the window with it.
   if {$round > 0 && !$late_edits && $spread_high > $window_high} {
@@ -300,10 +379,7 @@ for {set round 0} {$round < 8} {incr round} {
     if {$kind eq "delay"} {
       lassign [iterm_location $input] x y
       set delay_name "eco_clock_delay_[incr delay_count]"
-      insert_buffer -buffer_cell $what -load_pins [sta_pin $input] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $delay_name -net_name ${delay_name}_net
-      lappend changed [[$input getNet] getName]
+      lappend changed [insert_delay $input $what $delay_name $x $y]
     } else {
       set new_net [$what getNet]
       $input disconnect

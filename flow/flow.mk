@@ -148,12 +148,15 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # 15, one round left a clock-gate enable at -0.050 ns whose rerouted net its
 # estimate had read at +0.040. In run 16's first build, a second round took
 # it to +0.03 and core_clk's skew from 0.762 to 0.673 ns, but its own edits
-# left two endpoints at -0.01 (the flow's extraction at slow), so there are
-# three rounds. The last of them leaves the clock alone (ECO_CLOCK_ROUNDS
-# counts the rounds that edit it; see flow/eco.tcl).
+# left two endpoints at -0.01 (the flow's extraction at slow). Run 16 ended
+# at a core_clk skew of 0.650 ns after two rounds that edit the clock; a
+# third, with the window placed where the pins are, took the same tree to
+# 0.542 (runs/run18.rst). So there are four rounds, and the last of them
+# leaves the clock alone (ECO_CLOCK_ROUNDS counts the rounds that edit it;
+# see flow/eco.tcl).
 ECO ?= 1
-ECO_ROUNDS ?= 3
-ECO_CLOCK_ROUNDS ?= 2
+ECO_ROUNDS ?= 4
+ECO_CLOCK_ROUNDS ?= 3
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)

@@ -80,7 +80,7 @@ Other targets:
 | `make model-test` | the reference model's tests (`model/baddeck_model.py`) |
 | `make model` | the Murphi models of the tag protocol (needs the Debian package rumur; outside CI) |
 | `make synth floorplan place` | the flow through global placement, in `build/flow/` |
-| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds, three by default, each on the last one's extracted wires), finishing and the filled GDS |
+| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds, four by default, each on the last one's extracted wires, and `ECO_CLOCK_ROUNDS`, three, those that edit the clock), finishing and the filled GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, then `scripts/views/check.sh` |
 | `make signoff` | the whole flow, a recorded `signoff run` of every check but drc (into runs/signoff.csv), then the release run of every check beside `make measure` (about 5 hours from an empty build folder; outside CI) |
 | `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, signal and clock wiring on Metal5 and below (`scripts/measure/signal_layers.tcl`, bond-pad ports aside), the pad order and timing tables in doc/, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS`, `SIGNOFF_OUT` and `MEASURE_RUN` choose another stage) |
