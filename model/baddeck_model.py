@@ -315,10 +315,9 @@ class Port:
         self.sent_credit = 0
 
     def clear_receive_lane(self):
-        # After a reset the lane takes no header until it has seen the strobe
-        # low, so the tail of a frame cut by the reset is not read as a new
-        # frame. That tail belongs to the frame in progress, which is lost.
-        self.await_idle = True
+        # A release inside a frame takes the next byte with the strobe high
+        # as a header, as the lane does, so the tail of the cut frame is read
+        # as frames of its own.
         self.in_frame = False
         self.frame_tag = 0
         self.frame_beats = 0
@@ -640,11 +639,8 @@ class Port:
             # boundary, or after its header, drops nothing that was assembled.
             if self.in_frame and self.frame_bytes:
                 self.dropped_count = (self.dropped_count + 1) & 0xFFFF
-            self.await_idle = False
             self.in_frame = False
             self.frame_bytes = []
-            return
-        if self.await_idle:
             return
         if not self.in_frame:
             self.in_frame = True

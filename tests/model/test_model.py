@@ -757,12 +757,36 @@ def test_rx_lane_reset_loses_the_frame_in_progress(chip):
     chip.reply(1, 1, [0xEF])
     chip.step(5)
     assert chip.write(CONTROL, 0) == DONE
+
+    # the tail after the release opens a frame, which the reply then cuts
     chip.receive(1, [(1, 0x21), (1, 0)])
     chip.reply(1, 1, [0xEF])
     chip.step(TEST_TIMEOUT + 10)
     assert chip.read(port_register(1, RETIRED_COUNT)) == (DONE, 2)
-    assert chip.read(port_register(1, DROPPED_COUNT)) == (DONE, 0)
+    assert chip.read(port_register(1, DROPPED_COUNT)) == (DONE, 1)
     assert chip.read_log() == [FailRecord(0, 0, 0, 0, TIMED_OUT, 1)]
+
+
+def test_rx_lane_released_inside_a_frame_reads_the_tail_as_a_header(chip):
+    submit(chip, 1, [read_command(0x10, [0x11223344]), read_command(0x20, [0x55667788])])
+    chip.step(50)
+    assert [tag for tag, _ in read_requests(chip.take_words(1))] == [0, 1]
+
+    # two-beat frame for tag 0, cut by the reset after one byte
+    chip.receive(1, [(0, 0), (1, 0x20), (1, 0xAA)])
+    assert chip.write(CONTROL, RX_LANE_RESET[1]) == DONE
+    chip.receive(1, [(1, 0xBB)])
+    assert chip.write(CONTROL, 0) == DONE
+    chip.step(5)
+
+    # the tail byte 0x01 names tag 1 with one beat, so the next four bytes
+    # are filed under tag 1 and the last byte opens an empty frame
+    chip.receive(1, [(1, 0x01), (1, 0x04), (1, 0x03), (1, 0x02), (1, 0x01), (1, 0x00), (0, 0)])
+    chip.step(TEST_TIMEOUT + 10)
+    assert chip.read(port_register(1, RETIRED_COUNT)) == (DONE, 2)
+    assert chip.read(port_register(1, DROPPED_COUNT)) == (DONE, 0)
+    assert chip.read_log() == [FailRecord(0, 0, 0, 0, TIMED_OUT, 1),
+                               FailRecord(0x01020304, 1, 1, 0, MISMATCH, 1)]
 
 
 # Fail log

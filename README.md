@@ -170,8 +170,7 @@ Open, in the order they come:
 - A receive lane released by its own reset inside a frame takes the next
   byte sampled with the strobe high as a header, so a tail byte that names an
   outstanding tag can file a wrong beat (doc/interface.rst). The reference
-  model (model/baddeck_model.py) still waits for the strobe to fall, as the
-  interface once said. Three more outcomes that a user may not expect are
+  model does the same, and a model test files such a beat. Three more outcomes that a user may not expect are
   stated there: a commit in the running half's last-fetch cycle does not
   chain, a beat within a cycle of its read's timeout is filed silently, and
   lane and port resets clear the lane counters.
