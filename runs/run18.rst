@@ -71,3 +71,84 @@ through the database, sets up the parasitics again after the clock edits,
 and runs four rounds, three of them with clock edits (flow/flow.mk).
 Whether a fresh build from the routed database lands the same way is what
 the clean ``make signoff`` below decides.
+
+Clean ``make signoff`` at 33428d6
+---------------------------------
+
+A fresh clone at 33428d6, with an empty build folder, ran
+``make signoff MEASURE_RUN="run 18"`` from synthesis to the release run
+(started 07:52, GDS at 11:51, release run done at 13:24). The flow
+stages took 4 h to the GDS: global route 16 min (its gate passed with setup
++0.051 ns and hold +0.080), detailed routing 1 h 12 min and the four ECO
+rounds 2 h 6 min. The ECO's own extraction read the core_clk window after
+each round as follows.
+
+.. list-table:: ECO rounds (make_signoff log)
+   :header-rows: 1
+
+   * - round
+     - before, setup / hold (ns)
+     - window and pins outside
+     - edits
+     - nets routed again
+   * - 1
+     - -0.122 / -0.088
+     - 2.773 to 3.273, 542
+     - 29 delay cells, 91 subtrees hung higher
+     - 4,877
+   * - 2
+     - -0.044 / +0.024
+     - 2.893 to 3.393, 105
+     - 1 delay cell, 10 subtrees
+     - 2,973
+   * - 3
+     - +0.041 / +0.046
+     - 2.935 to 3.435, 45
+     - 3 delay cells, 5 subtrees
+     - 2,981
+   * - 4 (repair only)
+     - +0.031 / +0.050
+     - not judged
+     - none
+     - 2,927
+
+The recorded run passed its 28 checks. The release run ended
+``SIGNOFF PASS baddeck_pg: 30 passed`` (drc with the main rules and the
+density deck, 4,678 s; lvs 27 of 27). ``make measure`` failed on core_clk
+only.
+
+.. list-table:: Sign-off and own measures, run 16 against run 18
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 18
+   * - setup, worst (slow)
+     - +0.011
+     - +0.012 (tx0_data[3], a transmit output)
+   * - hold, worst
+     - +0.031
+     - +0.031
+   * - core_clk insertion at slow (ns)
+     - 2.733 to 3.383
+     - 2.934 to 3.678 (max at u_checker1 first_beat[2])
+   * - core_clk skew at slow / fast (ns)
+     - 0.650 / 0.333
+     - 0.744 / 0.428
+   * - vclk, hclk skew at slow (ns)
+     - 0.348, 0.083
+     - 0.347, 0.084
+   * - tx windows at slow
+     - 18 of 18 pass
+     - 18 of 18 pass (offsets -0.731 to +0.755 ns)
+   * - power (mW)
+     - 70.96
+     - 70.47
+
+So the fresh build signs off, but the core_clk skew is worse than run 16's
+and the latest register now lies 0.178 ns over the 3.5 ns bound. The third
+round's window, read by the flow's extraction, held all but 45 pins within
+2.935 to 3.435 ns, while the sign-off extraction reads the latest pin at
+3.678 ns. Why that pin lies 0.24 ns beyond the window's end has not been
+traced; the trial round on run 16's database had landed within 0.03 ns of
+its estimate. The layout picture of run 18 was not made.

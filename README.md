@@ -101,6 +101,8 @@ rumur.
 
 ## Status
 
+Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). The targets table below still gives run 16's figures, except where runs/run18.rst gives newer ones; doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 18's.
+
 Run 16's release run of the sign-off command (`signoff run --release`, every check with drc on the kit's main rules and the density deck) ends SIGNOFF PASS at the level baddeck_pg, with 30 checks passed and nothing pending. Of the project's own checks, only the core_clk skew at slow fails (0.650 ns against 0.6), and it stands in signoff/pending.
 
 Run 16 is not a build from a clean checkout. It continued run 15's routed
