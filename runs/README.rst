@@ -185,6 +185,20 @@ on, clocks are propagated through the built tree.
      - clean (release run, main rules and density)
      - 57.1% with the repair buffers
      - run16.rst
+   * - 18
+     - ea99705 (frozen), flow of 33428d6, clean clone
+     - the whole flow by make signoff (four ECO rounds, three with clock
+       edits), recorded and release runs
+     - +0.012 (tx0_data[3]); internal paths met
+     - 0
+     - met (+0.031)
+     - 0
+     - clean (release run, main rules and density)
+     - 56.9% with the repair buffers
+     - run18.rst
+
+Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
+machine before it reached sign-off and has no record.
 
 The layout picture of run 3's placed design is placed.png, with the cell
 density map in placed_density.png and a small copy in placed_small.png. The
