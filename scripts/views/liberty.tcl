@@ -141,6 +141,56 @@ foreach name [lsort [dict keys $board_ports]] {
   puts [format "      %-18s %-6s %5d %9s %9s" $name $direction $arcs [ns $setup] [ns $hold]]
 }
 verdict [expr {![llength $unarced]}] "[llength $unarced] ports without an arc[expr {[llength $unarced] ? ": [join $unarced {, }]" : ""}]"
+
+# Forwarded clocks
+# A clock generated on an output takes its edges from the model's arcs into
+# that output. An edge-triggered arc carries tables for both output edges
+# from each master edge, one of them with no path behind it, so only
+# combinational arcs with the sense that the SDC gives the clock against its
+# master are accepted.
+proc clock_sense {clock master} {
+  lassign [$master waveform] rise fall
+  set first [lindex [$clock waveform] 0]
+  set tolerance [expr {1e-3 * [$master period]}]
+  if {abs([$clock period] - [$master period]) > $tolerance} {
+    return ""
+  } elseif {abs($first - $rise) < $tolerance} {
+    return positive_unate
+  } elseif {abs($first - $fall) < $tolerance} {
+    return negative_unate
+  }
+  return ""
+}
+
+foreach clock [all_clocks] {
+  if {![$clock is_generated]} continue
+  foreach source [get_property $clock sources] {
+    if {[get_property $source direction] ne "output"} continue
+    set pin [get_pins chip/[get_full_name $source]]
+    set arcs 0
+    set wrong {}
+    foreach edge [get_timing_edges -to $pin] {
+      set from [get_property $edge from_pin]
+      if {$from eq $pin} continue
+      incr arcs
+      set masters [get_property $from clocks]
+      set sense [expr {[llength $masters] == 1 ? [clock_sense $clock $masters] : ""}]
+      if {[$edge role] ne "combinational" || [get_property $edge sense] ne $sense} {
+        set needed [expr {$sense eq "" ? "no arc from there" : "combinational $sense"}]
+        set edges [lsort -unique [lmap arc [$edge timing_arcs] {$arc from_edge}]]
+        lappend wrong "[$edge to_string] from [join $edges {, }], sense [get_property $edge sense], needs $needed"
+      }
+    }
+    set port [get_full_name $source]
+    verdict [expr {$arcs && ![llength $wrong]}] [expr {$arcs
+      ? "[llength $wrong] of $arcs arcs into $port not combinational in the sense of generated clock [get_name $clock]"
+      : "no arc into $port, where clock [get_name $clock] is generated"}]
+    foreach line $wrong {
+      puts "      $line"
+    }
+  }
+}
+
 foreach {label worst} [list setup $worst_setup hold $worst_hold] {
   if {$worst eq ""} {
     puts "INFO  no port path is checked for $label"

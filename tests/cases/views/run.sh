@@ -67,6 +67,23 @@ head -c $(( $(stat -c %s "$views/baddeck_pg_typ.lib") / 2 )) "$views/baddeck_pg_
 expect_failure liberty_cut env VIEWS_LIB="$work/baddeck_pg_typ.lib" VIEWS_SDC="$views/baddeck_pg_func.sdc" \
   VIEWS_WORK="$work" sta -no_splash -exit scripts/views/liberty.tcl
 
+# Liberty with tx0_clk a register output of vclk, as the model writer gives
+# it, and tx1_clk not inverted
+python3 - "$views/baddeck_pg_slow.lib" "$work/baddeck_pg_slow.lib" <<'EOF'
+import sys
+text = open(sys.argv[1]).read()
+arc = "        timing_sense : negative_unate;\n        timing_type : combinational;\n"
+for clock, new in (("tx0_clk", "        timing_type : falling_edge;\n"),
+                   ("tx1_clk", arc.replace("negative", "positive"))):
+    start = text.index(f'pin("{clock}")')
+    at = text.index(arc, start)
+    assert at < text.index("\n    }\n", start)
+    text = text[:at] + new + text[at + len(arc):]
+open(sys.argv[2], "w").write(text)
+EOF
+expect_failure liberty_clock_arcs env VIEWS_LIB="$work/baddeck_pg_slow.lib" VIEWS_SDC="$views/baddeck_pg_func.sdc" \
+  VIEWS_WORK="$work" sta -no_splash -exit scripts/views/liberty.tcl
+
 # Liberty whose VDD is a plain input, as the model writer gives it
 sed 's/pg_pin("VDD")/pin("VDD")/' "$views/baddeck_pg_fast.lib" > "$work/baddeck_pg_fast.lib"
 expect_failure liberty_plain_supply scripts/views/supplies.sh "$work/baddeck_pg_fast.lib"
