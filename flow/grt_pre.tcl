@@ -1,5 +1,9 @@
 # Before global routing
 
+# The floorplan stage stored the routing layers in the database, so they are
+# set again from this stage's own copy.
+source [file join [file dirname [info script]] fastroute.tcl]
+
 source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # SRAM output buffers
