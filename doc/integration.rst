@@ -142,15 +142,30 @@ were checked on the views of runs 13, 15 and 16, all routed, as described
 above. Run 9's views, written before them, had plain supply inputs and
 forwarded clocks whose arcs OpenSTA dropped (Warning 1212).
 
-The model still does not time the transmit lanes as the chip does. On the
-board the transmit data and strobes of run 16 show a setup slack of -4.965 to
--5.239 ns at the slow corner (-4.727 to -4.869 ns at fast), about half a vclk
-period, and a hold slack down to -0.063 ns (tx1_data[1]) at slow. Sign-off
-of the same database gives +0.011 ns and +0.031 ns for these outputs at
-slow. A generated clock defined on an output port of the model finds no
-latency through it, so the forwarded clock edges arrive early. The transmit
-windows must be taken from :doc:`timing_tables` until the model agrees with
-sign-off there.
+The model writer gives each forwarded clock two arcs from vclk, one for
+each vclk edge, as if the clock were a register output, and each arc has
+tables for both output edges. Only one output edge follows each vclk edge
+(one inverter lies on each lane's path), so two of the four tables have no
+path behind them, and the board's setup check took the capture edge from
+one of them, half a vclk period early. On run 16's views the transmit data
+and strobes read a setup slack of -4.965 to -5.239 ns at slow for that
+reason. flow/views_timing.tcl now counts the inverting cells from the vclk
+port to each forwarded clock's port in the netlist and replaces the two
+arcs with one combinational arc of that sense. Each output edge takes its
+tables from the arc of the vclk edge that makes it. scripts/views/liberty.tcl
+fails a view in which a clock that the board generates on an output is
+reached by anything else.
+
+Run 19's global-route database was used to try the change (runs/run19.rst).
+There, the board's setup slack of the 18 transmit outputs moved from -5.066
+to -5.201 ns at slow to within 0.096 to 0.149 ns of the netlist's. At fast it
+moved from -4.729 to -4.891 ns to within 0.036 to 0.066 ns. Hold did not
+change, and at slow it stays 0.108 to 0.161 ns below the netlist. What remains
+is the credit for the vclk path that launch and capture share, which
+sign-off gives and one delay table cannot carry. The board therefore reads
+the transmit lanes about 0.1 to 0.16 ns pessimistic, and the windows should
+still be taken from :doc:`timing_tables`. ``make views`` has not yet been run
+with this change on a routed database.
 
 Pad ring
 --------
@@ -446,9 +461,10 @@ antenna, pad order, core shape and signal layers.
        u_core/u_checker0 and 4 in u_core/u_reorder_buffer0 (run 15: 0.762 ns)
    * - transmit lanes in the Liberty views
      - the timing that sign-off gives
-     - setup slack -4.965 to -5.239 ns and hold down to -0.063 ns at the slow
-       corner against the board's SDC, where sign-off gives +0.011 and +0.031
-       ns (see Hand-off views)
+     - on run 19's global route, setup 0.096 to 0.149 ns and hold 0.108 to
+       0.161 ns below the netlist at the slow corner, the shared vclk path's
+       credit (see Hand-off views); run 16's views, written before the
+       change, read setup -4.965 to -5.239 ns
 
 The transmit windows and setup were open in run 15 and are met in run 16.
 
