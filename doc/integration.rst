@@ -164,8 +164,10 @@ change, and at slow it stays 0.108 to 0.161 ns below the netlist. What remains
 is the credit for the vclk path that launch and capture share, which
 sign-off gives and one delay table cannot carry. The board therefore reads
 the transmit lanes about 0.1 to 0.16 ns pessimistic, and the windows should
-still be taken from :doc:`timing_tables`. ``make views`` has not yet been run
-with this change on a routed database.
+still be taken from :doc:`timing_tables`. On run 20's routed views, which
+pass every view check, the board reads a worst setup slack of -0.088 ns
+(tx0_data[0]) and hold slack of -0.068 ns (tx1_data[1]) at slow, where the
+lane tables give +0.013 and +0.030 ns, and +0.074 and +0.374 ns at fast.
 
 Pad ring
 --------
@@ -278,7 +280,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of run 16 for every pin at both corners, and the clock
+The lane figures of the latest measured run (run 20) for every pin at both corners, and the clock
 insertion and skews, are in :doc:`timing_tables`.
 
 Resets and bring-up
@@ -456,15 +458,15 @@ antenna, pad order, core shape and signal layers.
      - measured
    * - core_clk skew at the slow corner
      - 0.6 ns
-     - 0.650 ns, insertion 2.733 to 3.383 ns (mean 3.042 ns), with 14 clock
-       pins more than 0.6 ns after the earliest, 10 of them in
-       u_core/u_checker0 and 4 in u_core/u_reorder_buffer0 (run 15: 0.762 ns)
+     - 0.814 ns, insertion 2.944 to 3.758 ns (mean 3.173 ns) in run 20;
+       0.744 ns, 2.934 to 3.678 ns in run 18; the latest pins are
+       u_core/u_checker1's second-beat registers
    * - transmit lanes in the Liberty views
      - the timing that sign-off gives
-     - on run 19's global route, setup 0.096 to 0.149 ns and hold 0.108 to
-       0.161 ns below the netlist at the slow corner, the shared vclk path's
-       credit (see Hand-off views); run 16's views, written before the
-       change, read setup -4.965 to -5.239 ns
+     - on run 20's views, setup -0.088 ns and hold -0.068 ns at worst at
+       the slow corner, about 0.1 ns below the lane tables, the shared vclk
+       path's credit (see Hand-off views); run 16's views, written before
+       the change, read setup -4.965 to -5.239 ns
 
 The transmit windows and setup were open in run 15 and are met in run 16.
 

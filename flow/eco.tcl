@@ -329,6 +329,7 @@ puts [format "eco: repaired, setup %.3f ns, hold %.3f ns (changed nets estimated
 # gets a diode beside it.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set clock_diodes 0
+set placed_diodes 0
 foreach iterm [sram_inputs $block CLOCK] {
   # A second round finds the first round's diode there.
   set protected 0
@@ -339,12 +340,16 @@ foreach iterm [sram_inputs $block CLOCK] {
   }
   if {$protected} continue
   lassign [$iterm getAvgXY] found x y
-  set diode [odb::dbInst_create $block $diode_master "eco_clock_diode_[incr clock_diodes]"]
+  # An earlier round's diode keeps its name where an edit has moved the pin to
+  # another net.
+  while {[$block findInst "eco_clock_diode_[incr clock_diodes]"] ne "NULL"} {}
+  set diode [odb::dbInst_create $block $diode_master "eco_clock_diode_$clock_diodes"]
   $diode setLocation [expr {int($x)}] [expr {int($y)}]
   $diode setPlacementStatus PLACED
   odb::dbITerm_connect [$diode findITerm A] [$iterm getNet]
+  incr placed_diodes
 }
-puts "eco: $clock_diodes diodes at SRAM clock pins"
+puts "eco: $placed_diodes diodes at SRAM clock pins"
 
 # Only new and resized cells move. Cells that detailed_placement shifted
 # aside in earlier attempts kept wires that no longer reached their pins, and

@@ -196,6 +196,27 @@ on, clocks are propagated through the built tree.
      - clean (release run, main rules and density)
      - 56.9% with the repair buffers
      - run18.rst
+   * - 19
+     - ea99705 (frozen), flow of 33428d6, new machine
+     - global route; stopped at its gate
+     - -0.038 at the gate (global-route estimate)
+     - not run
+     - +0.080 at the gate
+     - 0
+     - not run
+     - not run
+     - run19.rst
+   * - 20
+     - ea99705 (frozen), flow of c3bbdbe (clock on Metal4 and Metal5), run
+       19's tree
+     - make signoff: four ECO rounds, recorded sign-off run, release run
+     - -0.456 (6 endpoints behind two SRAM outputs)
+     - -0.863
+     - met
+     - 0
+     - see run20.rst
+     - 57.5% with the repair buffers
+     - run20.rst
 
 Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
 machine before it reached sign-off and has no record.
@@ -208,6 +229,6 @@ trees and repair add is counted.
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
 run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png,
-run15_layout.png and run16_layout.png are the filled GDS of runs 8, 9, 10, 12, 15 and 16 (run 13 differs from run 12 by
+run15_layout.png, run16_layout.png and run20_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16 and 20 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.

@@ -9,7 +9,7 @@ under a mask. Fails go to a log that the host reads back. The chip runs a
 120 MHz core clock and four more clocks, has about 40,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Run 16: pad ring, nine SRAMs and the routed, filled core](runs/run16_layout.png)
+![Run 20: pad ring, nine SRAMs and the routed, filled core](runs/run20_layout.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -19,43 +19,44 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 16 (runs/run16.rst) unless a row names another run:
-run 15's routed database taken through the ECO stage of a3481dd (RTL
-ea99705, frozen) in the cached build folder, rounds 1 and 2 by `make gds` and
-round 3 by the stage's own command line, then `make signoff`. Release 1.0,
+Figures come from run 18 (runs/run18.rst), the last `make signoff` that
+signed off, run from a clean clone at 33428d6 (RTL ea99705, frozen), where
+its record gives them; rows that name run 16 (runs/run16.rst) were not
+measured again there. Run 20, the current flow, does not sign off (see
+Status). Release 1.0,
 tagged v1.0, is run 15 (runs/run15.rst), the last `make signoff` from a fresh
 clone. Figures were measured on the routed and filled layout with parasitics
 extracted by the sign-off command, at the slow corner with 5% OCV and the
 specified uncertainty, and hold also at the fast corner, one corner loaded at
-a time. runs/run8.rst to runs/run16.rst hold the records, and
-runs/signoff.csv the figures that run 16's recorded sign-off run wrote.
+a time. runs/run8.rst to runs/run20.rst hold the records, and
+runs/signoff.csv the figures that run 20's recorded sign-off run wrote.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 16, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | met at slow, typical and fast in both modes; worst +0.011 ns at slow (tx0_data[4], a transmit output), +0.021 on an internal path (u_fail_log/u_log/read_data[37]); run 15 failed one internal path by 0.050 | run 16, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.031 ns (tx1_data[5] at slow), +0.082 at fast | run 16, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | insertion met at slow, 2.733 to 3.383 ns, mean 3.042; skew fails, 0.650 ns (run 15: 0.762; best run 12: 0.642); skew 0.333 at fast | run 16, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.348, hclk 0.083 at slow (0.126, 0.029 at fast) | same |
-| receive capture skew | 0.5 ns per lane | 0.062 and 0.037 ns at slow | same |
-| receive window | 2.5 ns either side | setup +0.190 ns, hold +1.862 ns worst at slow | run 16, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at slow (offsets -0.731 to +0.755 ns; worst setup slack +0.011, hold +0.031; setup plus hold +0.057 to +0.093 a pin) and at fast (-0.291 to +0.589 ns); `signoff` output setup and hold met at every corner (typical +0.043) | run 16, `scripts/measure/lane_tables.tcl` and `signoff` slack |
+| setup, every clock | 8.333, 10, 20 ns | met at slow, typical and fast in both modes; worst +0.012 ns at slow (tx0_data[3], a transmit output); run 20 fails by 0.456 ns behind two SRAM outputs | run 18, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.031 ns at slow | run 18, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | fails at slow: insertion 2.934 to 3.678 ns, skew 0.744 ns (run 16: 2.733 to 3.383 and 0.650; run 20: 2.944 to 3.758 and 0.814); skew 0.428 at fast | run 18, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.347, hclk 0.084 at slow | run 18, same |
+| receive capture skew | 0.5 ns per lane | 0.062 and 0.037 ns at slow | run 18, same |
+| receive window | 2.5 ns either side | setup +0.190 ns, hold +1.862 ns worst at slow | run 18, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at slow (offsets -0.731 to +0.755 ns; worst setup slack +0.012, hold +0.031) and at fast; `signoff` output setup and hold met at every corner | run 18, `scripts/measure/lane_tables.tcl` and `signoff` slack |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
 | slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 16, `signoff` electrical |
 | clock slew | 150 ps at typical | met on all 11,368 register clock pins, worst 131 ps | run 16, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 57.1% with the repair buffers | run 16, `scripts/measure/core_shape.tcl` |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.9% with the repair buffers | run 18, `scripts/measure/core_shape.tcl` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 16, `scripts/measure/pad_order.tcl` |
 | scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,566) | run 16, `scripts/scan_shift_sim.sh` |
 | routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 75,073 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker (runs 14 to 16; run 13 had one gate at 224.9 against 220) | run 16, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | 0.55% (6.6 mV) on VSS, 0.54% on VDD, `ir` passes | run 16, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes in run 16's release run with the kit's main rules and the density deck (1 h 2 min), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra rules, left out at a release of this size, pass on run 13's GDS (1 h 43 min) | run 16, `signoff` drc, lvs |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes in run 18's release run with the kit's main rules and the density deck (4,678 s), as in run 16's, apart from the Pad.fR markers where the bond pads meet the IO cells (1,023 in run 16), which the command notes and does not count; the extra rules, left out at a release of this size, pass on run 13's GDS (1 h 43 min) | run 18, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 16, `signoff` |
 | gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 16, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 16, `signoff` coverage |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 16, `signoff` mutants |
 | tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 16, `signoff` bench |
-| power | workload at typical | 70.96 mW, of which the pads take 35.08 mW and the clock network 15.97 mW | run 16, `signoff` power |
+| power | workload at typical | 70.47 mW (run 16: 70.96 mW, of which the pads take 35.08 mW and the clock network 15.97 mW) | run 18, `signoff` power |
 
 ## Building and testing
 
@@ -101,7 +102,9 @@ rumur.
 
 ## Status
 
-Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). The targets table below still gives run 16's figures, except where runs/run18.rst gives newer ones; doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 18's.
+Run 20 (runs/run20.rst) is the current flow: `make signoff` at c3bbdbe, with the clock routed on Metal4 and Metal5, continuing run 19's tree in the cached build folder. Its recorded sign-off run ends SIGNOFF FAIL on slack (-0.456 ns, 6 endpoints behind two SRAM outputs of u_cmd_buffer's bank b) and electrical (those two outputs at 139.1 and 74.1 fF against 64), because the ECO's repair sized their output buffers up and its legalisation then moved them up to 480 um away. Every other recorded check passes (26, lvs 27 of 27). `make measure` fails on core_clk (insertion 2.944 to 3.758 ns, skew 0.814) and passes everything else. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here. `make views` on run 20 passes every view check, with the forwarded clocks now modelled as combinational arcs; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
+
+Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). The targets table above gives run 18's figures where runs/run18.rst has them. doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 20's.
 
 Run 16's release run of the sign-off command (`signoff run --release`, every check with drc on the kit's main rules and the density deck) ends SIGNOFF PASS at the level baddeck_pg, with 30 checks passed and nothing pending. Of the project's own checks, only the core_clk skew at slow fails (0.650 ns against 0.6), and it stands in signoff/pending.
 
@@ -110,11 +113,9 @@ database in the cached build folder: `make gds` ran the ECO's first two
 rounds and stopped in the third, which then still edited the clock, with
 EST-0104; the stage was changed so that its last round only repairs
 (a3481dd), that round ran by the stage's own command line, and the stage's
-stamp was written by hand (runs/run16.rst). A `make signoff` from a clean
-checkout at a3481dd or later has not been run; it would take about 5 hours
-(run 15: 2 h 51 min to the GDS with one ECO round; run 16's three rounds
-about 80 min). Release 1.0 (tag v1.0) stays run 15, whose release run ended
-SIGNOFF FAIL on slack. The figures above come from run 16, built at a3481dd.
+stamp was written by hand (runs/run16.rst). Run 18 was the first `make signoff` from a clean
+checkout after a3481dd (about 5.5 hours). Release 1.0 (tag v1.0) stays run 15, whose release run ended
+SIGNOFF FAIL on slack. Rows of the targets table that name run 16 come from it, built at a3481dd.
 
 Closed: the specification and interface documents (with the outcome of
 every meeting of two requests), the review table, the reference model and
@@ -135,33 +136,35 @@ exceptions, sdc, goals and drc (main rules and density; the extra rules, which t
 
 Open, in the order they come:
 
-- core_clk skew at slow is 0.650 ns against 0.6 (2.733 to 3.383 ns; run
-  15: 0.762, best run 12: 0.642). The ECO balances the tree on estimates
-  of the nets it changes; its first round's far-leaf and split buffers take
-  inputs across a 512 x 64 SRAM, whose obstructions make those nets detour
-  and extract at about three times their estimate (runs/run14.rst). Run 16's
-  second round balanced on the first round's extracted wires and aimed at
-  2.798 to 3.318 ns; extraction read each end about 0.065 ns outside, on the
-  estimates of its own 140 delay cells. A third round with clock edits
-  stopped with EST-0104 (cause not found), so the last round leaves the
-  clock alone. The remedy left is in the tree step: keep a leaf's driver on
-  its registers' side of an SRAM, or balance on global-route parasitics.
+- The current flow (run 20) fails sign-off on two SRAM outputs of
+  u_cmd_buffer's bank b: the ECO's repair sizes their output buffers up and
+  its legalisation moves them 250 to 480 um from their pins. Nothing in the
+  stage bounds how far a resized cell may move (runs/run20.rst).
+- core_clk fails at slow: run 20 2.944 to 3.758 ns and skew 0.814, run 18
+  2.934 to 3.678 and 0.744. The tree step balances on placement estimates,
+  whose error against extraction spreads over 0.54 to 0.57 ns of the pins
+  whatever the clock wire values, and the late pins (u_checker1's second-beat
+  registers) sit behind balancing delay cells and tree nets that turn back
+  on themselves. The ECO has no edit for them; faster delay cells and branch
+  buffers were tried on one round and read 0.950 ns once routed. The remedy
+  left is in the tree step (runs/run20.rst).
 - The tree step (flow/cts_post.tcl) still looks up the transmit lanes' leaf
   buffers without the number that insert_buffer appends, so its lane root is
   never built; the ECO rebuilds both lanes (flow/eco_lanes.tcl). Fixing the
   tree step rebuilds the flow from the tree. The lookup of a lane's launch
   registers appears in both files, a known duplicate for the same reason.
-- The transmit windows at slow pass with +0.011 ns of setup and +0.031 ns
-  of hold at worst, chosen on estimates of the rebuilt lane nets that were
+- The transmit windows at slow pass with +0.012 ns of setup and +0.030 ns
+  of hold at worst (run 20), chosen on estimates of the rebuilt lane nets that were
   0.01 to 0.02 ns off after routing (runs/run16.rst); a new route can move
   them by that much.
-- The Liberty views time the transmit outputs against the board's SDC with
-  a setup slack near -5 ns. The forwarded clocks are modelled as outputs
-  that vclk launches, and a generated clock defined on such a port finds no
-  latency through the model. The transmit windows must be taken from
-  doc/timing_tables.rst. Every other view check passes (doc/integration.rst).
-- Detailed routing keeps 86% of the wire on Metal2 and Metal3. Global
-  routing finds no congestion, so it keeps nets on the lowest layers.
+- The Liberty views read the transmit outputs about 0.1 ns worse than
+  sign-off (run 20: setup -0.088 ns at tx0_data[0] and hold -0.068 ns at
+  tx1_data[1] at slow, where the lane tables give +0.013 and +0.030), since one
+  delay table cannot carry the credit for the vclk path that launch and
+  capture share. Every view check passes (doc/integration.rst).
+- Detailed routing keeps most signal wire on Metal2 and Metal3. Global
+  routing finds no congestion, so it keeps nets on the lowest layers; clock
+  nets are held to Metal4 and Metal5 since run 20.
 - The chip has 39,835 cells in the synthesised netlist against the planned
   33,000 (sign-off ceiling 66,000), and 64,405 placed cells with the repair
   buffers, diodes and taps.
