@@ -94,7 +94,7 @@ The flow now routes clock nets on Metal4 and Metal5 (flow/fastroute.tcl,
 sourced again by flow/grt_pre.tcl), and the global-route stage repeats its
 second repair up to three times while setup or hold is missed
 (flow/grt_post.tcl). The tree itself is unchanged, so run 20 continues run
-19's build from the global route with ``make signoff`` at 0d5f4aa.
+19's build from the global route with ``make signoff`` at c3bbdbe (the flow of 0d5f4aa).
 
 Not done: the routed and extracted tree of run 19 was not made, so the
 global-route estimate on Metal4 and Metal5 has not been compared with
