@@ -214,7 +214,7 @@ on, clocks are propagated through the built tree.
      - -0.863
      - met
      - 0
-     - see run20.rst
+     - fails M4Fil.h in five 800 um windows (release run)
      - 57.5% with the repair buffers
      - run20.rst
 

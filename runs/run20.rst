@@ -183,6 +183,18 @@ net that turns back), rather than to mend them after routing.
 Release run
 -----------
 
-The release run started beside the recorded one repeats its slack and
-electrical misses, so it cannot end SIGNOFF PASS. Its drc had not finished
-when this record was written.
+The release run started beside the recorded one repeated its slack and
+electrical misses and also failed drc, on the Metal4 density rule (3,666 s;
+the main rules and the other density rules pass):
+
+.. code-block:: text
+
+   SIGNOFF FAIL baddeck_pg (not signed off): 27 passed; failed: drc, slack, electrical
+   fail rule/M4Fil.h: 5 of 'Min. Metal4 and Metal4:filler coverage ratio for any
+     800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00), (1200.00, 1600.00),
+     (1600.00, 1200.00) and 2 more
+
+Run 18's GDS passed the same rule. The five windows lie in the middle of the
+core, where the clock trunks now run on Metal4. Whether the fill step
+(flow/fill.py) finds less room beside the clock wires, or the windows were
+already near the limit, has not been measured.

@@ -102,7 +102,7 @@ rumur.
 
 ## Status
 
-Run 20 (runs/run20.rst) is the current flow: `make signoff` at c3bbdbe, with the clock routed on Metal4 and Metal5, continuing run 19's tree in the cached build folder. Its recorded sign-off run ends SIGNOFF FAIL on slack (-0.456 ns, 6 endpoints behind two SRAM outputs of u_cmd_buffer's bank b) and electrical (those two outputs at 139.1 and 74.1 fF against 64), because the ECO's repair sized their output buffers up and its legalisation then moved them up to 480 um away. Every other recorded check passes (26, lvs 27 of 27). `make measure` fails on core_clk (insertion 2.944 to 3.758 ns, skew 0.814) and passes everything else. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here. `make views` on run 20 passes every view check, with the forwarded clocks now modelled as combinational arcs; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
+Run 20 (runs/run20.rst) is the current flow: `make signoff` at c3bbdbe, with the clock routed on Metal4 and Metal5, continuing run 19's tree in the cached build folder. Its recorded sign-off run ends SIGNOFF FAIL on slack (-0.456 ns, 6 endpoints behind two SRAM outputs of u_cmd_buffer's bank b) and electrical (those two outputs at 139.1 and 74.1 fF against 64), because the ECO's repair sized their output buffers up and its legalisation then moved them up to 480 um away. Every other recorded check passes (26, lvs 27 of 27). Its release run also fails drc on the Metal4 density rule M4Fil.h in five 800 um windows in the middle of the core, which run 18's GDS passed. `make measure` fails on core_clk (insertion 2.944 to 3.758 ns, skew 0.814) and passes everything else. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here. `make views` on run 20 passes every view check, with the forwarded clocks now modelled as combinational arcs; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
 
 Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). The targets table above gives run 18's figures where runs/run18.rst has them. doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 20's.
 
@@ -139,7 +139,9 @@ Open, in the order they come:
 - The current flow (run 20) fails sign-off on two SRAM outputs of
   u_cmd_buffer's bank b: the ECO's repair sizes their output buffers up and
   its legalisation moves them 250 to 480 um from their pins. Nothing in the
-  stage bounds how far a resized cell may move (runs/run20.rst).
+  stage bounds how far a resized cell may move (runs/run20.rst). Its GDS
+  also fails the Metal4 density rule M4Fil.h in five windows of the core's
+  middle, not yet traced.
 - core_clk fails at slow: run 20 2.944 to 3.758 ns and skew 0.814, run 18
   2.934 to 3.678 and 0.744. The tree step balances on placement estimates,
   whose error against extraction spreads over 0.54 to 0.57 ns of the pins
