@@ -194,7 +194,18 @@ the main rules and the other density rules pass):
      800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00), (1200.00, 1600.00),
      (1600.00, 1200.00) and 2 more
 
-Run 18's GDS passed the same rule. The five windows lie in the middle of the
-core, where the clock trunks now run on Metal4. Whether the fill step
-(flow/fill.py) finds less room beside the clock wires, or the windows were
-already near the limit, has not been measured.
+Run 18's GDS passed the same rule. The fill step's own measure agrees with
+the deck (fill log, layer, global, worst window, best window):
+
+.. code-block:: text
+
+   before fill  Metal4  31.34   6.55  39.12  window at 1600,1600 below minimum
+   after fill   Metal4  43.62  19.25  53.30  window at 1200,1200 below minimum
+
+So the middle of the core carries little routed Metal4 and the fill cannot
+raise it to 25%. With the clock held to Metal4 and Metal5, every one of the
+10,274 register clock pins now has a via stack up to Metal4, and the leaf
+nets run there among the registers. Their landing pads and wires, with the
+fill's clearance around them, may leave too few gaps for the fill shapes.
+That is a guess that has not been measured; routing only the upper tree
+levels on Metal4 and Metal5 would test it.
