@@ -351,24 +351,121 @@ foreach iterm [sram_inputs $block CLOCK] {
 }
 puts "eco: $placed_diodes diodes at SRAM clock pins"
 
+# Legalisation
 # Only new and resized cells move. Cells that detailed_placement shifted
 # aside in earlier attempts kept wires that no longer reached their pins, and
 # the router stopped on them (DRT-1231).
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
-  if {[dict exists $::eco_moved_cells $name]} continue
-  dict set held $name [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+proc legalise {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} continue
+    if {[lindex [dict get $::before $name] 2] ne [[$inst getMaster] getName]} continue
+    if {[dict exists $::eco_moved_cells $name]} continue
+    dict set held $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach {name status} $held {
+    [$::block findInst $name] setPlacementStatus $status
+  }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach {name status} $held {
-  [$block findInst $name] setPlacementStatus $status
+
+# Resized cells that found no room near their place
+# Nothing bounded how far legalisation took a resized cell. In run 20 the
+# repair sized SRAM output buffers of u_core/u_cmd_buffer/u_bank_b up (buf_4
+# to buf_16) where the rows under the SRAM pins were full, and legalisation
+# took them 250 to 480 um away (343 um in the third round, 310 in the
+# fourth). The SRAM pins A_DOUT[48] and A_DOUT[42] then drove 139.1 and
+# 74.1 fF against 64, and setup was -0.456 ns at sign-off. A resized cell
+# that lands more than eco_move_bound from its place goes back there one
+# drive size smaller, and is legalised again; at its old size it is held
+# there. A trial on run 20's first round that put such cells straight back
+# and repaired again around them held (bound 25 um) read -0.155 ns against
+# -0.070 unbounded, so the largest size that fits is kept instead.
+set eco_move_bound 50.0
+proc far_resized {bound} {
+  set far {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} continue
+    lassign [dict get $::before $name] location orient master
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    set move [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    if {$move > $bound} {
+      lappend far [list $inst $move]
+    }
+  }
+  return $far
 }
+# The next drive size below a cell's present one, not below its old one:
+# masters named as the old one with another drive number after the last
+# underscore, outside the flow's dont-use list. Any other change goes back to
+# the old master.
+proc smaller_master {master old} {
+  if {![regexp {^(.*)_([0-9]+)$} $old -> family old_drive]
+      || ![regexp {^(.*)_([0-9]+)$} $master -> now_family drive] || $now_family ne $family} {
+    return $old
+  }
+  set best $old
+  set best_drive $old_drive
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.*)_([0-9]+)$} $name -> candidate_family candidate_drive]} continue
+      if {$candidate_family ne $family} continue
+      if {$candidate_drive <= $best_drive || $candidate_drive >= $drive} continue
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set best $name
+        set best_drive $candidate_drive
+      }
+    }
+  }
+  return $best
+}
+set adjusted {}
+for {set pass 1} {1} {incr pass} {
+  legalise
+  set far [far_resized $eco_move_bound]
+  if {![llength $far]} break
+  if {$pass > 5} {
+    error "eco: [llength $far] resized cells still over $eco_move_bound um from their place after five passes"
+  }
+  foreach item $far {
+    lassign $item inst move
+    set name [$inst getName]
+    lassign [dict get $before $name] location orient old
+    set now [[$inst getMaster] getName]
+    set size [smaller_master $now $old]
+    puts [format "eco: pass %d, %s (%s, was %s) moved %.1f um, back to its place as %s" \
+      $pass $name $now $old $move $size]
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    dict set adjusted $name $old
+  }
+}
+set eco_smaller 0
+set eco_put_back 0
+dict for {name old} $adjusted {
+  if {[[[$block findInst $name] getMaster] getName] eq $old} {
+    incr eco_put_back
+  } else {
+    incr eco_smaller
+  }
+}
+puts [format "eco: legalised, %d resized cells kept a smaller size, %d went back to their old one, none over %.0f um from its place; setup %.3f ns, hold %.3f ns (changed nets estimated)" \
+  $eco_smaller $eco_put_back $eco_move_bound [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -end_incremental
 
 # The router's last antenna round can leave a net over its ratio.

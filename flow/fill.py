@@ -95,8 +95,11 @@ def channel_strips(clearance, length, space):
 # stayed under 25% with 1 um of clearance (run 8). They keep the kit's own
 # 0.42 um (MFil.c), rounded up, and a denser grid. Metal2 then fills its
 # channels and takes the 1 um box at the filler spacing on four origins.
+# Metal4 joined them once the clock nets were routed on Metal4 and Metal5:
+# run 20's central window at 1200,1200 came to 19.25% after fill with 1 um
+# of clearance (12.64% drawn), and the release run failed M4Fil.h there.
 for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
-    crowded = metal in ("Metal1", "Metal2", "Metal3")
+    crowded = metal in ("Metal1", "Metal2", "Metal3", "Metal4")
     clearance, pitch = (0.45, 0.6) if crowded else (1.0, 1.2)
     boxes = [grid(3.0, 3.0, pitch), grid(3.0, 1.0, pitch), grid(1.0, 1.0, pitch)]
     if metal == "Metal2":
