@@ -354,20 +354,25 @@ puts "eco: $placed_diodes diodes at SRAM clock pins"
 # Legalisation
 # Only new and resized cells move. Cells that detailed_placement shifted
 # aside in earlier attempts kept wires that no longer reached their pins, and
-# the router stopped on them (DRT-1231).
-proc legalise {} {
+# the router stopped on them (DRT-1231). Padding goes on the cells that move
+# alone: with a global padding, every freed neighbour of a held cell stood
+# too close to it and moved (205 of 285 in a trial on run 20's first round).
+proc legalise {{free {}}} {
   set held {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![dict exists $::before $name]} continue
-    if {[lindex [dict get $::before $name] 2] ne [[$inst getMaster] getName]} continue
-    if {[dict exists $::eco_moved_cells $name]} continue
-    dict set held $name [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
+    set unchanged [expr {[dict exists $::before $name]
+      && [lindex [dict get $::before $name] 2] eq [[$inst getMaster] getName]}]
+    if {!$unchanged || [dict exists $::eco_moved_cells $name]} {
+      dpl::set_padding_inst $inst 1 1
+    } elseif {[dict exists $free $name]} {
+      dpl::set_padding_inst $inst 0 0
+    } else {
+      dict set held $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
-  set_placement_padding -global -left 1 -right 1
   detailed_placement
-  set_placement_padding -global -left 0 -right 0
   foreach {name status} $held {
     [$::block findInst $name] setPlacementStatus $status
   }
@@ -380,11 +385,14 @@ proc legalise {} {
 # took them 250 to 480 um away (343 um in the third round, 310 in the
 # fourth). The SRAM pins A_DOUT[48] and A_DOUT[42] then drove 139.1 and
 # 74.1 fF against 64, and setup was -0.456 ns at sign-off. A resized cell
-# that lands more than eco_move_bound from its place goes back there one
-# drive size smaller, and is legalised again; at its old size it is held
-# there. A trial on run 20's first round that put such cells straight back
-# and repaired again around them held (bound 25 um) read -0.155 ns against
-# -0.070 unbounded, so the largest size that fits is kept instead.
+# that lands more than eco_move_bound from its place goes back there, and
+# the unchanged logic cells around it may move aside in the next pass; one
+# still too far goes back one drive size smaller each pass after that, and
+# at its old size it is held there. Registers, clock gates and cells on a
+# clock net never move aside, since the clock is balanced on their places,
+# and neither do cells on an SRAM pin's net, whose wire would grow.
+# Shrinking alone (run 21's first build) put back 30 bank b buffers in the
+# second round and left setup at -0.102 ns there on estimates.
 set eco_move_bound 50.0
 proc far_resized {bound} {
   set far {}
@@ -433,39 +441,94 @@ proc smaller_master {master old} {
   }
   return $best
 }
+set eco_room_radius [ord::microns_to_dbu 20.0]
+proc neighbours {inst radius} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $radius}]
+  set y0 [expr {[$box yMin] - $radius}]
+  set x1 [expr {[$box xMax] + $radius}]
+  set y1 [expr {[$box yMax] + $radius}]
+  set found {}
+  foreach other [$::block getInsts] {
+    set name [$other getName]
+    if {![dict exists $::before $name] || [$other getPlacementStatus] ne "PLACED"} continue
+    set master [$other getMaster]
+    if {[$master isBlock] || [$master isPad] || [$master isSequential]} continue
+    if {[lindex [dict get $::before $name] 2] ne [$master getName]} continue
+    if {[string match sg13g2_antenna* [$master getName]]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+    set fixed 0
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[$net getSigType] eq "CLOCK"} {
+        set fixed 1
+      }
+      foreach pin [$net getITerms] {
+        if {[[[$pin getInst] getMaster] isBlock]} {
+          set fixed 1
+        }
+      }
+    }
+    if {!$fixed} {
+      dict set found $name 1
+    }
+  }
+  return $found
+}
 set adjusted {}
+set free {}
 for {set pass 1} {1} {incr pass} {
-  legalise
+  legalise $free
   set far [far_resized $eco_move_bound]
   if {![llength $far]} break
-  if {$pass > 5} {
-    error "eco: [llength $far] resized cells still over $eco_move_bound um from their place after five passes"
+  if {$pass > 6} {
+    error "eco: [llength $far] resized cells still over $eco_move_bound um from their place after six passes"
   }
+  set free {}
   foreach item $far {
     lassign $item inst move
     set name [$inst getName]
     lassign [dict get $before $name] location orient old
     set now [[$inst getMaster] getName]
-    set size [smaller_master $now $old]
+    set size [expr {$pass == 1 ? $now : [smaller_master $now $old]}]
     puts [format "eco: pass %d, %s (%s, was %s) moved %.1f um, back to its place as %s" \
       $pass $name $now $old $move $size]
     $inst swapMaster [[ord::get_db] findMaster $size]
     $inst setLocation {*}$location
     $inst setOrient $orient
-    dict set adjusted $name $old
+    if {![dict exists $adjusted $name]} {
+      dict set adjusted $name [list $old $now]
+    }
+    set free [dict merge $free [neighbours $inst $eco_room_radius]]
+  }
+  puts "eco: pass $pass, [dict size $free] unchanged cells near them may move aside"
+}
+set aside 0
+set aside_max 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] location orient master
+  if {$master ne [[$inst getMaster] getName] || [dict exists $::eco_moved_cells $name]} continue
+  lassign $location x0 y0
+  lassign [$inst getLocation] x y
+  set move [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+  if {$move > 0} {
+    incr aside
+    set aside_max [expr {max($aside_max, $move)}]
   }
 }
-set eco_smaller 0
-set eco_put_back 0
-dict for {name old} $adjusted {
-  if {[[[$block findInst $name] getMaster] getName] eq $old} {
-    incr eco_put_back
-  } else {
-    incr eco_smaller
-  }
+puts [format "eco: %d unchanged cells moved aside, by up to %.1f um" $aside $aside_max]
+set sizes {kept 0 smaller 0 old 0}
+dict for {name change} $adjusted {
+  lassign $change old wanted
+  set master [[[$block findInst $name] getMaster] getName]
+  dict incr sizes [expr {$master eq $wanted ? "kept" : $master eq $old ? "old" : "smaller"}]
 }
-puts [format "eco: legalised, %d resized cells kept a smaller size, %d went back to their old one, none over %.0f um from its place; setup %.3f ns, hold %.3f ns (changed nets estimated)" \
-  $eco_smaller $eco_put_back $eco_move_bound [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "eco: legalised, of %d resized cells put back in place %d kept their size, %d a smaller one and %d the old one; setup %.3f ns, hold %.3f ns (changed nets estimated)" \
+  [dict size $adjusted] [dict get $sizes kept] [dict get $sizes smaller] [dict get $sizes old] [sta::worst_slack -max] [sta::worst_slack -min]]
 global_route -end_incremental
 
 # The router's last antenna round can leave a net over its ratio.
