@@ -461,7 +461,7 @@ proc neighbours {inst radius} {
     set fixed 0
     foreach iterm [$other getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[$net getSigType] eq "CLOCK"} {
         set fixed 1
       }
