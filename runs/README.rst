@@ -217,6 +217,17 @@ on, clocks are propagated through the built tree.
      - fails M4Fil.h in five 800 um windows (release run)
      - 57.5% with the repair buffers
      - run20.rst
+   * - 21
+     - ea99705 (frozen), flow of 17313ff (bounded ECO legalisation, Metal4
+       fill), run 20's routing
+     - make signoff: four ECO rounds, recorded sign-off run, release run
+     - +0.007
+     - 0
+     - +0.026
+     - 0
+     - drc-only run on run 20 refilled the same way passes
+     - 57.4% with the repair buffers
+     - run21.rst
 
 Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
 machine before it reached sign-off and has no record.
@@ -229,6 +240,6 @@ trees and repair add is counted.
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
 run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png,
-run15_layout.png, run16_layout.png and run20_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16 and 20 (run 13 differs from run 12 by
+run15_layout.png, run16_layout.png, run20_layout.png and run21_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20 and 21 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.
