@@ -225,7 +225,7 @@ on, clocks are propagated through the built tree.
      - 0
      - +0.026
      - 0
-     - drc-only run on run 20 refilled the same way passes
+     - clean (release run, SIGNOFF PASS)
      - 57.4% with the repair buffers
      - run21.rst
 

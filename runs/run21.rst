@@ -149,6 +149,15 @@ everything but core_clk (insertion max 3.694 ns against 3.5, skew 0.791
 against 0.6). The scan shift (8 chains), the reset X simulation, pad order,
 core shape and signal layers passed.
 
+The release run that followed passed drc on the final GDS (3 of 3 items,
+3,912 s) and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS baddeck_pg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`make signoff` exited 2, since its `make measure` failed on core_clk.
+
 Trial: balancing the tree on a global route
 -------------------------------------------
 

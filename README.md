@@ -22,7 +22,7 @@ protocol and its models (`tag_protocol.rst`), the design review
 Figures come from run 18 (runs/run18.rst), the last `make signoff` that
 signed off, run from a clean clone at 33428d6 (RTL ea99705, frozen), where
 its record gives them; rows that name run 16 (runs/run16.rst) were not
-measured again there. Run 20, the current flow, does not sign off (see
+measured again there. Run 21, the current flow, signs off too (see
 Status). Release 1.0,
 tagged v1.0, is run 15 (runs/run15.rst), the last `make signoff` from a fresh
 clone. Figures were measured on the routed and filled layout with parasitics
@@ -102,7 +102,7 @@ rumur.
 
 ## Status
 
-Run 21 (runs/run21.rst) is the current flow: `make signoff` at 17313ff in the cached build folder, continuing run 20's routed database from the ECO. The ECO now keeps every resized cell within 50 um of its place, moving unchanged logic cells aside where the rows are full, and the fill step fills Metal4 with the crowded layers' clearance. Its recorded sign-off run passes all 28 checks it runs (setup +0.007 ns, hold +0.026, no electrical miss, lvs 27 of 27, power 70.78 mW); drc is left to the release run. Its release run, which adds drc, had not ended when these figures were committed. `make measure` fails on core_clk only (insertion 2.903 to 3.694 ns, skew 0.791) and passes everything else, the 18 transmit pins, scan shift and the strict antenna deck among them. A trial of the tree step balanced on a global route read 2.639 to 3.316 ns and skew 0.677 once routed, before any ECO (runs/run21.rst, runs/run21_tree_trial.diff); it is not in the flow yet. Run 20 (runs/run20.rst) failed sign-off on slack, electrical and drc (M4Fil.h), which run 21 fixes. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here. `make views` was last run on run 20 and passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
+Run 21 (runs/run21.rst) is the current flow: `make signoff` at 17313ff in the cached build folder, continuing run 20's routed database from the ECO. The ECO now keeps every resized cell within 50 um of its place, moving unchanged logic cells aside where the rows are full, and the fill step fills Metal4 with the crowded layers' clearance. Its recorded sign-off run passes all 28 checks it runs (setup +0.007 ns, hold +0.026, no electrical miss, lvs 27 of 27, power 70.78 mW); drc is left to the release run. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density deck in 3,912 s). `make signoff` still exits non-zero because its `make measure` fails on core_clk. `make measure` fails on core_clk only (insertion 2.903 to 3.694 ns, skew 0.791) and passes everything else, the 18 transmit pins, scan shift and the strict antenna deck among them. A trial of the tree step balanced on a global route read 2.639 to 3.316 ns and skew 0.677 once routed, before any ECO (runs/run21.rst, runs/run21_tree_trial.diff); it is not in the flow yet. Run 20 (runs/run20.rst) failed sign-off on slack, electrical and drc (M4Fil.h), which run 21 fixes. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here. `make views` was last run on run 20 and passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
 
 Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). The targets table above gives run 18's figures where runs/run18.rst has them. doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 21's.
 
