@@ -198,6 +198,27 @@ split_slow_nets "after the tree" cts_clock_split_ estimate_placement
 detailed_placement
 estimate_parasitics -placement
 
+# Balancing on global-route parasitics
+# The placement estimate misses the routed delay of long tree nets, so in
+# run 20 the subtree behind clkbuf_leaf_79_pad_core_clk (an 883 um net above
+# it, 665 um below) read early and got two delay cells, and routed it was
+# the latest. Splitting nets whose loads spread over 250 um did not help
+# (967 buffers, max minus min 1.264 ns at global route against 1.138),
+# because the long hops there run from a driver to one far load. The
+# balancing and the root delay are therefore judged on a global route of the
+# whole design, rerouted incrementally after each round of edits. Congestion
+# is allowed here, since the route only serves the estimate.
+source [file join [file dirname [info script]] fastroute.tcl]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+proc reroute_estimate {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
 # core_clk balancing
 # The tree builder balances each gated subtree on its own, so subtrees behind
 # clock gates with few or many registers, the SRAMs and the free registers
@@ -311,7 +332,7 @@ for {set round 0} {$round < 8} {incr round} {
   }
   puts [format "core_clk balancing round %d: latest %.3f ns at %s, %d delay cells added" $round $latest $latest_pin $inserted]
   if {$inserted == 0} break
-  estimate_parasitics -placement
+  reroute_estimate
 }
 
 # core_clk root delay
@@ -343,11 +364,12 @@ for {set stage 0} {$stage < 16} {incr stage} {
   insert_buffer -buffer_cell $delay_cell -net [$root_net getName] \
     -location [list $delay_x $delay_y] \
     -buffer_name core_clk_root_delay_$stage -net_name core_clk_root_$stage
-  estimate_parasitics -placement
+  reroute_estimate
 }
 
 detailed_placement
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 lassign [core_clk_window] low high
 puts [format "core_clk window after legalising %.3f to %.3f ns" $low $high]
 

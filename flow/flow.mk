@@ -116,7 +116,7 @@ $(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.hash
 	touch $@
 
 FLOW_GRT_INPUTS = $(FLOW_WORK)/cts.odb flow/route.mk flow/fastroute.tcl flow/grt_pre.tcl flow/clock_fanout.tcl flow/macro_antenna.tcl \
-  flow/grt_post.tcl flow/grt_gate.tcl flow/test_pins_free.tcl flow/test_pins_held.tcl
+  flow/grt_post.tcl flow/grt_gate.tcl flow/electrical_misses.tcl flow/test_pins_free.tcl flow/test_pins_held.tcl
 $(eval $(call flow_hash,grt,$(FLOW_WORK)/cts.done,$$(FLOW_GRT_INPUTS)))
 
 # Detailed routing waits for a global route that passes its gate

@@ -1,25 +1,9 @@
 # Global-route gate
 # Detailed routing starts only from a global route whose estimated timing is
-# met at both corners, with no slew, capacitance or fanout miss. The output
-# pads' own pins are left out, since the board's 10 pF lies above their
-# Liberty limits and inside their tables, as the sign-off configuration
-# records. The figures go to a report that the flow's make rule reads.
-set electrical $::env(REPORTS_DIR)/grt_electrical.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical
-set misses {slew 0 capacitance 0 fanout 0}
-set kind ""
-set in [open $electrical]
-while {[gets $in line] >= 0} {
-  if {[regexp {^max (slew|capacitance|fanout)} $line -> found]} {
-    set kind $found
-  } elseif {[string match *VIOLATED* $line] && $kind ne ""} {
-    set pin [lindex $line 0]
-    if {![regexp {^u_pad_[^/]*/pad$} $pin]} {
-      dict incr misses $kind
-    }
-  }
-}
-close $in
+# met at both corners, with no slew, capacitance or fanout miss (counted by
+# flow/electrical_misses.tcl, without the output pads' own pins). The figures
+# go to a report that the flow's make rule reads.
+set misses [electrical_misses $::env(REPORTS_DIR)/grt_electrical.rpt]
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
