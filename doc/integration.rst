@@ -164,10 +164,11 @@ change, and at slow it stays 0.108 to 0.161 ns below the netlist. What remains
 is the credit for the vclk path that launch and capture share, which
 sign-off gives and one delay table cannot carry. The board therefore reads
 the transmit lanes about 0.1 to 0.16 ns pessimistic, and the windows should
-still be taken from :doc:`timing_tables`. On run 20's routed views, which
-pass every view check, the board reads a worst setup slack of -0.088 ns
-(tx0_data[0]) and hold slack of -0.068 ns (tx1_data[1]) at slow, where the
-lane tables give +0.013 and +0.030 ns, and +0.074 and +0.374 ns at fast.
+still be taken from :doc:`timing_tables`. On run 22's routed views, which
+pass every view check, the board reads a worst setup slack of -0.090 ns
+(tx0_data[0]) and hold slack of -0.073 ns (tx1_data[1]) at slow, where the
+lane tables give +0.014 and +0.028 ns for those pins, and +0.073 and +0.371 ns
+at fast.
 
 Pad ring
 --------
@@ -280,7 +281,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of the latest measured run (run 20) for every pin at both corners, and the clock
+The lane figures of the latest measured run (run 22) for every pin at both corners, and the clock
 insertion and skews, are in :doc:`timing_tables`.
 
 Resets and bring-up
@@ -448,9 +449,10 @@ sign-off command notes and does not count.
 
 The project's own checks on run 16 fail on the core_clk skew alone. They pass
 on the transmit and receive windows, scan shift, four-state reset, strict
-antenna, pad order, core shape and signal layers.
+antenna, pad order, core shape and signal layers. On run 22 they fail on
+core_clk alone, on its insertion maximum and its skew at slow.
 
-.. list-table:: Open targets, run 16
+.. list-table:: Open targets, run 22
    :header-rows: 1
 
    * - target
@@ -458,12 +460,13 @@ antenna, pad order, core shape and signal layers.
      - measured
    * - core_clk skew at the slow corner
      - 0.6 ns
-     - 0.814 ns, insertion 2.944 to 3.758 ns (mean 3.173 ns) in run 20;
-       0.744 ns, 2.934 to 3.678 ns in run 18; the latest pins are
-       u_core/u_checker1's second-beat registers
+     - 0.716 ns, insertion 2.906 to 3.622 ns (mean 3.129 ns) in run 22;
+       0.814 ns, 2.944 to 3.758 ns in run 20; 0.744 ns, 2.934 to 3.678 ns in
+       run 18; the latest pins are u_core/u_checker1's gated registers on
+       the far side of its SRAM from their clock gate
    * - transmit lanes in the Liberty views
      - the timing that sign-off gives
-     - on run 20's views, setup -0.088 ns and hold -0.068 ns at worst at
+     - on run 22's views, setup -0.090 ns and hold -0.073 ns at worst at
        the slow corner, about 0.1 ns below the lane tables, the shared vclk
        path's credit (see Hand-off views); run 16's views, written before
        the change, read setup -4.965 to -5.239 ns

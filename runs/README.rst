@@ -228,6 +228,18 @@ on, clocks are propagated through the built tree.
      - clean (release run, SIGNOFF PASS)
      - 57.4% with the repair buffers
      - run21.rst
+   * - 22
+     - ea99705 (frozen), flow of 7a985b6 (tree balanced on a global route,
+       repair_design in the global-route passes)
+     - make signoff from the global route: four ECO rounds, recorded sign-off
+       run, release run
+     - +0.011
+     - 0
+     - +0.027
+     - 0
+     - clean (release run, SIGNOFF PASS)
+     - 56.7% with the repair buffers
+     - run22.rst
 
 Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
 machine before it reached sign-off and has no record.

@@ -9,7 +9,7 @@ under a mask. Fails go to a log that the host reads back. The chip runs a
 120 MHz core clock and four more clocks, has about 40,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Run 21: pad ring, nine SRAMs and the routed, filled core](runs/run21_layout.png)
+![Run 22: pad ring, nine SRAMs and the routed, filled core](runs/run22_layout.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -19,44 +19,43 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 18 (runs/run18.rst), the last `make signoff` that
-signed off, run from a clean clone at 33428d6 (RTL ea99705, frozen), where
-its record gives them; rows that name run 16 (runs/run16.rst) were not
-measured again there. Run 21, the current flow, signs off too (see
-Status). Release 1.0,
-tagged v1.0, is run 15 (runs/run15.rst), the last `make signoff` from a fresh
-clone. Figures were measured on the routed and filled layout with parasitics
-extracted by the sign-off command, at the slow corner with 5% OCV and the
-specified uncertainty, and hold also at the fast corner, one corner loaded at
-a time. runs/run8.rst to runs/run20.rst hold the records, and
-runs/signoff.csv the figures that run 20's recorded sign-off run wrote.
+Figures come from run 22 (runs/run22.rst), `make signoff MEASURE_RUN="run 22"`
+at 7a985b6 (RTL ea99705, frozen) in the cached build folder, where its record
+gives them; rows that name run 16 (runs/run16.rst) or run 8 were not measured
+again since. Run 18 (runs/run18.rst) was the last `make signoff` from a clean
+clone with an empty build folder. Release 1.0, tagged v1.0, is run 15
+(runs/run15.rst). Figures were measured on the routed and filled layout with
+parasitics extracted by the sign-off command, at the slow corner with 5% OCV
+and the specified uncertainty, and hold also at the fast corner, one corner
+loaded at a time. runs/run8.rst to runs/run22.rst hold the records, and
+runs/signoff.csv the figures that run 22's recorded sign-off run wrote.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 16, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | met at slow, typical and fast in both modes; worst +0.012 ns at slow (tx0_data[3], a transmit output); run 20 fails by 0.456 ns behind two SRAM outputs | run 18, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes, worst +0.031 ns at slow | run 18, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | fails at slow: insertion 2.934 to 3.678 ns, skew 0.744 ns (run 16: 2.733 to 3.383 and 0.650; run 20: 2.944 to 3.758 and 0.814); skew 0.428 at fast | run 18, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.347, hclk 0.084 at slow | run 18, same |
-| receive capture skew | 0.5 ns per lane | 0.062 and 0.037 ns at slow | run 18, same |
-| receive window | 2.5 ns either side | setup +0.190 ns, hold +1.862 ns worst at slow | run 18, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at slow (offsets -0.731 to +0.755 ns; worst setup slack +0.012, hold +0.031) and at fast; `signoff` output setup and hold met at every corner | run 18, `scripts/measure/lane_tables.tcl` and `signoff` slack |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist, `size` passes; 11,368 registers | run 22, `signoff` |
+| setup, every clock | 8.333, 10, 20 ns | met at slow, typical and fast in both modes; worst +0.011 ns at slow (tx0_data[4], a transmit output), internal paths +0.032 ns (u_fail_log SRAM read data) | run 22, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes; worst +0.027 ns at slow (tx1_data[5], a transmit output), internal paths +0.036 ns at fast | run 22, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | fails at slow: insertion 2.906 to 3.622 ns, skew 0.716 ns (run 21: 2.903 to 3.694 and 0.791; run 18: 2.934 to 3.678 and 0.744; run 16: 2.733 to 3.383 and 0.650); skew 0.395 at fast | run 22, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.272, hclk 0.082 at slow | run 22, same |
+| receive capture skew | 0.5 ns per lane | 0.066 and 0.053 ns at slow | run 22, same |
+| receive window | 2.5 ns either side | setup +0.066 ns, hold +1.958 ns worst at slow (run 18: +0.190, +1.862) | run 22, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at slow (offsets -0.741 to +0.753 ns; worst setup slack +0.011, hold +0.027) and at fast; `signoff` output setup and hold met at every corner | run 22, `scripts/measure/lane_tables.tcl` and `signoff` slack |
 | start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
 | host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
-| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 16, `signoff` electrical |
-| clock slew | 150 ps at typical | met on all 11,368 register clock pins, worst 131 ps | run 16, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.9% with the repair buffers | run 18, `scripts/measure/core_shape.tcl` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 16, `scripts/measure/pad_order.tcl` |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,566) | run 16, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 75,073 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker (runs 14 to 16; run 13 had one gate at 224.9 against 220) | run 16, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
-| static IR drop | 3% per rail | 0.55% (6.6 mV) on VSS, 0.54% on VDD, `ir` passes | run 16, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes in run 18's release run with the kit's main rules and the density deck (4,678 s), as in run 16's, apart from the Pad.fR markers where the bond pads meet the IO cells (1,023 in run 16), which the command notes and does not count; the extra rules, left out at a release of this size, pass on run 13's GDS (1 h 43 min) | run 18, `signoff` drc, lvs |
-| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 16, `signoff` |
-| gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 16, `signoff` gatesim |
-| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 16, `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 16, `signoff` mutants |
-| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 16, `signoff` bench |
-| power | workload at typical | 70.47 mW (run 16: 70.96 mW, of which the pads take 35.08 mW and the clock network 15.97 mW) | run 18, `signoff` power |
+| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 22, `signoff` electrical |
+| clock slew | 150 ps at typical | met on all 11,368 register clock pins, worst 129 ps | run 22, `signoff` clocks |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.7% with the repair buffers | run 22, `scripts/measure/core_shape.tcl` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 22, `scripts/measure/pad_order.tcl` |
+| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,566) | run 22, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,168 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker | run 22, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | 0.51% (6.2 mV) on VSS, 0.53% (6.3 mV) on VDD, `ir` passes | run 22, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes in run 22's release run with the kit's main rules and the density deck (4,321 s), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra rules, left out at a release of this size, pass on run 13's GDS (1 h 43 min) | run 22, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 22, `signoff` |
+| gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 22, `signoff` gatesim |
+| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 22, `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 22, `signoff` mutants |
+| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 22, `signoff` bench |
+| power | workload at typical | 70.13 mW (run 16: 70.96 mW, of which the pads take 35.08 mW and the clock network 15.97 mW) | run 22, `signoff` power |
 
 ## Building and testing
 
@@ -102,9 +101,11 @@ rumur.
 
 ## Status
 
-Run 21 (runs/run21.rst) is the current flow: `make signoff` at 17313ff in the cached build folder, continuing run 20's routed database from the ECO. The ECO now keeps every resized cell within 50 um of its place, moving unchanged logic cells aside where the rows are full, and the fill step fills Metal4 with the crowded layers' clearance. Its recorded sign-off run passes all 28 checks it runs (setup +0.007 ns, hold +0.026, no electrical miss, lvs 27 of 27, power 70.78 mW); drc is left to the release run. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density deck in 3,912 s). `make signoff` still exits non-zero because its `make measure` fails on core_clk. `make measure` fails on core_clk only (insertion 2.903 to 3.694 ns, skew 0.791) and passes everything else, the 18 transmit pins, scan shift and the strict antenna deck among them. A trial of the tree step balanced on a global route read 2.639 to 3.316 ns and skew 0.677 once routed, before any ECO (runs/run21.rst, runs/run21_tree_trial.diff); it is not in the flow yet. Run 20 (runs/run20.rst) failed sign-off on slack, electrical and drc (M4Fil.h), which run 21 fixes. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here. `make views` was last run on run 20 and passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
+Run 22 (runs/run22.rst) is the current flow: `make signoff MEASURE_RUN="run 22"` at 7a985b6 in the cached build folder, which started at the global route since the stages before it were up to date. The tree stage's database came from a trial with the same inputs but four threads where the flow pins eight, so a build from an empty folder may not repeat it. The tree step now balances core_clk on a global route instead of placement estimates, and the global-route repair passes end with repair_design. Its recorded sign-off run passes all 28 checks it runs (setup +0.011 ns, hold +0.027, no electrical miss, lvs 27 of 27, power 70.13 mW); drc is left to the release run. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density deck in 4,321 s). `make signoff` exits non-zero because its `make measure` fails on core_clk: insertion 2.906 to 3.622 ns and skew 0.716 at slow (run 21: 2.903 to 3.694 and 0.791). Every other own check passes, the 18 transmit pins, scan shift, the reset X simulation and the strict antenna deck among them. `make views` on run 22 passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst). doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 22's.
 
-Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). The targets table above gives run 18's figures where runs/run18.rst has them. doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 21's.
+Run 21 (runs/run21.rst), `make signoff` at 17313ff continuing run 20's routed database from the ECO, also ended SIGNOFF PASS (30 checks), with core_clk at 2.903 to 3.694 ns and skew 0.791. Run 20 (runs/run20.rst) failed sign-off on slack, electrical and drc (M4Fil.h), which run 21 fixed. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here.
+
+Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). It is the last `make signoff` from a clean clone with an empty build folder.
 
 Run 16's release run of the sign-off command (`signoff run --release`, every check with drc on the kit's main rules and the density deck) ends SIGNOFF PASS at the level baddeck_pg, with 30 checks passed and nothing pending. Of the project's own checks, only the core_clk skew at slow fails (0.650 ns against 0.6), and it stands in signoff/pending.
 
@@ -136,17 +137,18 @@ exceptions, sdc, goals and drc (main rules and density; the extra rules, which t
 
 Open, in the order they come:
 
-- core_clk fails at slow: run 21 2.903 to 3.694 ns and skew 0.791, run 18
-  2.934 to 3.678 and 0.744. The tree step balances on placement estimates,
-  whose error against extraction spreads over 0.54 to 0.57 ns of the pins
-  whatever the clock wire values, and the late pins (u_checker1's second-beat
-  registers) sit behind balancing delay cells and tree nets that turn back
-  on themselves (runs/run20.rst). Balancing the tree on a global route
-  instead read 2.639 to 3.316 ns and skew 0.677 once routed, before the ECO,
-  with a global-route gate miss on two SRAM data slews and hold at +0.001 ns
-  (runs/run21.rst); it still has to go through the ECO and sign-off.
+- core_clk fails at slow: run 22 2.906 to 3.622 ns and skew 0.716, run 21
+  2.903 to 3.694 and 0.791. The latest pins lie behind tree nets that cross
+  u_checker1's SRAM, whose vertical layers are obstructed, so those nets
+  detour round the macro's end: the ECO times the buffers it adds there on
+  placement estimates, which read such a wire at 0.016 ns where extraction
+  gives 0.154 (runs/run22.rst). u_checker1's clock gates have registers on
+  both sides of the macro. Three trials beside run 22 did not help: far leaf
+  buffers in the tree step, far leaf drivers moved instead of buffered in the
+  ECO, and gates split at the macro (runs/run22.rst). The pending row lists
+  every attempt.
 - The ECO moves unchanged logic cells aside to keep resized ones in place,
-  by up to 94 um in run 21. Their nets are routed again, but the repair
+  by up to 94 um in run 21 (none in run 22). Their nets are routed again, but the repair
   judges them on the parasitics of their old place until the next round
   extracts them, so the last round's moves are first timed at sign-off.
 - The tree step (flow/cts_post.tcl) still looks up the transmit lanes' leaf
@@ -154,13 +156,13 @@ Open, in the order they come:
   never built; the ECO rebuilds both lanes (flow/eco_lanes.tcl). Fixing the
   tree step rebuilds the flow from the tree. The lookup of a lane's launch
   registers appears in both files, a known duplicate for the same reason.
-- The transmit windows at slow pass with +0.013 ns of setup and +0.026 ns
-  of hold at worst (run 21), chosen on estimates of the rebuilt lane nets that were
+- The transmit windows at slow pass with +0.011 ns of setup and +0.027 ns
+  of hold at worst (run 22), chosen on estimates of the rebuilt lane nets that were
   0.01 to 0.02 ns off after routing (runs/run16.rst); a new route can move
   them by that much.
 - The Liberty views read the transmit outputs about 0.1 ns worse than
-  sign-off (run 20: setup -0.088 ns at tx0_data[0] and hold -0.068 ns at
-  tx1_data[1] at slow, where the lane tables give +0.013 and +0.030), since one
+  sign-off (run 22: setup -0.090 ns at tx0_data[0] and hold -0.073 ns at
+  tx1_data[1] at slow, where the lane tables give +0.014 and +0.028), since one
   delay table cannot carry the credit for the vclk path that launch and
   capture share. Every view check passes (doc/integration.rst).
 - Detailed routing keeps most signal wire on Metal2 and Metal3. Global
