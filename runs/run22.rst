@@ -153,8 +153,10 @@ macro and the rest.
 Trials
 ------
 
-Both trials ran in scratch folders beside the sign-off run, with four and
-six threads.
+The three trials ran in scratch folders beside the sign-off run, with four
+or six threads. Their core_clk figures are the arrivals at every register
+and SRAM clock pin at slow with the derates off, as the ECO reads them, taken
+by a scratch script that is not in the repository.
 
 Far leaf buffers in the tree step, on the global route. The tree step got the
 ECO's slew split and far leaf buffers, judged on the global route ahead of
@@ -202,4 +204,17 @@ stage, on global-route parasitics:
 
 The gated registers spread less (0.558 against 0.581), but the whole tree sits
 0.30 ns later and the latest pins, u_reorder_buffer1 g_entry[5], reach 4.0 ns.
-Its global-route gate passed (setup +0.019 ns, hold +0.080). Its detailed route had not finished when this record was first committed.
+Its global-route gate passed (setup +0.019 ns, hold +0.080). Routed with
+six threads and extracted, before any ECO, it read 2.965 to 3.666 ns (median
+3.222, p99 3.622), max minus min 0.700, against run 22's 2.682 to 3.329
+(0.647). The latest pins are behind a split gate of port 1 of u_cmd_buffer
+(g_queue[0] stored[34] at 3.666 ns). Not kept.
+
+Next
+----
+
+The ECO's clock edits are judged on placement estimates of the nets they
+change, and those estimates miss the detour of every net that crosses an
+SRAM. Timing the changed clock nets on an incremental global route, as the
+tree step now does, is the next attempt; keeping each gated group on one side
+of its SRAM at placement is another.

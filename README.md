@@ -21,8 +21,8 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 Figures come from run 22 (runs/run22.rst), `make signoff MEASURE_RUN="run 22"`
 at 7a985b6 (RTL ea99705, frozen) in the cached build folder, where its record
-gives them; rows that name run 16 (runs/run16.rst) or run 8 were not measured
-again since. Run 18 (runs/run18.rst) was the last `make signoff` from a clean
+gives them; the two rows that name run 8 (runs/run8.rst, flow of bacb1b9 to
+80c8e34, the same frozen RTL) were not measured again since. Run 18 (runs/run18.rst) was the last `make signoff` from a clean
 clone with an empty build folder. Release 1.0, tagged v1.0, is run 15
 (runs/run15.rst). Figures were measured on the routed and filled layout with
 parasitics extracted by the sign-off command, at the slow corner with 5% OCV
