@@ -153,7 +153,7 @@ macro and the rest.
 Trials
 ------
 
-The three trials ran in scratch folders beside the sign-off run, with four
+The four trials ran in scratch folders beside the sign-off run, with four
 or six threads. Their core_clk figures are the arrivals at every register
 and SRAM clock pin at slow with the derates off, as the ECO reads them, taken
 by a scratch script that is not in the repository.
@@ -210,11 +210,31 @@ six threads and extracted, before any ECO, it read 2.965 to 3.666 ns (median
 (0.647). The latest pins are behind a split gate of port 1 of u_cmd_buffer
 (g_queue[0] stored[34] at 3.666 ns). Not kept.
 
+Changed clock nets estimated on the incremental global route, in the ECO.
+The ECO's estimate_nets routed the changed nets on the incremental global
+route (global_route -end_incremental, then -start_incremental) before
+estimating them, and the parasitics were set up from a global-route estimate
+with the kept SPEF files read over it (patch: runs/run22_eco_grt_trial.diff).
+A first build, with the whole design estimated on the global route at the
+start of the stage, crashed in its first insert_buffer (SIGFPE in
+dpl::Opendp::pointOffMacro, called from rsz::Resizer::insertBufferPostProcess),
+before the placer had been set up in that session. A second build set the
+placer up first, with every unchanged cell locked, and switched to the global
+route only before the clock edits. Its clock rounds read exactly what run
+22's had read (2.682 to 3.329 ns at round 0, 2.891 to 3.392 after round 7,
+59 delay cells and 39 subtrees hung higher), so the per-net estimates had not
+changed, and repair_design then stopped with RSZ-0074 ("Failed to build tree
+from global routes for pin u_core/u_sequencer1/rebuffer11008/X ... found
+route to 1 pins, expected 2"). The incremental global route of a database
+loaded after detailed routing does not, as used here, give the resizer a
+global route of every net. Not kept.
+
 Next
 ----
 
 The ECO's clock edits are judged on placement estimates of the nets they
 change, and those estimates miss the detour of every net that crosses an
-SRAM. Timing the changed clock nets on an incremental global route, as the
-tree step now does, is the next attempt; keeping each gated group on one side
-of its SRAM at placement is another.
+SRAM. Timing the changed clock nets on a global route needs a full global
+route of the design inside the ECO, as the tree step makes one, since the
+incremental route of the loaded database did not serve (above); keeping each
+gated group on one side of its SRAM at placement is another attempt.

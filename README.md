@@ -143,9 +143,10 @@ Open, in the order they come:
   detour round the macro's end: the ECO times the buffers it adds there on
   placement estimates, which read such a wire at 0.016 ns where extraction
   gives 0.154 (runs/run22.rst). u_checker1's clock gates have registers on
-  both sides of the macro. Three trials beside run 22 did not help: far leaf
+  both sides of the macro. Four trials beside run 22 did not help: far leaf
   buffers in the tree step, far leaf drivers moved instead of buffered in the
-  ECO, and gates split at the macro (runs/run22.rst). The pending row lists
+  ECO, gates split at the macro, and the ECO's changed clock nets estimated on
+  its incremental global route, which stopped with RSZ-0074 (runs/run22.rst). The pending row lists
   every attempt.
 - The ECO moves unchanged logic cells aside to keep resized ones in place,
   by up to 94 um in run 21 (none in run 22). Their nets are routed again, but the repair
