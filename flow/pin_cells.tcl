@@ -37,7 +37,15 @@ namespace eval pin_cells {
         }
       }
     }
-    return [lsort -unique $cells]
+    # In name order: the cells take the free sites beside the pad one after
+    # another, and a list of database objects sorts by their addresses,
+    # which differ from run to run (run 23's tapcell stage wrote another
+    # database than run 22's from the same inputs).
+    set by_name {}
+    foreach cell $cells {
+      dict set by_name [$cell getName] $cell
+    }
+    return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
   }
 
   # The row nearest the given height, and the first free site at or beyond x
