@@ -81,14 +81,28 @@ TRACK = 0.48
 WIRE = 0.2
 
 
-def channel_strips(clearance, length, space):
+def channel_strips(clearance, length, space, track=TRACK, upright=True):
     grids = []
     for empty in (7, 6, 5, 4):
-        width = round((empty + 1) * TRACK - WIRE - 2 * clearance, 3)
-        phases = math.ceil((width + space) / TRACK)
-        origins = [(round(WIRE / 2 + clearance + phase * TRACK, 3), 0.0) for phase in range(phases)]
-        grids.append(grid(width, length, space, across=phases * TRACK, origins=origins))
+        width = round((empty + 1) * track - WIRE - 2 * clearance, 3)
+        phases = math.ceil((width + space) / track)
+        offsets = [round(WIRE / 2 + clearance + phase * track, 3) for phase in range(phases)]
+        if upright:
+            grids.append(grid(width, length, space, across=phases * track,
+                              origins=[(offset, 0.0) for offset in offsets]))
+        else:
+            grids.append({"size": (length, width), "pitch": (length + space, phases * track),
+                          "space": space, "origins": [(0.0, offset) for offset in offsets]})
     return grids
+
+
+# Metal3 channels
+# Metal3 runs across the chip on 0.42 um tracks (flow/tracks.tcl). Run 23's
+# central window at 1200,1200 came to 24.68% after fill with boxes only
+# (17.18% drawn), and its release run failed M3Fil.h there; strips as wide as
+# the gaps of 4 to 7 empty tracks (1.00 to 2.26 um) go in after the 3 um box,
+# as on Metal2.
+TRACK_ACROSS = 0.42
 
 
 # Metal1 to Metal3 are crowded in the core, and their 800 um windows there
@@ -106,6 +120,9 @@ for metal in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5"):
         quarter = [(0.0, 0.0), (0.725, 0.0), (0.0, 0.725), (0.725, 0.725)]
         boxes = [grid(3.0, 3.0, pitch), *channel_strips(clearance, 2.0, 0.45),
                  grid(1.0, 1.0, 0.45, origins=quarter)]
+    if metal == "Metal3":
+        boxes = [grid(3.0, 3.0, pitch), *channel_strips(clearance, 2.0, pitch, TRACK_ACROSS, upright=False),
+                 grid(3.0, 1.0, pitch), grid(1.0, 1.0, pitch)]
     FILLS.append({
         "name": metal,
         "shapes": [(metal + ".filler", 0.0)],
@@ -372,6 +389,7 @@ def densities(areas, chip):
 
 def report(title, results, dbu):
     print(f"{title}: layer, global, lowest and highest window, in percent")
+    misses = []
     for name, _, _, global_limits, window_limits in DENSITY:
         result = results[name]
         low = min(result["windows"], key=lambda entry: entry[0])
@@ -387,6 +405,7 @@ def report(title, results, dbu):
             flags.append(f"window at {high[1].p1.to_dtype(dbu)} above maximum")
         print(f"  {name:10s} {result['global'] * 100:6.2f} {low[0] * 100:6.2f} {high[0] * 100:6.2f}  "
               + ", ".join(flags))
+        misses += [f"{name} {flag}" for flag in flags]
     print("lowest windows by lower left corner, in percent")
     for name, _, _, _, window_limits in DENSITY:
         if window_limits:
@@ -394,6 +413,7 @@ def report(title, results, dbu):
             print(f"  {name:10s} " + ", ".join(
                 f"{value * 100:.2f} at {box.p1.to_dtype(dbu)}" for value, box in lowest))
     sys.stdout.flush()
+    return misses
 
 
 def main():
@@ -446,11 +466,18 @@ def main():
             extra_total, extra_windowed = added[name]
             drawn[name] = (total + extra_total,
                            [(value + extra[0], box) for (value, box), extra in zip(windowed, extra_windowed)])
-        report("after fill", densities(drawn, chip), dbu)
+        misses = report("after fill", densities(drawn, chip), dbu)
+    else:
+        misses = []
 
     layout.write(output_path)
     memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
     print(f"fill.py: wrote {output_path} in {time.time() - start:.1f} s, peak memory {memory:.0f} MB")
+    # A density that the deck would fail stops the flow here, with the GDS
+    # written for a look, instead of an hour later in the release run (run 23
+    # read Metal3 at 24.68% in its own measure and went on).
+    if misses:
+        sys.exit("fill.py: FAIL, after fill: " + "; ".join(misses))
 
 
 main()
