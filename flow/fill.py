@@ -2,11 +2,21 @@
 
 import fnmatch
 import math
+import os
 import resource
 import sys
 import time
 
 import klayout.db as db
+
+
+def fail(message):
+    # Under klayout -b -r, sys.exit ends the script with status 0 (seen with
+    # klayout -b -r on a one-line script), so a failure leaves the process
+    # with status 1 itself.
+    print(message)
+    sys.stdout.flush()
+    os._exit(1)
 
 
 def option(name, default=None):
@@ -420,7 +430,7 @@ def main():
     input_path = option("input")
     output_path = option("output")
     if not input_path or not output_path:
-        sys.exit("fill.py: input and output must be given (-rd input=IN.gds -rd output=OUT.gds)")
+        fail("fill.py: input and output must be given (-rd input=IN.gds -rd output=OUT.gds)")
     threads = int(option("threads", "4"))
     edge = float(option("edge", "70"))
     measure = option("report", "1") not in ("0", "false", "no")
@@ -430,7 +440,7 @@ def main():
     layout.read(input_path)
     top = layout.cell(option("topcell")) if option("topcell") else layout.top_cell()
     if top is None:
-        sys.exit(f"fill.py: top cell {option('topcell')} not found in {input_path}")
+        fail(f"fill.py: top cell {option('topcell')} not found in {input_path}")
     dbu = layout.dbu
     chip = chip_box(layout, top)
     print(f"fill.py: {top.name} in {input_path}, chip {chip.to_dtype(dbu)}, read in {time.time() - start:.1f} s")
@@ -477,7 +487,7 @@ def main():
     # written for a look, instead of an hour later in the release run (run 23
     # read Metal3 at 24.68% in its own measure and went on).
     if misses:
-        sys.exit("fill.py: FAIL, after fill: " + "; ".join(misses))
+        fail("fill.py: FAIL, after fill: " + "; ".join(misses))
 
 
 main()

@@ -22,8 +22,8 @@ protocol and its models (`tag_protocol.rst`), the design review
 Figures come from run 22 (runs/run22.rst), `make signoff MEASURE_RUN="run 22"`
 at 7a985b6 (RTL ea99705, frozen) in the cached build folder, where its record
 gives them; the two rows that name run 8 (runs/run8.rst, flow of bacb1b9 to
-80c8e34, the same frozen RTL) were not measured again since. Run 18 (runs/run18.rst) was the last `make signoff` from a clean
-clone with an empty build folder. Release 1.0, tagged v1.0, is run 15
+80c8e34, the same frozen RTL) were not measured again since. Run 23 (runs/run23.rst), a `make signoff` at e1018f2 from a clean
+clone with an empty build folder, is the last such build; it failed drc (M3Fil.h) and its figures are in its record, not in this table. Release 1.0, tagged v1.0, is run 15
 (runs/run15.rst). Figures were measured on the routed and filled layout with
 parasitics extracted by the sign-off command, at the slow corner with 5% OCV
 and the specified uncertainty, and hold also at the fast corner, one corner
@@ -101,11 +101,13 @@ rumur.
 
 ## Status
 
+Run 23 (runs/run23.rst) is `make signoff MEASURE_RUN="run 23"` at e1018f2 on a clean clone with an empty build folder, the same flow as run 22. Its release run ends SIGNOFF FAIL at baddeck_pg: 29 checks pass and drc fails on M3Fil.h in one 800 um window, which fill.py's own measure read at 24.68% against 25% without stopping the flow. Setup +0.011 ns, hold +0.034, no electrical miss, lvs 27 of 27, power 69.84 mW, all 18 transmit pins within their windows. `make measure` fails on core_clk only: insertion 2.918 to 3.552 ns and skew 0.635 at slow. The build did not repeat run 22's placement: flow/pin_cells.tcl sorted the cells beside each pad by database address, fixed in d9b17e8 (two builds with the fix wrote the same floorplan and, at two threads, the same placement). bc4971d adds Metal3 fill strips (the same GDS then reads 34.21% in that window in fill.py's measure) and makes fill.py exit non-zero on a density miss after fill; under klayout, its sys.exit calls had ended with status 0. The refilled run 23 GDS was checked with `signoff run --only drc`: not finished when this was written. The flow at the head (bc4971d and after) has not been built from an empty folder.
+
 Run 22 (runs/run22.rst) is the current flow: `make signoff MEASURE_RUN="run 22"` at 7a985b6 in the cached build folder, which started at the global route since the stages before it were up to date. The tree stage's database came from a trial with the same inputs but four threads where the flow pins eight, so a build from an empty folder may not repeat it. The tree step now balances core_clk on a global route instead of placement estimates, and the global-route repair passes end with repair_design. Its recorded sign-off run passes all 28 checks it runs (setup +0.011 ns, hold +0.027, no electrical miss, lvs 27 of 27, power 70.13 mW); drc is left to the release run. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density deck in 4,321 s). `make signoff` exits non-zero because its `make measure` fails on core_clk: insertion 2.906 to 3.622 ns and skew 0.716 at slow (run 21: 2.903 to 3.694 and 0.791). Every other own check passes, the 18 transmit pins, scan shift, the reset X simulation and the strict antenna deck among them. `make views` on run 22 passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst). doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 22's.
 
 Run 21 (runs/run21.rst), `make signoff` at 17313ff continuing run 20's routed database from the ECO, also ended SIGNOFF PASS (30 checks), with core_clk at 2.903 to 3.694 ns and skew 0.791. Run 20 (runs/run20.rst) failed sign-off on slack, electrical and drc (M4Fil.h), which run 21 fixed. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here.
 
-Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). It is the last `make signoff` from a clean clone with an empty build folder.
+Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). It was the last `make signoff` from a clean clone with an empty build folder before run 23.
 
 Run 16's release run of the sign-off command (`signoff run --release`, every check with drc on the kit's main rules and the density deck) ends SIGNOFF PASS at the level baddeck_pg, with 30 checks passed and nothing pending. Of the project's own checks, only the core_clk skew at slow fails (0.650 ns against 0.6), and it stands in signoff/pending.
 
@@ -137,8 +139,15 @@ exceptions, sdc, goals and drc (main rules and density; the extra rules, which t
 
 Open, in the order they come:
 
-- core_clk fails at slow: run 22 2.906 to 3.622 ns and skew 0.716, run 21
-  2.903 to 3.694 and 0.791. The latest pins lie behind tree nets that cross
+- core_clk fails at slow: run 23 2.918 to 3.552 ns and skew 0.635, run 22
+  2.906 to 3.622 ns and skew 0.716, run 21 2.903 to 3.694 and 0.791. In run
+  23 and in a trial on its routed database, the latest pin (u_reorder_buffer0
+  g_entry[17], also the worst clock slew) moved about 0.07 ns later in the
+  ECO's last round, which leaves the clock alone; not traced. A trial that
+  keeps the extracted timing of the clock nets an ECO edit changes
+  (runs/run23_eco_kept_trial.diff) cut the error of one round on run 22's
+  database (skew 0.602 against 0.751) but read 0.659 against 0.635 over
+  four rounds on run 23's, and was not kept (runs/run23.rst). The latest pins lie behind tree nets that cross
   u_checker1's SRAM, whose vertical layers are obstructed, so those nets
   detour round the macro's end: the ECO times the buffers it adds there on
   placement estimates, which read such a wire at 0.016 ns where extraction
@@ -148,6 +157,9 @@ Open, in the order they come:
   ECO, gates split at the macro, and the ECO's changed clock nets estimated on
   its incremental global route, which stopped with RSZ-0074 (runs/run22.rst). The pending row lists
   every attempt.
+- Run 23 failed drc on M3Fil.h. The Metal3 fill change that answers it
+  (bc4971d) was checked on run 23's GDS only, not in a build from an empty
+  folder, and the head's flow (d9b17e8: a new placement) has not been built.
 - The ECO moves unchanged logic cells aside to keep resized ones in place,
   by up to 94 um in run 21 (none in run 22). Their nets are routed again, but the repair
   judges them on the parasitics of their old place until the next round
