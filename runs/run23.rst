@@ -112,7 +112,7 @@ same script with the Metal3 strips left out, run on the same GDS as the bad
 input, printed "fill.py: FAIL, after fill: Metal3 window at 1200,1200 below
 minimum" and exited 1; the script as committed exited 0 and wrote the same
 fill (the same measure, a GDS of the same size). That refilled GDS was given
-to ``signoff run --only drc`` in run 23's folder: still running when this record was written (see the README). Run 23's
+to ``signoff run --only drc`` in run 23's folder: drc passes (3 of 3 items, 3,763 s, no rule failing; run without --release, and whether that run includes the density deck as the release run does was not checked). Run 23's
 own drc result stands as recorded above.
 
 core_clk trial: the ECO keeps the recorded timing of the nets it changes

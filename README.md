@@ -101,7 +101,7 @@ rumur.
 
 ## Status
 
-Run 23 (runs/run23.rst) is `make signoff MEASURE_RUN="run 23"` at e1018f2 on a clean clone with an empty build folder, the same flow as run 22. Its release run ends SIGNOFF FAIL at baddeck_pg: 29 checks pass and drc fails on M3Fil.h in one 800 um window, which fill.py's own measure read at 24.68% against 25% without stopping the flow. Setup +0.011 ns, hold +0.034, no electrical miss, lvs 27 of 27, power 69.84 mW, all 18 transmit pins within their windows. `make measure` fails on core_clk only: insertion 2.918 to 3.552 ns and skew 0.635 at slow. The build did not repeat run 22's placement: flow/pin_cells.tcl sorted the cells beside each pad by database address, fixed in d9b17e8 (two builds with the fix wrote the same floorplan and, at two threads, the same placement). bc4971d adds Metal3 fill strips (the same GDS then reads 34.21% in that window in fill.py's measure) and makes fill.py exit non-zero on a density miss after fill; under klayout, its sys.exit calls had ended with status 0. The refilled run 23 GDS was checked with `signoff run --only drc`: not finished when this was written. The flow at the head (bc4971d and after) has not been built from an empty folder.
+Run 23 (runs/run23.rst) is `make signoff MEASURE_RUN="run 23"` at e1018f2 on a clean clone with an empty build folder, the same flow as run 22. Its release run ends SIGNOFF FAIL at baddeck_pg: 29 checks pass and drc fails on M3Fil.h in one 800 um window, which fill.py's own measure read at 24.68% against 25% without stopping the flow. Setup +0.011 ns, hold +0.034, no electrical miss, lvs 27 of 27, power 69.84 mW, all 18 transmit pins within their windows. `make measure` fails on core_clk only: insertion 2.918 to 3.552 ns and skew 0.635 at slow. The build did not repeat run 22's placement: flow/pin_cells.tcl sorted the cells beside each pad by database address, fixed in d9b17e8 (two builds with the fix wrote the same floorplan and, at two threads, the same placement). bc4971d adds Metal3 fill strips (the same GDS then reads 34.21% in that window in fill.py's measure) and makes fill.py exit non-zero on a density miss after fill; under klayout, its sys.exit calls had ended with status 0. The refilled run 23 GDS was checked with `signoff run --only drc`: drc passes (3 of 3 items, 3,763 s, no rule failing; run without --release, and whether that run includes the density deck as the release run does was not checked). The flow at the head (bc4971d and after) has not been built from an empty folder.
 
 Run 22 (runs/run22.rst) is the current flow: `make signoff MEASURE_RUN="run 22"` at 7a985b6 in the cached build folder, which started at the global route since the stages before it were up to date. The tree stage's database came from a trial with the same inputs but four threads where the flow pins eight, so a build from an empty folder may not repeat it. The tree step now balances core_clk on a global route instead of placement estimates, and the global-route repair passes end with repair_design. Its recorded sign-off run passes all 28 checks it runs (setup +0.011 ns, hold +0.027, no electrical miss, lvs 27 of 27, power 70.13 mW); drc is left to the release run. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density deck in 4,321 s). `make signoff` exits non-zero because its `make measure` fails on core_clk: insertion 2.906 to 3.622 ns and skew 0.716 at slow (run 21: 2.903 to 3.694 and 0.791). Every other own check passes, the 18 transmit pins, scan shift, the reset X simulation and the strict antenna deck among them. `make views` on run 22 passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst). doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 22's.
 
