@@ -139,11 +139,35 @@ are removed after the clock edits.
   which reads run 23's own ECO result at 2.918 to 3.552 and 0.635, as
   sign-off did). Not kept.
 
-In both builds the latest pin moved about 0.07 ns later in the last round,
-which leaves the clock alone and only repairs and reroutes: 3.473 to 3.552
-ns in run 23 and 3.493 to 3.565 in the trial, at u_reorder_buffer0
-g_entry[17], whose subtree also has the worst clock slew (134 ps). Why the
-reroute moves it has not been traced.
+The record first read the latest pin's move (3.473 to 3.552 ns in run 23,
+3.493 to 3.565 in the trial, at u_reorder_buffer0 g_entry[17]) as made by
+the last round, which leaves the clock alone. The trace below shows that
+reading was wrong.
+
+Trace of the latest pin
+-----------------------
+
+Read after the run from run 23's build (flow/eco.tcl's log of each round,
+and scripts of the trial folder that walk a clock pin's path back to the
+pad):
+
+- The fourth round changed nothing on the path. Run 23's ECO result
+  (eco.odb) timed with the fourth round's input extraction and with the
+  flow's extraction of its own output gives the same path, cell by cell and
+  wire by wire, to 3.552 ns at g_entry[17].value[4], the figure sign-off
+  read.
+- The third round made it. Its balancing began at 2.918 to 3.473 ns with
+  the latest pins in u_checker1's first_clock tree. Five registers of
+  g_entry[17] (value[0] and value[10] to value[13]) stood 0.003 to 0.006 ns
+  over the window's top (3.418 ns) and were hung from the net of
+  clkbuf_1_0_0 of their gated tree. The added wire and load on that
+  buf_8's net moved its other loads later: the eight registers below
+  clkbuf_3_2_0 went to 3.527 ns on the round's own estimates, which the
+  next balancing pass printed as its latest pins. A delay cell hung higher
+  in the same tree then took them to 3.554 ns estimated; extraction read
+  3.552.
+- Nothing in the balancing compared the spread after an edit with the one
+  before it: a rehang was judged by the room at its new net only.
 
 Not done
 --------
