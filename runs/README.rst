@@ -251,6 +251,19 @@ on, clocks are propagated through the built tree.
      - M3Fil.h, one window (release run, SIGNOFF FAIL)
      - 56.7% with the repair buffers
      - run23.rst
+   * - 24
+     - ea99705 (frozen), flow of a183c81 (pad cells in name order, Metal3
+       fill strips)
+     - make signoff on a clean clone with an empty build folder: whole flow,
+       four ECO rounds, recorded sign-off run, release run; every own check
+       passes
+     - +0.011
+     - 0
+     - +0.025
+     - 0
+     - clean (release run, SIGNOFF PASS)
+     - 57.0% with the repair buffers
+     - run24.rst
 
 Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
 machine before it reached sign-off and has no record.
@@ -263,6 +276,6 @@ trees and repair add is counted.
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
 run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png,
-run15_layout.png, run16_layout.png, run20_layout.png, run21_layout.png, run22_layout.png and run23_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20, 21, 22 and 23 (run 13 differs from run 12 by
+run15_layout.png, run16_layout.png, run20_layout.png, run21_layout.png, run22_layout.png, run23_layout.png and run24_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20, 21, 22, 23 and 24 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.
