@@ -7,8 +7,16 @@ um2) with a 2,056.80 x 2,056.32 um core inside a ring of 84 pads. The pin
 functions, packets and registers are defined in *Baddeck-PG interface*, and
 the budgets behind the figures here in *Baddeck-PG specification*.
 
-The figures below are those of run 16, and every figure names the run it was
-measured on. Release 1.0 (tag v1.0) stays run 15, which was built from the
+Run 24 (runs/run24.rst) is the signed-off build for hand-off: ``make
+signoff`` at a183c81 on a clean clone with an empty build folder, from the
+frozen RTL. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc
+clean with the kit's main rules and the density rules), every project check
+passes, and ``make views`` on it passes every view check. Its pin timing and
+clock figures are in :doc:`timing_tables`, and the targets table of the
+README gives the rest.
+
+The figures below are mostly those of run 16, and every figure names the run
+it was measured on. Release 1.0 (tag v1.0) stays run 15, which was built from the
 frozen RTL by ``make signoff`` in a clean checkout. Run 16 was not built that
 way. It takes run 15's routed database, from the same RTL, through a changed
 ECO stage in main's cached build folder, and its third ECO round was run on
@@ -168,7 +176,12 @@ still be taken from :doc:`timing_tables`. On run 22's routed views, which
 pass every view check, the board reads a worst setup slack of -0.090 ns
 (tx0_data[0]) and hold slack of -0.073 ns (tx1_data[1]) at slow, where the
 lane tables give +0.014 and +0.028 ns for those pins, and +0.073 and +0.371 ns
-at fast.
+at fast. On run 24's views the board reads -0.084 ns of setup (tx0_data[3])
+and -0.062 ns of hold (tx1_data[1]) at slow, where the lane tables give
++0.020 and +0.034 ns for those pins; -0.015 and +0.230 ns at typical and
++0.075 and +0.375 ns at fast. Every view check passes on run 24, and its
+views' database has the sha256 (17367ca8c74d) that its recorded sign-off run
+gave for build/flow/final.odb.
 
 Pad ring
 --------
@@ -281,7 +294,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of the latest measured run (run 22) for every pin at both corners, and the clock
+The lane figures of the latest measured run (run 24) for every pin at both corners, and the clock
 insertion and skews, are in :doc:`timing_tables`.
 
 Resets and bring-up
@@ -450,9 +463,11 @@ sign-off command notes and does not count.
 The project's own checks on run 16 fail on the core_clk skew alone. They pass
 on the transmit and receive windows, scan shift, four-state reset, strict
 antenna, pad order, core shape and signal layers. On run 22 they fail on
-core_clk alone, on its insertion maximum and its skew at slow.
+core_clk alone, on its insertion maximum and its skew at slow. On run 24
+every one of them passes: core_clk reads 2.917 to 3.499 ns with a skew of
+0.582 ns at slow, 0.001 ns inside the insertion limit.
 
-.. list-table:: Open targets, run 22
+.. list-table:: Open targets, run 22 (core_clk met in run 24)
    :header-rows: 1
 
    * - target
@@ -466,7 +481,8 @@ core_clk alone, on its insertion maximum and its skew at slow.
        the far side of its SRAM from their clock gate
    * - transmit lanes in the Liberty views
      - the timing that sign-off gives
-     - on run 22's views, setup -0.090 ns and hold -0.073 ns at worst at
+     - on run 24's views, setup -0.084 ns and hold -0.062 ns at worst at
+       the slow corner; on run 22's views, setup -0.090 ns and hold -0.073 ns at worst at
        the slow corner, about 0.1 ns below the lane tables, the shared vclk
        path's credit (see Hand-off views); run 16's views, written before
        the change, read setup -4.965 to -5.239 ns

@@ -107,6 +107,20 @@ by this run. The layout picture is runs/run24_layout.png.
 The core_clk figures are thin: the max sits 0.001 ns under 3.5 ns, and the
 trial below, from the same routed database, ended 0.033 ns over it.
 
+Views
+-----
+
+``make views`` ran in run 24's clone after ``make signoff`` (about 2
+minutes) and passes every view check: SPEF scaling, LEF against GDS (84 pin
+shapes on the 84 bond pads, 71 pins), the three Liberty views with the
+functional SDC, the netlist (identical to the one the recorded sign-off run
+simulated, 10 of 10 runs passed) and the database (sha256 17367ca8c74d, as
+the sign-off run recorded). The board reads the transmit lanes with the
+known pessimism of one delay table for the shared vclk path: worst setup
+-0.084 ns (tx0_data[3]) and hold -0.062 ns (tx1_data[1]) at slow, -0.015
+and +0.230 at typical, +0.075 and +0.375 at fast; the lane tables give
++0.020 and +0.034 ns at slow for those pins.
+
 Trace of run 23's latest pin
 ----------------------------
 
@@ -151,6 +165,5 @@ limit.
 Not done
 --------
 
-- ``make views`` was not run on run 24.
 - The trial was measured with the flow's extraction and the clock script
   only, not with a sign-off run.

@@ -101,7 +101,7 @@ rumur.
 
 ## Status
 
-Run 24 (runs/run24.rst) is `make signoff MEASURE_RUN="run 24"` at a183c81 on a clean clone with an empty build folder, the flow of the head's commits d9b17e8 (pad cells in name order) and bc4971d (Metal3 fill strips). Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density rules in 4,896 s), and every own check of `make measure` passes at both corners: core_clk 2.917 to 3.499 ns with skew 0.582 at slow, the 18 transmit pins within their windows (setup +0.011 ns, hold +0.025), the receive lanes, scan shift, the reset X simulation, the strict antenna deck, pad order, core shape and the Metal5 ceiling. Setup +0.011 ns, hold +0.025, no electrical miss, lvs 27 of 27, power 69.73 mW, IR 0.56%. The flow took 2 h 27 min and sign-off about 1 h 35 min. The figures of the targets table, doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 24's; the commits after a183c81 change records only. The core_clk max sits 0.001 ns inside its limit, so another route of the same flow may miss it (see Open). `make views` was not run on run 24; the last view check run is run 22's.
+Run 24 (runs/run24.rst) is `make signoff MEASURE_RUN="run 24"` at a183c81 on a clean clone with an empty build folder, the flow of the head's commits d9b17e8 (pad cells in name order) and bc4971d (Metal3 fill strips). Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density rules in 4,896 s), and every own check of `make measure` passes at both corners: core_clk 2.917 to 3.499 ns with skew 0.582 at slow, the 18 transmit pins within their windows (setup +0.011 ns, hold +0.025), the receive lanes, scan shift, the reset X simulation, the strict antenna deck, pad order, core shape and the Metal5 ceiling. Setup +0.011 ns, hold +0.025, no electrical miss, lvs 27 of 27, power 69.73 mW, IR 0.56%. The flow took 2 h 27 min and sign-off 1 h 37 min. The figures of the targets table, doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 24's; the commits after a183c81 change records only. The core_clk max sits 0.001 ns inside its limit, so another route of the same flow may miss it (see Open). `make views` on run 24 passes every view check (runs/run24.rst).
 
 Run 23 (runs/run23.rst) is `make signoff MEASURE_RUN="run 23"` at e1018f2 on a clean clone with an empty build folder, the same flow as run 22. Its release run ends SIGNOFF FAIL at baddeck_pg: 29 checks pass and drc fails on M3Fil.h in one 800 um window, which fill.py's own measure read at 24.68% against 25% without stopping the flow. Setup +0.011 ns, hold +0.034, no electrical miss, lvs 27 of 27, power 69.84 mW, all 18 transmit pins within their windows. `make measure` fails on core_clk only: insertion 2.918 to 3.552 ns and skew 0.635 at slow. The build did not repeat run 22's placement: flow/pin_cells.tcl sorted the cells beside each pad by database address, fixed in d9b17e8 (two builds with the fix wrote the same floorplan and, at two threads, the same placement). bc4971d adds Metal3 fill strips (the same GDS then reads 34.21% in that window in fill.py's measure) and makes fill.py exit non-zero on a density miss after fill; under klayout, its sys.exit calls had ended with status 0. The refilled run 23 GDS was checked with `signoff run --only drc`: drc passes (3 of 3 items, 3,763 s, no rule failing; run without --release, and whether that run includes the density deck as the release run does was not checked). Run 24 built the flow with those two fixes.
 
@@ -170,8 +170,8 @@ Open, in the order they come:
   0.01 to 0.02 ns off after routing (runs/run16.rst); a new route can move
   them by that much.
 - The Liberty views read the transmit outputs about 0.1 ns worse than
-  sign-off (run 22: setup -0.090 ns at tx0_data[0] and hold -0.073 ns at
-  tx1_data[1] at slow, where the lane tables give +0.014 and +0.028), since one
+  sign-off (run 24: setup -0.084 ns at tx0_data[3] and hold -0.062 ns at
+  tx1_data[1] at slow, where the lane tables give +0.020 and +0.034), since one
   delay table cannot carry the credit for the vclk path that launch and
   capture share. Every view check passes (doc/integration.rst).
 - Detailed routing keeps most signal wire on Metal2 and Metal3. Global
