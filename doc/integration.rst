@@ -16,7 +16,7 @@ clock figures are in :doc:`timing_tables`, and the targets table of the
 README gives the rest.
 
 The figures below are mostly those of run 16, and every figure names the run
-it was measured on. Release 1.0 (tag v1.0) stays run 15, which was built from the
+it was measured on. Release 1.0 stays run 15, which was built from the
 frozen RTL by ``make signoff`` in a clean checkout. Run 16 was not built that
 way. It takes run 15's routed database, from the same RTL, through a changed
 ECO stage in main's cached build folder, and its third ECO round was run on

@@ -23,7 +23,7 @@ Figures come from run 24 (runs/run24.rst), `make signoff MEASURE_RUN="run 24"`
 at a183c81 (RTL ea99705, frozen) on a clean clone with an empty build
 folder, where its record gives them; the two rows that name run 8
 (runs/run8.rst, flow of bacb1b9 to 80c8e34, the same frozen RTL) were not
-measured again since. Release 1.0, tagged v1.0, is run 15 (runs/run15.rst).
+measured again since. Release 1.0 is run 15 (runs/run15.rst); the repository holds no tag for it (a v1.0 tag named in earlier records is not in it).
 Figures were measured on the routed and filled layout with parasitics
 extracted by the sign-off command, at the slow corner with 5% OCV and the
 specified uncertainty, and hold also at the fast corner, one corner loaded
@@ -119,7 +119,7 @@ rounds and stopped in the third, which then still edited the clock, with
 EST-0104; the stage was changed so that its last round only repairs
 (a3481dd), that round ran by the stage's own command line, and the stage's
 stamp was written by hand (runs/run16.rst). Run 18 was the first `make signoff` from a clean
-checkout after a3481dd (about 5.5 hours). Release 1.0 (tag v1.0) stays run 15, whose release run ended
+checkout after a3481dd (about 5.5 hours). Release 1.0 stays run 15, whose release run ended
 SIGNOFF FAIL on slack. Rows of the targets table that name run 16 come from it, built at a3481dd.
 
 Closed: the specification and interface documents (with the outcome of
