@@ -96,7 +96,7 @@ measure:
 	status=0; \
 	for corner in slow fast; do \
 	  spef=$(SIGNOFF_OUT)/parasitics/$$( [ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C ).spef; \
-	  for script in clock_insertion lane_tables; do \
+	  for script in clock_insertion lane_tables port_timing; do \
 	    MEASURE_DB=$(MEASURE_DB) MEASURE_SPEF=$$spef MEASURE_CORNER=$$corner MEASURE_OUT=$(MEASURE_OUT) \
 	      openroad -no_init -exit scripts/measure/$$script.tcl > $(MEASURE_OUT)/$${script}_$$corner.log 2>&1 || status=1; \
 	    grep -E '^(PASS|FAIL)' $(MEASURE_OUT)/$${script}_$$corner.log; \

@@ -75,8 +75,8 @@ foreach lane {0 1} {
 # Receive lanes
 # The window comes from the SDC's input delays (2.5 ns either side of the
 # rx clock's rising edge at the pins). The capture clock column is the arrival
-# at each capture register without OCV, as in clock_insertion.tcl, and it is
-# taken after the slacks because the derates are then removed.
+# at each capture register with OCV. clock_insertion.tcl judges the lane's
+# capture skew.
 set receive {}
 foreach lane {0 1} {
   set clock rx_clk$lane
@@ -104,13 +104,11 @@ foreach lane {0 1} {
   }
 }
 
-unset_timing_derate
 foreach lane {0 1} {
   set clock rx_clk$lane
   set file $out/lane_rx${lane}_$corner.csv
   set table [open $file w]
   puts $table "pin,capture register,capture clock ns,setup slack ns,hold slack ns,verdict"
-  set arrivals {}
   set worst_setup 1e9
   set worst_hold 1e9
   dict for {name figures} [dict get $receive $lane] {
@@ -122,7 +120,6 @@ foreach lane {0 1} {
     set clocks {}
     foreach pin $registers {
       set arrival [clock_arrival $pin]
-      lappend arrivals $arrival
       lappend names [get_full_name [get_cells -of_objects $pin]]
       lappend clocks [ns $arrival]
     }
@@ -130,11 +127,9 @@ foreach lane {0 1} {
       [expr {$ok ? "PASS" : "FAIL"}]] ,]
     verdict $ok "$name at $clock: setup slack [ns $setup_slack], hold slack [ns $hold_slack] ns (valid 2.5 ns either side)"
   }
-  set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
   close $table
   verdict [expr {$worst_setup >= 0 && $worst_hold >= 0}] \
     "rx$lane lane: worst setup slack [ns $worst_setup], hold slack [ns $worst_hold] ns at the $corner corner, table $file"
-  verdict [expr {$skew < 0.5}] "rx$lane capture skew [ns $skew] ns over [llength $arrivals] capture registers (under 0.5)"
 }
 
 if {$failures > 0} {

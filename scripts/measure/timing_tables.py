@@ -124,41 +124,63 @@ def read_insertion(folder, corner):
     return clocks
 
 
-# Earliest and latest core_clk pins, from the table of every clock pin.
-# Pins that tie at the table's 1 ps resolution are named, up to three.
+# Earliest and latest core_clk pins, from the table of every clock pin: the
+# earliest by its early arrival and the latest by its late one. Pins that tie
+# at the table's 1 ps resolution are named, up to three.
 def read_core_pins(folder, corner, summary):
     path = folder / f"clock_pins_{corner}.csv"
     pins = []
-    for where, row in read_csv(path, ("clock", "pin", "insertion_ns")):
+    for where, row in read_csv(path, ("clock", "pin", "early_ns", "late_ns")):
         if row["clock"] == "core_clk":
-            pins.append((number(row["insertion_ns"], where), row["pin"]))
+            pins.append((number(row["early_ns"], where), number(row["late_ns"], where), row["pin"]))
     if len(pins) != summary["pins"]:
         raise Unreadable(f"{path} lists {len(pins)} core_clk pins, clock_insertion_{corner}.csv {summary['pins']}")
-    earliest = min(value for value, _ in pins)
-    latest = max(value for value, _ in pins)
+    earliest = min(early for early, _, _ in pins)
+    latest = max(late for _, late, _ in pins)
     if abs(earliest - summary["min"]) > 0.0005 or abs(latest - summary["max"]) > 0.0005:
         raise Unreadable(f"{path} spans {earliest:.3f} to {latest:.3f} ns, "
                          f"clock_insertion_{corner}.csv {summary['min']:.3f} to {summary['max']:.3f} ns")
-    srams = [value for value, pin in pins if re.search(r"/[A-Z]_CLK$", pin)]
+    srams = [(early, late) for early, late, pin in pins if re.search(r"/[A-Z]_CLK$", pin)]
     return {
-        "earliest": sorted(pin for value, pin in pins if value == earliest),
-        "latest": sorted(pin for value, pin in pins if value == latest),
+        "earliest": sorted(pin for early, _, pin in pins if early == earliest),
+        "latest": sorted(pin for _, late, pin in pins if late == latest),
         "flops": len(pins) - len(srams),
         "srams": len(srams),
-        "sram_min": min(srams) if srams else None,
-        "sram_max": max(srams) if srams else None,
+        "sram_min": min(early for early, _ in srams) if srams else None,
+        "sram_max": max(late for _, late in srams) if srams else None,
     }
 
 
+PORT_GROUPS = ("start", "host_inputs", "host_outputs")
+
+
+def read_ports(folder, corner):
+    path = folder / f"ports_{corner}.csv"
+    groups = {}
+    for where, row in read_csv(path, ("group", "ports", "setup slack ns", "setup end", "hold slack ns", "hold end",
+                                      "verdict")):
+        groups[row["group"]] = {
+            "ports": int(number(row["ports"], where)),
+            "setup": number(row["setup slack ns"], where),
+            "hold": number(row["hold slack ns"], where),
+            "pass": read_verdict(row["verdict"], where),
+        }
+    missing = [group for group in PORT_GROUPS if group not in groups]
+    if missing:
+        raise Unreadable(f"{path} has no row for {', '.join(missing)}")
+    return groups
+
+
 def read_all(folder):
-    data = {"transmit": {}, "receive": {}, "clocks": {}, "core_pins": {}, "source": {}}
+    data = {"transmit": {}, "receive": {}, "clocks": {}, "core_pins": {}, "ports": {}, "source": {}}
     for corner in CORNERS:
         for lane in LANES:
             data["transmit"][lane, corner] = read_transmit(folder, lane, corner)
             data["receive"][lane, corner] = read_receive(folder, lane, corner)
         data["clocks"][corner] = read_insertion(folder, corner)
         data["core_pins"][corner] = read_core_pins(folder, corner, data["clocks"][corner]["core_clk"])
-        sources = {read_source(folder, script, corner) for script in ("lane_tables", "clock_insertion")}
+        data["ports"][corner] = read_ports(folder, corner)
+        sources = {read_source(folder, script, corner) for script in ("lane_tables", "clock_insertion", "port_timing")}
         if len(sources) != 1:
             raise Unreadable(f"the {corner} corner tables come from different inputs: {'; '.join(sorted(sources))}")
         data["source"][corner] = sources.pop()
@@ -231,11 +253,24 @@ def targets(data):
         add(f"{clock} skew, under {CLOCK_SKEW} ns", "slow",
             plain(clocks["slow"][clock]["skew"]), plain(clocks["fast"][clock]["skew"]),
             clocks["slow"][clock]["skew"] < CLOCK_SKEW)
+
+    ports = data["ports"]
+    for group, label in (("start", "start strobe, valid 4.0 ns after core_clk to 2.0 ns after the next edge"),
+                         ("host_inputs", "host link inputs, valid 9 ns after hclk to 2 ns after the next edge"),
+                         ("host_outputs", "host link outputs, valid within 12 ns of hclk")):
+        add(f"{label}, setup and hold slack", "slow and fast",
+            *(f"{signed(ports[corner][group]['setup'])}, {signed(ports[corner][group]['hold'])}" for corner in CORNERS),
+            all(ports[corner][group]["setup"] >= 0 and ports[corner][group]["hold"] >= 0 for corner in CORNERS))
     return rows
 
 
 # The tables print slacks to 1 ps, so a verdict is only doubted beyond that.
 def check_verdicts(data):
+    for corner, groups in data["ports"].items():
+        for group, figures in groups.items():
+            slack = min(figures["setup"], figures["hold"])
+            if (figures["pass"] and slack < -0.0005) or (not figures["pass"] and slack > 0.0005):
+                raise Unreadable(f"{group} at {corner}: the verdict disagrees with its slacks")
     for kind in ("transmit", "receive"):
         for (lane, corner), pins in data[kind].items():
             for name, pin in pins.items():
@@ -281,8 +316,10 @@ def receive_section(data):
     lines += paragraph(
         "Data and strobe are valid from 2.5 ns before to 2.5 ns after the rx clock's rising edge at the "
         "pins. Setup and hold slack are taken at each pin's capture register with OCV and the clock's "
-        "uncertainty. The capture clock is the rx clock's arrival at that register without OCV, and the "
-        "lane's capture skew is its spread over the lane's capture registers. All figures are in ns.")
+        "uncertainty. The capture clock is the rx clock's arrival at that register with OCV, the late one at "
+        "the slow corner and the early one at the fast corner. The "
+        "lane's capture skew is taken with OCV over the lane's capture registers, as the clock insertion "
+        "section below describes. All figures are in ns.")
     for lane in LANES:
         rows = []
         for name in lane_pins("rx", lane):
@@ -310,8 +347,11 @@ def clock_section(data):
     core = data["core_pins"]["slow"]
     lines += paragraph(
         f"Insertion is the clock's arrival at each register clock pin, counted from the chip's clock pin "
-        f"and so through the input pad. It is taken without OCV, the late arrival at the slow corner and the "
-        f"early one at the fast corner. core_clk is taken at "
+        f"and so through the input pad. It is taken with the constraints' 5% OCV derates. The minimum is "
+        f"the earliest early arrival and the maximum the latest late arrival, and the mean is that of the late "
+        f"arrivals. A skew pairs the late arrival at one pin with the early arrival at another, less the "
+        f"common-path credit (late minus early arrival) at the pin where their two clock paths part. "
+        f"core_clk is taken at "
         f"{core['flops']:,} flop and {core['srams']} SRAM clock pins, vclk and hclk at every flop they clock. "
         f"All figures are in ns.")
     rows = []
@@ -342,8 +382,8 @@ def document(data, folder, run):
         "",
     ]
     lines += paragraph(
-        f"The figures below ({run}) were measured by scripts/measure/lane_tables.tcl and "
-        f"scripts/measure/clock_insertion.tcl, one corner at a time, at slow (1.08 V, 125 C) "
+        f"The figures below ({run}) were measured by scripts/measure/lane_tables.tcl, "
+        f"scripts/measure/clock_insertion.tcl and scripts/measure/port_timing.tcl, one corner at a time, at slow (1.08 V, 125 C) "
         f"from {data['source']['slow']} and at fast (1.32 V, -40 C) from {data['source']['fast']}. "
         "Setup and every window are judged at the slow corner, and hold at the slow and at the fast corner. "
         "The fast figures of the other targets are shown for reference.")

@@ -1,6 +1,6 @@
-# Bad input for scripts/measure/clock_insertion.tcl and lane_tables.tcl: two
-# delay cells are put in front of the clock pin of the rx0_data[3] capture
-# register, so rx_clk0 capture skew exceeds 0.5 ns. Both checks must fail.
+# Bad input for scripts/measure/clock_insertion.tcl: two delay cells are put
+# in front of the clock pin of the rx0_data[3] capture register, so rx_clk0
+# capture skew exceeds 0.5 ns. The check must fail on rx_clk0.
 #
 #   MEASURE_DB=build/flow/placed.odb MEASURE_SPEF=none MEASURE_CORNER=slow MEASURE_OUT=build/measure/case \
 #     MEASURE_EDIT=tests/cases/measure/rx0_capture_clock_delayed.tcl openroad -no_init -exit scripts/measure/clock_insertion.tcl
