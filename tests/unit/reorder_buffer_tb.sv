@@ -23,7 +23,36 @@ module reorder_buffer_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
-  always #4.1665 clk = ~clk;
+  // The main sequence's clock stops when it is done, while the long counts run on
+  bit main_done = 1'b0;
+
+  always #4.1665 clk = main_done ? 1'b0 : ~clk;
+
+  // TIMEOUT and QUARANTINE at the top of their 24-bit range, each on a reorder buffer of
+  // its own so that one lap of the count covers them all. TIMEOUT 0xFFFFFF is stepped at
+  // four consecutive cycles.
+  localparam int LIMITS = 6;
+  localparam int LIMIT_TIMEOUT [LIMITS] = '{24'hFFFFFF, 24'hFFFFFF, 24'hFFFFFF, 24'hFFFFFF, 4000, 4000};
+  localparam int LIMIT_QUARANTINE [LIMITS] = '{16, 16, 16, 16, 24'hFFFFFF, 24'hFFFFF0};
+  localparam int LIMIT_STEP [LIMITS] = '{400, 401, 402, 403, 0, 0};
+
+  logic [LIMITS-1:0] limit_done;
+  int                limit_errors [LIMITS];
+  logic              limit_clk = 1'b0;
+
+  always #4.1665 limit_clk = &limit_done ? 1'b0 : ~limit_clk;
+
+  for (genvar index = 0; index < LIMITS; index++) begin : g_limit
+    reorder_buffer_limit #(
+      .TIMEOUT    (LIMIT_TIMEOUT[index]),
+      .QUARANTINE (LIMIT_QUARANTINE[index]),
+      .STEP_CYCLE (LIMIT_STEP[index])
+    ) u_limit (
+      .clk    (limit_clk),
+      .done   (limit_done[index]),
+      .errors (limit_errors[index])
+    );
+  end
 
   // Device under test
   logic [23:0] timeout_cycles;
@@ -1220,6 +1249,12 @@ module reorder_buffer_tb;
     wait_idle(400);
     $display("port reset: %0d late beats dropped after release", drops_seen);
 
+    main_done = 1'b1;
+    wait (&limit_done);
+    for (int index = 0; index < LIMITS; index++) begin
+      errors += limit_errors[index];
+    end
+
     if (errors == 0 && issue_serial > 1000) begin
       $display("BENCH PASS");
     end else begin
@@ -1230,10 +1265,187 @@ module reorder_buffer_tb;
 
   // Watchdog
   initial begin
-    #20ms;
+    #200ms;
     $display("watchdog expired");
     $display("BENCH FAIL");
     $finish;
+  end
+
+endmodule
+
+// A reorder buffer of its own, out of rst_n with fixed TIMEOUT and QUARANTINE. With a
+// step cycle it issues one read, steps the sent count once at that cycle and sends no
+// reply, so the read must time out. Without one it checks that the quarantine of every
+// tag after rst_n ends on time.
+module reorder_buffer_limit #(
+  parameter int TIMEOUT = 4000,
+  parameter int QUARANTINE = 16,
+  parameter int STEP_CYCLE = 0
+) (
+  input  logic clk,
+  output logic done,
+  output int   errors
+);
+
+  localparam int TAGS = 28;
+  localparam int ISSUE_CYCLE = 200;
+  localparam logic [15:0] READ_NUMBER = 16'h1234;
+
+  // The tag table is scanned once every 56 cycles, and a tag leaves quarantine within
+  // two scans of its limit. The same bound is used for the timeout, with 16 cycles of margin.
+  localparam int LATE_BOUND = 2 * 56 + 16;
+
+  logic rst_n = 1'b0;
+
+  logic        tag_available;
+  logic [4:0]  free_tag;
+  logic        issue_valid = 1'b0;
+  logic [5:0]  sent_count = '0;
+  logic        poll_result_valid;
+  logic        poll_result_match;
+  logic        poll_result_timeout;
+  logic        beat_ready;
+  logic        check_valid;
+  logic        check_timeout;
+  logic        check_compare;
+  logic [4:0]  check_tag;
+  logic [2:0]  check_beat;
+  logic [8:0]  check_address;
+  logic [15:0] check_read_number;
+  logic [3:0]  check_release;
+  logic [31:0] check_data;
+  logic        drop_record_valid;
+  logic [63:0] drop_record;
+  logic [12:0] port_status;
+  logic [31:0] retired_count;
+
+  reorder_buffer dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .test_mode           (1'b0),
+    .port                (1'b0),
+    .timeout_cycles      (24'(TIMEOUT)),
+    .quarantine_cycles   (24'(QUARANTINE)),
+    .poll_value          (32'h0),
+    .poll_mask           (32'h0),
+    .tag_available       (tag_available),
+    .free_tag            (free_tag),
+    .issue_valid         (issue_valid),
+    .issue_beats         (3'd0),
+    .issue_poll          (1'b0),
+    .issue_compare       (1'b0),
+    .issue_expected_base (9'd0),
+    .issue_read_number   (READ_NUMBER),
+    .sent_count          (sent_count),
+    .tx_lane_reset       (1'b0),
+    .poll_result_valid   (poll_result_valid),
+    .poll_result_match   (poll_result_match),
+    .poll_result_timeout (poll_result_timeout),
+    .poll_result_ack     (1'b0),
+    .beat_valid          (1'b0),
+    .beat_tag            (5'd0),
+    .beat_index          (3'd0),
+    .beat_data           (32'h0),
+    .beat_ready          (beat_ready),
+    .check_valid         (check_valid),
+    .check_timeout       (check_timeout),
+    .check_compare       (check_compare),
+    .check_tag           (check_tag),
+    .check_beat          (check_beat),
+    .check_address       (check_address),
+    .check_read_number   (check_read_number),
+    .check_release       (check_release),
+    .check_data          (check_data),
+    .drop_record_valid   (drop_record_valid),
+    .drop_record         (drop_record),
+    .port_status         (port_status),
+    .retired_count       (retired_count)
+  );
+
+  string  name;
+  longint cycle = 0;
+  int     tag = -1;
+  bit     early_seen = 1'b0;
+
+  initial begin
+    done = 1'b0;
+    errors = 0;
+    name = STEP_CYCLE > 0 ? $sformatf("TIMEOUT 0x%06x, sent count stepped at cycle %0d", TIMEOUT, STEP_CYCLE)
+                          : $sformatf("QUARANTINE 0x%06x after rst_n", QUARANTINE);
+    repeat (5) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+  end
+
+  function automatic void limit_fail(string message);
+    errors++;
+    $display("ERROR at cycle %0d: %s: %s", cycle, name, message);
+  endfunction
+
+  function automatic void finish(string message);
+    $display("%s: %s", name, message);
+    done = 1'b1;
+  endfunction
+
+  // Quarantine after rst_n
+  task automatic watch_quarantine();
+    if (cycle < QUARANTINE) begin
+      if (cycle >= 3 && (port_status[11:6] != 6'(TAGS) || tag_available) && !early_seen) begin
+        limit_fail($sformatf("%0d tags in quarantine and tag_available %0b before the limit", port_status[11:6], tag_available));
+        early_seen = 1'b1;
+      end
+    end else if (port_status[11:6] == 6'd0 && tag_available) begin
+      finish($sformatf("every tag free %0d cycles after the limit", cycle - QUARANTINE));
+    end else if (cycle >= QUARANTINE + LATE_BOUND) begin
+      limit_fail($sformatf("%0d of %0d tags still in quarantine %0d cycles after the limit", port_status[11:6], TAGS, LATE_BOUND));
+      done = 1'b1;
+    end
+  endtask
+
+  // One read, one step of the sent count, no reply
+  task automatic watch_timeout();
+    longint elapsed;
+    issue_valid <= 1'b0;
+    if (cycle == ISSUE_CYCLE) begin
+      if (!tag_available) begin
+        limit_fail($sformatf("no tag free %0d cycles after rst_n with QUARANTINE %0d", cycle, QUARANTINE));
+        done = 1'b1;
+        return;
+      end
+      tag = int'(free_tag);
+      issue_valid <= 1'b1;
+    end
+    if (cycle == STEP_CYCLE) begin
+      sent_count <= 6'd1;
+    end
+    elapsed = cycle - 1 - STEP_CYCLE;
+    if (check_valid) begin
+      if (cycle <= STEP_CYCLE || elapsed < TIMEOUT) begin
+        limit_fail($sformatf("the read retired %0d cycles after the step", elapsed));
+      end else if (!check_timeout || check_beat != 3'd0 || int'(check_tag) != tag || check_read_number != READ_NUMBER) begin
+        limit_fail($sformatf("retire of tag %0d read 0x%04x timeout %0b, expected a timeout of tag %0d read 0x%04x",
+                             check_tag, check_read_number, check_timeout, tag, READ_NUMBER));
+      end else if (elapsed > TIMEOUT + LATE_BOUND) begin
+        limit_fail($sformatf("timed out %0d cycles after the step, more than %0d past the limit", elapsed, LATE_BOUND));
+      end else begin
+        finish($sformatf("timed out %0d cycles after the step", elapsed));
+      end
+      done = 1'b1;
+    end else if (cycle > STEP_CYCLE && elapsed > TIMEOUT + LATE_BOUND) begin
+      limit_fail($sformatf("no timeout %0d cycles after the step, PORT_STATUS 0x%04x", elapsed, port_status));
+      done = 1'b1;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n && !done) begin
+      cycle++;
+      if (STEP_CYCLE > 0) begin
+        watch_timeout();
+      end else begin
+        watch_quarantine();
+      end
+    end
   end
 
 endmodule
