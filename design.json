@@ -81,7 +81,8 @@
       "+test=chip_reset +seed=6",
       "+test=port_reset +seed=8",
       "+test=lane_reset +seed=9",
-      "+test=clocks +seed=10"
+      "+test=clocks +seed=10",
+      "+test=read_programs +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

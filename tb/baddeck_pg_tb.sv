@@ -167,6 +167,7 @@ module baddeck_pg_tb;
     `include "memory_device.svh"
     `include "common_steps.svh"
     `include "tests.svh"
+    `include "programs.svh"
 
   endclass
 

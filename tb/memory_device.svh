@@ -44,6 +44,7 @@
     bit        tag_frames [2] = '{1'b0, 1'b0};
     realtime   marker_time [2][$];
     int        branch_pending [2] = '{-1, -1};
+    bit        lane_scripted [2] = '{1'b0, 1'b0};
 
     // Receive lane
     int        beats_delivered [2] = '{0, 0};
@@ -91,6 +92,10 @@
       if (measuring) begin
         sample_time[port].push_back($realtime);
         sample_strobe[port].push_back(strobe);
+      end
+      if (lane_scripted[port]) begin
+        scripted_word(port, strobe, data);
+        return;
       end
       if (!strobe) begin
         if (frame_count[port] > 0) begin
@@ -370,6 +375,9 @@
     function automatic void reply_finished(int port, bit whole);
       int plan;
       plan = current_reply[port].plan;
+      if (plan < 0 && lane_scripted[port]) begin
+        scripted_reply_done(port, current_reply[port].tag);
+      end
       if (plan >= 0 && whole && current_reply[port].kind[0] == KIND_FILED) begin
         plans[plan].answered = 1'b1;
         plans[plan].answer_end = $realtime;

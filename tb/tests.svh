@@ -2416,16 +2416,17 @@
 
     task automatic run(string name);
       case (name)
-        "registers":  test_registers();
-        "bursts":     test_bursts();
-        "workload":   test_workload();
-        "tags":       test_tags();
-        "poll":       test_poll();
-        "chip_reset": test_chip_reset();
-        "port_reset": test_port_reset();
-        "lane_reset": test_lane_reset();
-        "clocks":     test_clocks();
-        default:      abort($sformatf("unknown test '%s'", name));
+        "registers":     test_registers();
+        "bursts":        test_bursts();
+        "workload":      test_workload();
+        "tags":          test_tags();
+        "poll":          test_poll();
+        "chip_reset":    test_chip_reset();
+        "port_reset":    test_port_reset();
+        "lane_reset":    test_lane_reset();
+        "clocks":        test_clocks();
+        "read_programs": test_read_programs();
+        default:         abort($sformatf("unknown test '%s'", name));
       endcase
       finish_bench();
     endtask
