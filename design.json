@@ -82,7 +82,8 @@
       "+test=port_reset +seed=8",
       "+test=lane_reset +seed=9",
       "+test=clocks +seed=10",
-      "+test=read_programs +seed=11"
+      "+test=read_programs +seed=11",
+      "+test=burst_start +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

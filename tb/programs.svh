@@ -359,9 +359,202 @@
       check_scripted_log(records);
     endtask
 
+    // Program 2 sends a two-word request and leaves the burst open while the POLL waits.
+    // Port 0's device answers ready, so 0xA5 must follow. Port 1's device never answers,
+    // so the POLL must branch to the three 0x5E words at word 140 once TIMEOUT has passed.
+    localparam int SHORT_POLL_TIMEOUT = 400;
+
+    // Past TIMEOUT, the timeout branch waits for the sent count to cross into core_clk, the
+    // timeout itself, the poll pipeline and the lane. The bound allows two 56-cycle scans of
+    // the tag table for the timeout and 500 ns for the rest.
+    localparam real TIMEOUT_BRANCH_NS = 2.0 * 56.0 * 8.333 + 500.0;
+
+    task automatic short_poll_request();
+      bit [31:0]        code [int];
+      bit [31:0]        status [8];
+      bit [63:0]        words [$];
+      expected_record_t records [2][$];
+      expected_record_t record;
+      realtime          started;
+      realtime          deadline;
+      real              elapsed;
+      real              limit;
+
+      step("a poll request of two words in an open burst, answered on port 0 and lost on port 1");
+      code[128] = 32'h14F0_0000;
+      code[129] = 32'h11E8_0000;
+      code[130] = 32'h3000_8C80;
+      code[131] = 32'h10C0_00A5;
+      code[132] = 32'h0000_0000;
+      code[140] = 32'h10C0_025E;
+      code[141] = 32'h0000_0000;
+      program_bring_up(code, SHORT_POLL_TIMEOUT, 20, 32'h0000_600D, 32'h0000_FFFF);
+
+      words.push_back(64'h0000_0005_0000_500E);
+      for (int beat = 0; beat < 8; beat++) begin
+        status[beat] = beat == 0 ? 32'h0000_600D : 32'h0;
+      end
+      for (int port = 0; port < 2; port++) begin
+        send_command(port, words);
+        expect_words(port, 8'h50);
+        expect_words(port, ANY_TAG);
+      end
+      answer_last(0, make_reply(1, status, 200.0));
+      expect_words(0, 8'hA5);
+      expect_words(1, 8'h5E, 3);
+      send_commit(0);
+      send_commit(1);
+      started = $realtime;
+      pulse_start();
+
+      // The read's timer starts only when its request has left, so the two words must go out
+      // without waiting for more. 2 us is far more than the path from the strobe to the pins.
+      deadline = started + 2000.0;
+      `UNTIL((script_position[0] >= 2 && script_position[1] >= 2) || $realtime > deadline);
+      for (int port = 0; port < 2; port++) begin
+        check(script_position[port] >= 2, $sformatf("lane %0d: %0d of the poll's two request words left within 2 us of the start strobe",
+                                                    port, script_position[port]));
+      end
+      limit = real'(SHORT_POLL_TIMEOUT) * core_period;
+      deadline = $realtime + limit + TIMEOUT_BRANCH_NS + 1000.0;
+      `UNTIL((script_position[0] >= 3 && script_position[1] >= 5) || $realtime > deadline);
+      wait_ns(1000.0);
+
+      if (script_position[0] >= 3 && script_reply_end[0].size() > 0) begin
+        elapsed = script_times[0][2] - script_reply_end[0][0];
+        $display("lane 0: the word after the match branch %0.1f ns after the status beat", elapsed);
+        check(elapsed <= POLL_BRANCH_NS, $sformatf("lane 0: the word after the match branch left %0.1f ns after the status beat, more than %0.0f ns",
+                                                   elapsed, POLL_BRANCH_NS));
+      end
+      if (script_position[1] >= 3) begin
+        elapsed = script_times[1][2] - script_times[1][1];
+        $display("lane 1: timeout branch %0.1f ns after the request, TIMEOUT is %0.1f ns", elapsed, limit);
+        check(elapsed >= limit, $sformatf("lane 1: the timeout branch left %0.1f ns after the request, before TIMEOUT", elapsed));
+        check(elapsed <= limit + TIMEOUT_BRANCH_NS, $sformatf("lane 1: the timeout branch left %0.1f ns after the request, more than %0.0f ns after TIMEOUT",
+                                                              elapsed, TIMEOUT_BRANCH_NS));
+      end
+      finish_script(0, 3);
+      finish_script(1, 5);
+      for (int port = 0; port < 2; port++) begin
+        check_port_idle(port, 1);
+      end
+      record.value = make_record(32'h0, 0, script_tag(1, 0), 0, KIND_TIMEOUT, 1);
+      record.care = CARE_ALL;
+      record.optional = 1'b0;
+      records[1].push_back(record);
+      check_scripted_log(records);
+    endtask
+
+    // Both ports run the same batch from one strobe: a read whose request carries 396 filler
+    // words, a write with 366, and a closing word, all in one burst. Each lane must send
+    // every word without a vclk cycle of low strobe.
+    localparam int READ_BURST_WORDS = 403;
+    localparam int WRITE_BURST_WORDS = 404;
+
+    task automatic one_strobe_for_both_ports();
+      bit [31:0]        code [int];
+      bit [31:0]        data [8];
+      bit [63:0]        words [$];
+      expected_record_t records [2][$];
+      int               total;
+      realtime          deadline;
+
+      step("both ports started by one strobe, an 8-beat read with beat words first");
+      code[0] = 32'h14F0_0000;
+      code[1] = 32'h12E0_0300;
+      code[2] = 32'h15E0_0000;
+      code[3] = 32'h13E4_0000;
+      code[4] = 32'h10E0_FF00;
+      code[5] = 32'h10E0_6D00;
+      code[6] = 32'h0000_0000;
+      code[64] = 32'h14F0_0000;
+      code[65] = 32'h11E0_0000;
+      code[66] = 32'h12E0_0300;
+      code[67] = 32'h15E8_0000;
+      code[68] = 32'h10E0_FF00;
+      code[69] = 32'h10E0_8B00;
+      code[70] = 32'h0000_0000;
+      code[192] = 32'h14D0_0000;
+      code[193] = 32'h0000_0000;
+      program_bring_up(code, 20000, 30);
+
+      total = READ_BURST_WORDS + WRITE_BURST_WORDS + 1;
+      for (int port = 0; port < 2; port++) begin
+        // Read, mask 0
+        words.delete();
+        words.push_back(64'h0000_0000_0000_52F5);
+        for (int beat = 0; beat < 8; beat++) begin
+          words.push_back({32'h0, random_word()});
+          data[beat] = random_word();
+        end
+        send_command(port, words);
+        expect_words(port, 8'h52);
+        expect_words(port, ANY_TAG);
+        expect_bytes(port, 32'h0);
+        expect_words(port, 8'h07);
+        answer_last(port, make_reply(8, data, 1000.0));
+        expect_words(port, 8'h00, 256 + 140);
+
+        // Write
+        words.delete();
+        words.push_back(64'h0000_0008_0000_57F0);
+        for (int beat = 0; beat < 8; beat++) begin
+          data[beat] = random_word();
+          words.push_back({32'h0, data[beat]});
+        end
+        send_command(port, words);
+        expect_words(port, 8'h57);
+        expect_bytes(port, 32'h8);
+        expect_words(port, 8'h07);
+        for (int beat = 0; beat < 8; beat++) begin
+          expect_bytes(port, data[beat]);
+        end
+        expect_words(port, 8'h00, 256 + 110);
+
+        // Closing word
+        words.delete();
+        words.push_back(64'h0000_0000_0000_5A03);
+        send_command(port, words);
+        expect_words(port, 8'h5A);
+      end
+      send_commit(0);
+      send_commit(1);
+      clear_samples();
+      measuring = 1'b1;
+      pulse_start();
+
+      deadline = $realtime + 20000.0;
+      `UNTIL((script_position[0] >= total && script_position[1] >= total) || $realtime > deadline);
+      wait_ns(100.0);
+      measuring = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        $display("lane %0d: %0d words, strobe low for %0d vclk cycles between the first and the last", port,
+                 script_position[port], idle_inside(port));
+        check(idle_inside(port) == 0, $sformatf("lane %0d: the strobe was low for %0d vclk cycles inside the burst", port,
+                                                idle_inside(port)));
+        finish_script(port, total);
+        check_counter(port, PORT_UNDERRUN_COUNT, 0);
+      end
+      clear_samples();
+
+      deadline = $realtime + 5000.0;
+      `UNTIL((replies_waiting(0) == 0 && replies_waiting(1) == 0) || $realtime > deadline);
+      wait_ns(500.0);
+      for (int port = 0; port < 2; port++) begin
+        check_port_idle(port, 1);
+      end
+      check_scripted_log(records);
+    endtask
+
     // Runs
     task automatic test_read_programs();
       watchdog_limit = 200000.0;
       read_loop_with_beat_words();
       beat_data_in_read_requests();
+    endtask
+
+    task automatic test_burst_start();
+      watchdog_limit = 200000.0;
+      short_poll_request();
+      one_strobe_for_both_ports();
     endtask

@@ -2426,6 +2426,7 @@
         "lane_reset":    test_lane_reset();
         "clocks":        test_clocks();
         "read_programs": test_read_programs();
+        "burst_start":   test_burst_start();
         default:         abort($sformatf("unknown test '%s'", name));
       endcase
       finish_bench();
