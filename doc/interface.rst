@@ -457,11 +457,21 @@ Transmit lane
 
 A vector word is 8 data bits, the strobe and three marks (burst continues,
 frame start, request). The lane sends one word per vclk cycle. It starts a
-burst only when four words are in its FIFO or the burst's last word (burst
-continues clear) is in, so a burst never starts with too few words to keep
+burst when four words are in its FIFO or the burst's last word (burst
+continues clear) is in, so a burst does not start with too few words to keep
 going. Inside a burst, a vclk cycle with no word in the FIFO is an underrun:
 the strobe is low for that cycle and UNDERRUN_COUNT increments. Between bursts
 the lane drives the strobe low and holds the data pins.
+
+A burst that holds a word with the request mark waits for its fourth or last
+word only so long. Once a request word has been in the FIFO for 32 vclk
+cycles, the burst starts with the words that are there. A request of one to
+three words that leaves its burst open therefore goes out even when nothing
+follows it soon, as with the read of a POLL that waits for that read's reply,
+the last read of the last committed half, or a read followed by one that waits
+for a tag. The rest of the burst follows as its words come, and every vclk
+cycle in between is an underrun. A short burst with no request word still
+waits for its fourth or its last word.
 
 txN_data and txN_strobe change at the falling edge of txN_clk, so the DUT
 samples them at its rising edge. The forwarded clock is vclk inverted, and

@@ -446,10 +446,20 @@ This is too thin at the start of a burst. Take core edges at 3 + 8.333k ns.
 The sequencer writes w0 to w2, takes a branch with two bubbles and writes w3
 at 44.7 ns. A lane that started at once pops w0 to w2 at 20, 30 and 40 ns,
 but w3 is visible on the vclk side only at 60 ns, so the lane underruns at
-50 ns. The lane therefore starts a burst only once four words are visible on
-its side, or once the burst's last word (burst-continues clear) is in. Four
-words are 40 ns of lane time. That covers one two-bubble branch (16.7 ns) and
-the two vclk cycles that a new write pointer takes to cross (20 ns).
+50 ns. The lane therefore starts a burst once four words are visible on its
+side, or once the burst's last word (burst-continues clear) is in. Four words
+are 40 ns of lane time. That covers one two-bubble branch (16.7 ns) and the
+two vclk cycles that a new write pointer takes to cross (20 ns).
+
+A request word in a burst that has not started must go out even when nothing
+follows it, because a POLL may be waiting for the reply to that very request.
+The lane therefore also starts a burst once a request word has been in its
+FIFO for 32 vclk cycles (320 ns). That is about ten times the crossing, and
+more than twice the longest gap that the sequencer leaves while words flow,
+so a burst whose words keep coming still starts on four words. This gap comes
+from a read that holds its request word until its eight expected words are
+written while the checker reads a retire stream, about 16 core cycles
+(133 ns).
 
 Branches between commands cost nothing, because the next command's header and
 first instruction are prefetched. Without that, a stream of six-word requests

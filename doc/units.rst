@@ -181,6 +181,14 @@ registers that change on the same edge. tx_word_ready is decided a cycle
 ahead from the read pointer seen then, so it can rise a cycle later than the
 FIFO has room.
 
+A held request is found by a 5-bit counter on the read side, which counts
+while one of the first three words in the FIFO carries the request mark. It
+clears while the burst is open and, from a register, in the cycle after a
+word leaves. When it has run for 32 cycles the lane opens the burst through
+its burst register, so nothing is added between the FIFO's read side and the
+launch registers. The first word is then launched 33 vclk cycles after the
+request word reached the read side.
+
 Receive lane (rx_lane)
 ----------------------
 

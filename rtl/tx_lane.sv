@@ -1,7 +1,8 @@
 // Transmit lane: vector words cross from core_clk to vclk through a 16-entry FIFO and leave one per
-// vclk cycle from launch registers beside the pads. A burst starts only when four words are visible
-// or the burst's last word (continues clear) is in, and a vclk cycle inside a burst with no word is
-// an underrun. After a lane reset words are discarded until one carries the frame-start mark.
+// vclk cycle from launch registers beside the pads. A burst starts when four words are visible, when
+// the burst's last word (continues clear) is in, or when a request word has waited 32 vclk cycles.
+// A vclk cycle inside a burst with no word is an underrun. After a lane reset words are discarded
+// until one carries the frame-start mark.
 module tx_lane (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -23,6 +24,7 @@ module tx_lane (
   localparam int FRAME_START = 10;
   localparam int CONTINUES = 9;
   localparam int STROBE = 8;
+  localparam int HELD_CYCLES = 32;
 
   logic        lane_open;
   logic        head_valid;
@@ -35,6 +37,10 @@ module tx_lane (
   logic        discarding;
   logic        underrun;
   logic        in_burst;
+  logic        request_in;
+  logic [4:0]  held_count;
+  logic        held_start;
+  logic        popped;
   logic        aligned;
   logic        forward_enable;
   logic        forward_clk;
@@ -80,11 +86,41 @@ module tx_lane (
                      || (level >= 5'd3 && !window[24 + CONTINUES]);
   assign may_start = level >= 5'd4 || last_word_in;
 
+  // Held request
+  // A request word in a burst that has not started may have nothing behind it, as when a POLL
+  // waits for its reply. Once a request word has waited HELD_CYCLES, the burst is opened through
+  // in_burst. The count clears a cycle after a word leaves, from a register, to keep its load
+  // off the start path.
+  assign request_in = (level >= 5'd1 && window[REQUEST])
+                   || (level >= 5'd2 && window[12 + REQUEST])
+                   || (level >= 5'd3 && window[24 + REQUEST]);
+
+  always_ff @(posedge vclk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      held_count <= '0;
+      held_start <= 1'b0;
+      popped <= 1'b0;
+    end else begin
+      popped <= sending || discarding;
+      if (in_burst || popped || !request_in) begin
+        held_count <= '0;
+        held_start <= 1'b0;
+      end else if (held_count == 5'(HELD_CYCLES - 1)) begin
+        held_start <= 1'b1;
+      end else begin
+        held_count <= held_count + 1'b1;
+      end
+    end
+  end
+
   // Word selection
   assign sending = in_burst ? head_valid : (aligned || head[FRAME_START]) && may_start;
   assign discarding = !aligned && head_valid && !head[FRAME_START];
   assign underrun = in_burst && !head_valid;
 
+  // A held start follows HELD_CYCLES without a pop. A word that then leaves in the same
+  // cycle can only start a burst that continues, and otherwise the head is still a word
+  // that the lane may send.
   always_ff @(posedge vclk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       in_burst <= 1'b0;
@@ -95,6 +131,8 @@ module tx_lane (
       if (sending) begin
         in_burst <= head[CONTINUES];
         aligned <= 1'b1;
+      end else if (held_start) begin
+        in_burst <= 1'b1;
       end
     end
   end
