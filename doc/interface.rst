@@ -502,7 +502,9 @@ and never filed under the tag's next read. QUARANTINE should therefore cover
 the device's longest spread of one reply's copies. It also bounds the read
 rate: 28 tags allow at most 28 reads in each period of reply latency plus
 QUARANTINE. Every retire, timeout included, releases the read's expected
-words, so a lost reply never shifts the comparison of later reads.
+words, so a lost reply never shifts the comparison of later reads. Both
+limits are met at every value that the registers take, 0xFFFFFF included, and
+neither ends early.
 
 .. list-table:: Beats that are not filed
    :header-rows: 1

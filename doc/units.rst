@@ -215,6 +215,16 @@ tag's timer when sent_count passes it. While tx_lane_reset is high it starts
 the timer of every outstanding read that has not been sent, and treats the
 sent count as zero when the lane comes out of reset.
 
+Timers and quarantine share a free-running 25-bit cycle count. Each tag keeps
+its upper 24 bits as its timestamp, and the head timer and the quarantine
+scan compare the elapsed count with TIMEOUT or QUARANTINE by greater-than,
+which makes up for the dropped low bit. An elapsed count wraps only after
+2^25 cycles, so a limit of 24 bits is met whatever the phase at which the
+head (every second cycle) or the scan (every 56 cycles) samples it, and a
+release that is put off still finds it met a round later. A read alone in
+the queue times out 4 to 6 cycles after TIMEOUT has passed since the cycle in
+which sent_count stepped for it.
+
 For each beat it retires, it pulses check_valid with check_tag, check_beat,
 check_address (expected base plus beat, modulo 512), check_read_number,
 check_compare, check_timeout and check_release (the number of expected words

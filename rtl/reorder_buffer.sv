@@ -75,7 +75,9 @@ module reorder_buffer #(
   endfunction
 
   // Free-running cycle count for timers and quarantine
-  logic [23:0] now;
+  // Timestamps keep its upper 24 bits, so an elapsed count runs to 2^25 cycles
+  // before it wraps, and no 24-bit limit can be stepped over between samples.
+  logic [24:0] now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,7 +165,7 @@ module reorder_buffer #(
     .rst_n        (rst_n),
     .test_mode    (test_mode),
     .write_enable (timestamp_write),
-    .write_data   (now),
+    .write_data   (now[24:1]),
     .entries      (timestamps)
   );
 
@@ -331,7 +333,10 @@ module reorder_buffer #(
   // head timer on even cycles and the quarantine scan on odd ones. A head
   // picked in a retire cycle is dropped, and the retire wait keeps later
   // stages of an old head from reaching the next one. Only the scan clears a
-  // quarantine, so the state it read is still current when it acts.
+  // quarantine, so the state it read is still current when it acts. A stamp
+  // without now[0] can be a cycle early, and the limits are compared with >
+  // to make up for it. A limit is then never reached early, and at most a
+  // cycle late.
   logic        scan_turn;
   position_t   scan_position;
   logic [4:0]  pick_tag;
@@ -343,7 +348,7 @@ module reorder_buffer #(
   logic [23:0] age_start;
   logic        elapsed_scan;
   logic        elapsed_valid;
-  logic [23:0] elapsed;
+  logic [24:0] elapsed;
   logic [4:0]  elapsed_tag;
   logic        timer_expired;
 
@@ -379,10 +384,10 @@ module reorder_buffer #(
       age_start <= timestamps[pick_tag];
       elapsed_scan <= age_scan;
       elapsed_valid <= age_valid;
-      elapsed <= now - age_start;
+      elapsed <= {now[24:1] - age_start, now[0]};
       elapsed_tag <= age_tag;
-      timer_expired <= elapsed_valid && !elapsed_scan && elapsed >= timeout_cycles;
-      release_valid <= elapsed_valid && elapsed_scan && elapsed >= quarantine_cycles;
+      timer_expired <= elapsed_valid && !elapsed_scan && elapsed > 25'(timeout_cycles);
+      release_valid <= elapsed_valid && elapsed_scan && elapsed > 25'(quarantine_cycles);
       release_tag <= elapsed_tag;
     end
   end
