@@ -374,7 +374,9 @@ Each port has a 256x32 microcode store with four programs at words 0, 64, 128
 and 192. The sequencer runs one instruction per cycle and each EMIT puts one
 vector word per cycle into the transmit FIFO, stalling while the FIFO is
 full. A read takes its tag before its first instruction runs, stalling while
-no tag is free.
+no tag is free. Its request word and its source 3 words wait until all of its
+beat words have come from the command buffer and are written as expected
+words.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -408,8 +410,9 @@ no tag is free.
    * - 27:24
      - source
      - 0 immediate [7:0], 1 tag, 2 address bytes (byte 0 first), 3 beat data
-       bytes (beat 0 byte 0 first, 0x00 when the command has no beat
-       words); word k of the instruction sends byte k mod 4, and source 3
+       bytes from bits 31:0 of the beat words, which a read sends as its
+       expected data (beat 0 byte 0 first, 0x00 once the command has no beat
+       word left); word k of the instruction sends byte k mod 4, and source 3
        takes a new beat word at each byte 0; 4 opcode, 5 beats minus one
    * - 23
      - strobe
@@ -440,10 +443,16 @@ A taken JUMP or a POLL that jumps costs at most two cycles without a word. The
 change from one command to the next costs none, because the next command's
 header and first instruction are fetched while the current one runs. A read's
 program must put the request mark on exactly one word, the last word of the
-request. A JUMP or POLL branch to the program's first word starts a new read
-of the same command: it takes a new tag and issues again (this is how a poll
-reads the status again after a mismatch), because the old tag has retired or
-is about to. Which free tag a read takes is not specified. A write's or a non-read's program puts it on none.
+request, and a write's or a non-read's program puts it on none.
+
+A JUMP or POLL branch to a read program's first word starts a new read of the
+same command, because the old tag has retired or is about to. The new read
+takes a new tag, writes the command's expected words again and issues again,
+and its source 3 words start again at beat 0. This is how a poll reads the
+status again after a mismatch. Which free tag a read takes is not specified. A
+branch to the first word before all of the read's expected words are written
+starts no new read. That cannot happen behind the read's request word, which
+waits for them.
 
 Each port also keeps the poll condition in a fixed pipeline. From the cycle
 that beat 0 of the poll's tag is at the receive FIFO's read port to the cycle

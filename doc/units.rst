@@ -153,6 +153,15 @@ read's request word, so no reply can arrive before them. Once a read is
 issued its expected words are always written, even when a lane reset drops
 the rest of the command. A read without the data bit writes none.
 
+The sequencer keeps a copy of the current read's beat words in eight 64-bit
+registers. It takes the beat words from fetch into the copy as they come, even
+before the read is issued, and passes each one to the checker straight from
+fetch while the checker keeps up, else from the copy. Source 3 in a read sends
+its bytes from the copy once every expected word is written. A branch back to
+the program's first word pulses issue_valid again with a new tag once the
+read's expected words are all written, and the sequencer then writes them
+again from the copy, from the new issue_expected_base on.
+
 The poll result is poll_result_valid with poll_result_match and
 poll_result_timeout, held until the sequencer pulses poll_result_ack. It
 concerns the most recent poll read that the sequencer issued, and the reorder

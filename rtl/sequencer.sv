@@ -6,8 +6,10 @@
 // header is taken while the current command runs. The next command can then
 // start in the cycle of the current one's last word, and a JUMP in a program's
 // second word costs nothing. A read takes a tag no later than its first
-// instruction, writes its expected words to the checker while its first words
-// go out, and holds only its request word until the last one is written.
+// instruction and writes its expected words to the checker while its first
+// words go out, keeping a copy for source 3 and for a branch back to its first
+// word, which reads again under a new tag. Until the last expected word is
+// written, the read holds its request word and its source 3 words.
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -358,27 +360,91 @@ module sequencer (
   assign byte_index = repeat_field[1:0] - remaining[1:0];
 
   // Command words
+  // A read's beat words go into its copy as fast as the stream gives them, and
+  // to the checker straight from the stream while the checker keeps up, else
+  // from the copy. copy_ahead counts the words in the copy that the checker
+  // has yet to take, and a rearm sets it to the beat count.
   logic [3:0]  words_left;
+  logic [3:0]  copy_ahead;
+  logic        words_clear;
+  logic        stream_left;
   logic        expected_left;
   logic        beat_word_here;
   logic        beat_pop;
   logic        drain;
+  logic        fill;
   logic        start_write;
-  logic        expected_take;
+  logic        start_take;
+  logic        pass_valid;
+  logic        pass_take;
+  logic        expected_last;
   logic [3:0]  words_after_start;
+  logic [2:0]  copy_index;
+  logic [63:0] copy_word;
+  logic [3:0]  beat_number;
+  logic [3:0]  beat_index;
+  logic        first_taken;
+  logic        rearm_copy;
 
-  assign expected_left = current_read & (words_left != 4'd0);
+  assign words_clear = (words_left == 4'd0) & (copy_ahead == 4'd0);
+  assign stream_left = current_read & (words_left != 4'd0);
+  assign expected_left = current_read & ~words_clear;
   assign beat_word_here = ~current_read & (words_left != 4'd0);
   assign start_write = issue_at_start & next_data;
-  assign expected_write_valid = fetch_valid &
-                                ((current_read & (issued | issue_now) & (words_left != 4'd0)) | start_write);
-  assign expected_take = expected_write_valid & expected_write_ready;
-  assign expected_write_data = fetch_data;
+  assign start_take = start_write & fetch_valid & expected_write_ready;
+  assign fill = stream_left & fetch_valid & (command_active | issued);
+  assign pass_valid = current_read & (issued | issue_now) &
+                      ((copy_ahead != 4'd0) | ((words_left != 4'd0) & fetch_valid));
+  assign pass_take = pass_valid & expected_write_ready;
+  assign expected_write_valid = pass_valid | (start_write & fetch_valid);
+  assign expected_last = (words_left == 4'd0) ? (copy_ahead == 4'd1) : ((words_left == 4'd1) & (copy_ahead == 4'd0));
+  assign expected_write_data = (copy_ahead != 4'd0) ? copy_word : fetch_data;
 
   // Words the program left unused are dropped at END, and so is the rest of a
   // command cut by a lane reset, except a read's expected words once it is issued.
   assign drain = (words_left != 4'd0) &
                  ((~command_active & ~(current_read & issued)) | (execute & is_end & ~current_read));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_ahead <= 4'd0;
+    end else if (rearm_copy) begin
+      copy_ahead <= {1'b0, current_beats} + 4'd1;
+    end else if (~command_active & ~issued) begin
+      copy_ahead <= 4'd0;
+    end else if (copy_ahead == 4'd0) begin
+      copy_ahead <= {3'd0, fill & ~pass_take};
+    end else begin
+      copy_ahead <= copy_ahead + {3'd0, fill} - {3'd0, pass_take};
+    end
+  end
+
+  // Copy of the read's beat words
+  // The first expected word of a read issued at its start goes to slot 0 in
+  // the start cycle, while words_left is still zero.
+  assign copy_index = current_beats + 3'd1 - words_left[2:0];
+
+  logic [63:0] copy [8];
+
+  for (genvar index = 0; index < 8; index++) begin : g_copy
+    logic        copy_clk;
+    logic [63:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((fill & (copy_index == 3'(index))) | ((index == 0) & start_take)),
+      .test_enable (test_mode),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      stored <= fetch_data;
+    end
+
+    assign copy[index] = stored;
+  end
+
+  assign copy_word = copy[beat_index[2:0]];
 
   // Vector words
   logic [23:0] beat_bytes;
@@ -388,16 +454,25 @@ module sequencer (
   logic        emit_step;
   logic [7:0]  word_data;
   logic [7:0]  beat_byte;
+  logic        beat_present;
+  logic [31:0] beat_source;
 
+  // A read with expected words still to write holds its request word and any
+  // source 3 word.
   assign beat_byte_zero = (source == SOURCE_BEAT_DATA) & (byte_index == 2'd0);
   assign emit_step = execute & is_emit & output_free &
                      ~(instruction[17] & last_word & expected_left) &
+                     ~(beat_byte_zero & expected_left) &
                      ~(beat_byte_zero & beat_word_here & ~fetch_valid);
   assign beat_pop = emit_step & beat_byte_zero & beat_word_here;
 
+  // Beat words of a write come from the stream, those of a read from the copy.
+  assign beat_present = current_read ? current_data & (beat_index <= {1'b0, current_beats}) : beat_word_here;
+  assign beat_source = current_read ? copy_word[31:0] : fetch_data[31:0];
+
   always_comb begin
     case (byte_index)
-      2'd0: beat_byte = beat_word_here ? fetch_data[7:0] : 8'd0;
+      2'd0: beat_byte = beat_present ? beat_source[7:0] : 8'd0;
       2'd1: beat_byte = beat_bytes[7:0];
       2'd2: beat_byte = beat_bytes[15:8];
       default: beat_byte = beat_bytes[23:16];
@@ -485,7 +560,32 @@ module sequencer (
     if (!rst_n) begin
       beat_bytes <= 24'd0;
     end else begin
-      beat_bytes <= beat_word_here ? fetch_data[31:8] : 24'd0;
+      beat_bytes <= beat_present ? beat_source[31:8] : 24'd0;
+    end
+  end
+
+  // Beat number in the copy
+  // It counts the checker's words of a pass back to 0, then the beat words
+  // that source 3 takes, which waits for the checker. In the first cycle of a
+  // command it is taken from first_taken, to keep start off the register and
+  // the copy select.
+  assign beat_index = first_step ? {3'd0, first_taken} : beat_number;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_number <= 4'd0;
+      first_taken <= 1'b0;
+    end else begin
+      first_taken <= start_take & (header_beats != 3'd0);
+      if (rearm_copy) begin
+        beat_number <= 4'd0;
+      end else if (pass_take) begin
+        beat_number <= expected_last ? 4'd0 : beat_index + 4'd1;
+      end else if (emit_step & beat_byte_zero & (beat_index <= {1'b0, current_beats})) begin
+        beat_number <= beat_index + 4'd1;
+      end else if (first_step) begin
+        beat_number <= beat_index;
+      end
     end
   end
 
@@ -506,9 +606,21 @@ module sequencer (
   assign poll_jump = poll_step & (poll_result_timeout | ~poll_result_match);
   assign redirect = (execute & is_jump) | poll_jump;
   assign redirect_address = (is_poll & poll_result_timeout) ? instruction[15:8] : instruction[7:0];
-  // A read without expected words that branches back to its first word reads
-  // again under a new tag, which is how a poll repeats its status read.
-  assign rearm = redirect & current_read & ~current_data & (redirect_address == {current_program, 6'd0});
+  // A read that branches back to its first word reads again under a new tag,
+  // which is how a poll repeats its status read. Only a read whose expected
+  // words are all written rearms, so that the new ones follow the old.
+  assign rearm = redirect & current_read & words_clear & (redirect_address == {current_program, 6'd0});
+
+  // A read with beat words writes them again from a cycle after the branch,
+  // which is still inside the branch's bubbles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rearm_copy <= 1'b0;
+    end else begin
+      rearm_copy <= rearm & current_data;
+    end
+  end
+
   assign other_step = execute & ~(is_end | is_emit | is_jump | is_poll | is_wait);
   assign squash = command_active & ~execute_valid & ~tx_lane_reset;
   assign advance = ((emit_step | wait_step) & last_word) | (poll_step & ~poll_jump) | other_step | squash;
@@ -528,12 +640,12 @@ module sequencer (
   assign hold_last = in_repeat ? repeat_last
                                : (hold_wait ? (hold[15:0] == 16'd0) : (~hold[16] & (hold[15:8] == 8'd0)));
   assign end_next = lookahead ? (store_data[31:28] == OP_END) : (first_step & second_end[current_program]);
-  assign fold_end = end_next & (words_left == 4'd0) & execute & hold_last &
+  assign fold_end = end_next & words_clear & execute & hold_last &
                     ((hold_emit & output_free) | hold_wait);
-  assign end_step = (execute & is_end & (words_left == 4'd0)) | fold_end;
+  assign end_step = (execute & is_end & words_clear) | fold_end;
   assign poll_result_ack = poll_step;
 
-  assign start = header_valid & init_done & ~tx_lane_reset & (words_left == 4'd0) &
+  assign start = header_valid & init_done & ~tx_lane_reset & words_clear &
                  (~command_active | end_step);
 
   always_comb begin
@@ -667,7 +779,7 @@ module sequencer (
   assign words_after_start = header_data ? {1'b0, header_beats} + 4'd1 : 4'd0;
   assign header_pop = fetch_valid & ~next_valid & (words_left == 4'd0);
 
-  assign fetch_ready = header_pop | beat_pop | drain | expected_take;
+  assign fetch_ready = header_pop | beat_pop | drain | fill | start_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -683,8 +795,8 @@ module sequencer (
     if (!rst_n) begin
       words_left <= 4'd0;
     end else if (start) begin
-      words_left <= words_after_start - {3'd0, expected_take};
-    end else if (beat_pop | (drain & fetch_valid) | expected_take) begin
+      words_left <= words_after_start - {3'd0, start_take};
+    end else if (beat_pop | fill | (drain & fetch_valid)) begin
       words_left <= words_left - 4'd1;
     end
   end
