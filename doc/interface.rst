@@ -376,7 +376,10 @@ vector word per cycle into the transmit FIFO, stalling while the FIFO is
 full. A read takes its tag before its first instruction runs, stalling while
 no tag is free. Its request word and its source 3 words wait until all of its
 beat words have come from the command buffer and are written as expected
-words.
+words. While those beat words are still coming, the read also holds the
+fourth word of a burst (counted from the word after one with burst continues
+clear, or from a reset), so the lane never starts a burst that the request
+word would then leave short.
 
 .. list-table:: Instructions
    :header-rows: 1

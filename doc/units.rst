@@ -162,6 +162,14 @@ the program's first word pulses issue_valid again with a new tag once the
 read's expected words are all written, and the sequencer then writes them
 again from the copy, from the new issue_expected_base on.
 
+While a read's beat words are still coming from fetch, the sequencer also
+holds the fourth word of a burst, counted from the word after the last one
+with continues clear or from a lane reset. The lane starts a burst on four
+words, so it never starts one whose request word then waits on a slow stream,
+as when both ports start together on one bank and each gets every second
+fetch. A burst that is already open keeps only the request word hold, and its
+earlier words keep the lane busy meanwhile.
+
 The poll result is poll_result_valid with poll_result_match and
 poll_result_timeout, held until the sequencer pulses poll_result_ack. It
 concerns the most recent poll read that the sequencer issued, and the reorder

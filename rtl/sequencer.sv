@@ -9,7 +9,8 @@
 // instruction and writes its expected words to the checker while its first
 // words go out, keeping a copy for source 3 and for a branch back to its first
 // word, which reads again under a new tag. Until the last expected word is
-// written, the read holds its request word and its source 3 words.
+// written, the read holds its request word and its source 3 words, and until
+// its last beat word is in from the stream, the fourth word of a new burst.
 module sequencer (
   input  logic        clk,
   input  logic        rst_n,
@@ -454,15 +455,19 @@ module sequencer (
   logic        emit_step;
   logic [7:0]  word_data;
   logic [7:0]  beat_byte;
+  logic        burst_fourth;
   logic        beat_present;
   logic [31:0] beat_source;
 
   // A read with expected words still to write holds its request word and any
-  // source 3 word.
+  // source 3 word. While its beat words are still coming from the stream it
+  // also holds the fourth word of a new burst. The lane starts a burst on four
+  // words, so it never starts one that a slow stream would leave short.
   assign beat_byte_zero = (source == SOURCE_BEAT_DATA) & (byte_index == 2'd0);
   assign emit_step = execute & is_emit & output_free &
                      ~(instruction[17] & last_word & expected_left) &
                      ~(beat_byte_zero & expected_left) &
+                     ~(burst_fourth & stream_left) &
                      ~(beat_byte_zero & beat_word_here & ~fetch_valid);
   assign beat_pop = emit_step & beat_byte_zero & beat_word_here;
 
@@ -585,6 +590,26 @@ module sequencer (
         beat_number <= beat_index + 4'd1;
       end else if (first_step) begin
         beat_number <= beat_index;
+      end
+    end
+  end
+
+  // Words of the open burst, up to four
+  // After a reset or a lane reset the next word starts a burst.
+  logic [2:0] burst_words;
+
+  assign burst_fourth = burst_words == 3'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_words <= 3'd0;
+    end else if (tx_lane_reset) begin
+      burst_words <= 3'd0;
+    end else if (emit_step) begin
+      if (!emit_word[9]) begin
+        burst_words <= 3'd0;
+      end else if (burst_words != 3'd4) begin
+        burst_words <= burst_words + 3'd1;
       end
     end
   end
