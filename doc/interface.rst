@@ -374,7 +374,12 @@ Each port has a 256x32 microcode store with four programs at words 0, 64, 128
 and 192. The sequencer runs one instruction per cycle and each EMIT puts one
 vector word per cycle into the transmit FIFO, stalling while the FIFO is
 full. A read takes its tag before its first instruction runs, stalling while
-no tag is free.
+no tag is free. Its request word and its source 3 words wait until all of its
+beat words have come from the command buffer and are written as expected
+words. While those beat words are still coming, the read also holds the
+fourth word of a burst (counted from the word after one with burst continues
+clear, or from a reset), so the lane never starts a burst that the request
+word would then leave short.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -408,8 +413,9 @@ no tag is free.
    * - 27:24
      - source
      - 0 immediate [7:0], 1 tag, 2 address bytes (byte 0 first), 3 beat data
-       bytes (beat 0 byte 0 first, 0x00 when the command has no beat
-       words); word k of the instruction sends byte k mod 4, and source 3
+       bytes from bits 31:0 of the beat words, which a read sends as its
+       expected data (beat 0 byte 0 first, 0x00 once the command has no beat
+       word left); word k of the instruction sends byte k mod 4, and source 3
        takes a new beat word at each byte 0; 4 opcode, 5 beats minus one
    * - 23
      - strobe
@@ -440,10 +446,16 @@ A taken JUMP or a POLL that jumps costs at most two cycles without a word. The
 change from one command to the next costs none, because the next command's
 header and first instruction are fetched while the current one runs. A read's
 program must put the request mark on exactly one word, the last word of the
-request. A JUMP or POLL branch to the program's first word starts a new read
-of the same command: it takes a new tag and issues again (this is how a poll
-reads the status again after a mismatch), because the old tag has retired or
-is about to. Which free tag a read takes is not specified. A write's or a non-read's program puts it on none.
+request, and a write's or a non-read's program puts it on none.
+
+A JUMP or POLL branch to a read program's first word starts a new read of the
+same command, because the old tag has retired or is about to. The new read
+takes a new tag, writes the command's expected words again and issues again,
+and its source 3 words start again at beat 0. This is how a poll reads the
+status again after a mismatch. Which free tag a read takes is not specified. A
+branch to the first word before all of the read's expected words are written
+starts no new read. That cannot happen behind the read's request word, which
+waits for them.
 
 Each port also keeps the poll condition in a fixed pipeline. From the cycle
 that beat 0 of the poll's tag is at the receive FIFO's read port to the cycle
@@ -457,11 +469,21 @@ Transmit lane
 
 A vector word is 8 data bits, the strobe and three marks (burst continues,
 frame start, request). The lane sends one word per vclk cycle. It starts a
-burst only when four words are in its FIFO or the burst's last word (burst
-continues clear) is in, so a burst never starts with too few words to keep
+burst when four words are in its FIFO or the burst's last word (burst
+continues clear) is in, so a burst does not start with too few words to keep
 going. Inside a burst, a vclk cycle with no word in the FIFO is an underrun:
 the strobe is low for that cycle and UNDERRUN_COUNT increments. Between bursts
 the lane drives the strobe low and holds the data pins.
+
+A burst that holds a word with the request mark waits for its fourth or last
+word only so long. Once a request word has been in the FIFO for 32 vclk
+cycles, the burst starts with the words that are there. A request of one to
+three words that leaves its burst open therefore goes out even when nothing
+follows it soon, as with the read of a POLL that waits for that read's reply,
+the last read of the last committed half, or a read followed by one that waits
+for a tag. The rest of the burst follows as its words come, and every vclk
+cycle in between is an underrun. A short burst with no request word still
+waits for its fourth or its last word.
 
 txN_data and txN_strobe change at the falling edge of txN_clk, so the DUT
 samples them at its rising edge. The forwarded clock is vclk inverted, and
@@ -492,7 +514,9 @@ and never filed under the tag's next read. QUARANTINE should therefore cover
 the device's longest spread of one reply's copies. It also bounds the read
 rate: 28 tags allow at most 28 reads in each period of reply latency plus
 QUARANTINE. Every retire, timeout included, releases the read's expected
-words, so a lost reply never shifts the comparison of later reads.
+words, so a lost reply never shifts the comparison of later reads. Both
+limits are met at every value that the registers take, 0xFFFFFF included, and
+neither ends early.
 
 .. list-table:: Beats that are not filed
    :header-rows: 1

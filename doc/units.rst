@@ -153,6 +153,23 @@ read's request word, so no reply can arrive before them. Once a read is
 issued its expected words are always written, even when a lane reset drops
 the rest of the command. A read without the data bit writes none.
 
+The sequencer keeps a copy of the current read's beat words in eight 64-bit
+registers. It takes the beat words from fetch into the copy as they come, even
+before the read is issued, and passes each one to the checker straight from
+fetch while the checker keeps up, else from the copy. Source 3 in a read sends
+its bytes from the copy once every expected word is written. A branch back to
+the program's first word pulses issue_valid again with a new tag once the
+read's expected words are all written, and the sequencer then writes them
+again from the copy, from the new issue_expected_base on.
+
+While a read's beat words are still coming from fetch, the sequencer also
+holds the fourth word of a burst, counted from the word after the last one
+with continues clear or from a lane reset. The lane starts a burst on four
+words, so it never starts one whose request word then waits on a slow stream,
+as when both ports start together on one bank and each gets every second
+fetch. A burst that is already open keeps only the request word hold, and its
+earlier words keep the lane busy meanwhile.
+
 The poll result is poll_result_valid with poll_result_match and
 poll_result_timeout, held until the sequencer pulses poll_result_ack. It
 concerns the most recent poll read that the sequencer issued, and the reorder
@@ -181,6 +198,14 @@ registers that change on the same edge. tx_word_ready is decided a cycle
 ahead from the read pointer seen then, so it can rise a cycle later than the
 FIFO has room.
 
+A held request is found by a 5-bit counter on the read side, which counts
+while one of the first three words in the FIFO carries the request mark. It
+clears while the burst is open and, from a register, in the cycle after a
+word leaves. When it has run for 32 cycles the lane opens the burst through
+its burst register, so nothing is added between the FIFO's read side and the
+launch registers. The first word is then launched 33 vclk cycles after the
+request word reached the read side.
+
 Receive lane (rx_lane)
 ----------------------
 
@@ -206,6 +231,16 @@ It counts sent_count against its own count of issued reads, and starts each
 tag's timer when sent_count passes it. While tx_lane_reset is high it starts
 the timer of every outstanding read that has not been sent, and treats the
 sent count as zero when the lane comes out of reset.
+
+Timers and quarantine share a free-running 25-bit cycle count. Each tag keeps
+its upper 24 bits as its timestamp, and the head timer and the quarantine
+scan compare the elapsed count with TIMEOUT or QUARANTINE by greater-than,
+which makes up for the dropped low bit. An elapsed count wraps only after
+2^25 cycles, so a limit of 24 bits is met whatever the phase at which the
+head (every second cycle) or the scan (every 56 cycles) samples it, and a
+release that is put off still finds it met a round later. A read alone in
+the queue times out 4 to 6 cycles after TIMEOUT has passed since the cycle in
+which sent_count stepped for it.
 
 For each beat it retires, it pulses check_valid with check_tag, check_beat,
 check_address (expected base plus beat, modulo 512), check_read_number,
