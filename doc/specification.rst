@@ -461,6 +461,17 @@ from a read that holds its request word until its eight expected words are
 written while the checker reads a retire stream, about 16 core cycles
 (133 ns).
 
+The four-word start assumes that the sequencer keeps writing. A read that
+opens a burst breaks that when its beat words come slowly, because its request
+word waits until they are all written as expected words. When both ports
+start on one strobe they share bank A, each gets every second fetch, and an
+8-beat read's beat words take 16 core cycles (133 ns), while the six words
+ahead of its request last the lane about 60 ns. While a read's beat words
+are still coming, the sequencer therefore holds the fourth word of a new
+burst. The lane cannot start before the beat words are in, and from then on
+the words come at one per core cycle. Inside a burst that is already open only
+the request word waits, and the words ahead of it keep the lane busy.
+
 Branches between commands cost nothing, because the next command's header and
 first instruction are prefetched. Without that, a stream of six-word requests
 with a jump after each would take 8 core cycles (66.7 ns) per request against
@@ -891,6 +902,16 @@ several cases.
      - vclk stopped for longer than TIMEOUT plus QUARANTINE, a transmit lane
        reset while reads wait behind the stopped vclk, UNDERRUN_COUNT and
        DROPPED_COUNT read while they count
+   * - test=read_programs
+     - a read with beat words whose program jumps back to its first word
+       (a new tag and expected words on every pass, stalls while no tag is
+       free, mismatches filed under the right read), EMIT source 3 in reads
+       of 1 to 8 beats and in a read without beat words
+   * - test=burst_start
+     - a poll whose two-word request leaves its burst open, answered on one
+       port and lost on the other (match and timeout branches), both ports
+       started by one strobe with an 8-beat read with beat words first, with
+       no underrun
 
 Every reset is tested in the middle of traffic and with an access in the
 first cycle after it ends. The core_clk and hclk domains can be reset only by
