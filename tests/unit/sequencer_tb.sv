@@ -3,7 +3,7 @@ module sequencer_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_COMMANDS = 256;
+  localparam int MAX_COMMANDS = 512;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -172,6 +172,7 @@ module sequencer_tb;
   logic [63:0] command_header [MAX_COMMANDS];
   logic [63:0] command_beat [MAX_COMMANDS][8];
   int          command_outcome [MAX_COMMANDS][8];
+  int          checker_stall [MAX_COMMANDS];
   int          command_count = 0;
 
   logic [11:0] expect_word [$];
@@ -188,8 +189,12 @@ module sequencer_tb;
   int          model_last_emit = 0;
   int          model_end_time = 0;
   int          model_words_zero = 0;
+  int          model_stream_zero = 0;
   bit          model_folded = 0;
   bit          model_gap_known = 0;
+  int          model_burst_words = 0;
+  int          model_fourth_holds = 0;
+  int          model_checker_stall [int];
 
   function automatic int header_beats(input logic [63:0] header);
     return int'(header[6:4]) + 1;
@@ -203,6 +208,12 @@ module sequencer_tb;
   // that instruction's last cycle, and a read that starts there with its header
   // already registered is issued in its start cycle. A JUMP in a program's
   // second word is read through at the start and costs nothing.
+  // A read's beat words leave the stream one a cycle from its issue, whatever
+  // the checker does, and the read holds the fourth word of a burst until the
+  // cycle after the last of them. The burst count starts again after a word
+  // with continues clear and after a port reset, and stops at four, so a burst
+  // that is already open sees no such hold. A checker stall of n cycles after a
+  // read's first expected word delays only its request word and the next start.
   task automatic add_command(input logic [63:0] header);
     int index;
     int program_number;
@@ -219,6 +230,7 @@ module sequencer_tb;
     int steps;
     int executed;
     int words_zero_time;
+    int stream_done_time;
     logic [31:0] instruction;
     logic [31:0] beat_value;
 
@@ -246,6 +258,7 @@ module sequencer_tb;
     issue_time = 0;
     beat_taken = 0;
     words_zero_time = start_time + 1;
+    stream_done_time = 0;
     if (!read && data) begin
       words_zero_time = 1 << 30;
     end
@@ -255,11 +268,16 @@ module sequencer_tb;
       model_issue_command.push_back(index);
       model_issue_words.push_back(data ? beats : 0);
       issue_time = start_time + 1;
-      if (model_folded && start_time == model_end_time && start_time > model_words_zero) begin
+      if (model_folded && start_time == model_end_time && start_time > model_stream_zero) begin
         issue_time = start_time;
       end
       if (data) begin
-        words_zero_time = issue_time + beats;
+        stream_done_time = issue_time + beats;
+        words_zero_time = stream_done_time;
+        if (checker_stall[index] > 0 && beats > 1) begin
+          model_checker_stall[issue_ordinal] = checker_stall[index];
+          words_zero_time += checker_stall[index];
+        end
         for (int k = 0; k < beats; k++) begin
           model_expected_data.push_back(command_beat[index][k]);
         end
@@ -299,9 +317,15 @@ module sequencer_tb;
           for (int i = 0; i < count; i++) begin
             bit last;
             bit request;
+            bit continues;
             logic [7:0] value;
             last = i == count - 1;
             request = instruction[19] & last;
+            continues = last ? instruction[21] : instruction[22];
+            if (model_burst_words == 3 && stream_done_time > model_time) begin
+              model_time = stream_done_time;
+              model_fourth_holds += check_gaps;
+            end
             if (request && read && words_zero_time > model_time) begin
               model_time = words_zero_time;
             end
@@ -327,8 +351,7 @@ module sequencer_tb;
               SOURCE_BEATS:     value = {5'd0, header[6:4]};
               default:          value = 8'd0;
             endcase
-            expect_word.push_back({request, instruction[20] & (i == 0),
-                                   last ? instruction[21] : instruction[22], instruction[23], value});
+            expect_word.push_back({request, instruction[20] & (i == 0), continues, instruction[23], value});
             expect_issue.push_back(issue_ordinal);
             expect_tag.push_back(int'(instruction[27:24]) == SOURCE_TAG);
             expect_gap.push_back(model_gap_known ? model_time - model_last_emit : -1);
@@ -336,6 +359,11 @@ module sequencer_tb;
             model_gap_known = 1;
             model_last_emit = model_time;
             model_time++;
+            if (!continues) begin
+              model_burst_words = 0;
+            end else if (model_burst_words < 4) begin
+              model_burst_words++;
+            end
           end
           pc++;
         end
@@ -401,6 +429,7 @@ module sequencer_tb;
       fail($sformatf("model of command %0d does not end", index));
     end
     model_words_zero = words_zero_time;
+    model_stream_zero = (read && data) ? stream_done_time : words_zero_time;
   endtask
 
   // Command stream
@@ -521,6 +550,7 @@ module sequencer_tb;
   bit poll_pending = 0;
   int poll_issue = 0;
   int poll_outcome_index [int];
+  int checker_stall_left = 0;
 
   initial begin
     for (int t = 0; t < 32; t++) begin
@@ -531,10 +561,13 @@ module sequencer_tb;
   always @(negedge clk) begin
     tag_available <= (free_tags.size() > 0) && ($urandom_range(99) < tag_percent);
     free_tag <= (free_tags.size() > 0) ? 5'(free_tags[0]) : 5'd0;
-    expected_write_ready <= $urandom_range(99) < expected_percent;
+    expected_write_ready <= ($urandom_range(99) < expected_percent) && checker_stall_left == 0;
   end
 
   always @(posedge clk) begin
+    if (checker_stall_left > 0) begin
+      checker_stall_left--;
+    end
     if (returning_cycle.size() > 0 && returning_cycle[0] <= cycle) begin
       free_tags.push_back(returning_tag.pop_front());
       void'(returning_cycle.pop_front());
@@ -588,6 +621,9 @@ module sequencer_tb;
         fail("expected-store write with no read issued");
       end else begin
         written_for_issue[write_issue]++;
+        if (written_for_issue[write_issue] == 1 && model_checker_stall.exists(write_issue)) begin
+          checker_stall_left = model_checker_stall[write_issue];
+        end
       end
       expected_writes++;
       expected_write_address <= expected_write_address + 9'd1;
@@ -667,6 +703,8 @@ module sequencer_tb;
     written_for_issue.delete();
     words_for_issue.delete();
     model_issue_total = 0;
+    model_checker_stall.delete();
+    checker_stall_left = 0;
     request_done.delete();
     issues = 0;
     write_issue = 0;
@@ -702,8 +740,10 @@ module sequencer_tb;
     model_time = 0;
     model_end_time = 0;
     model_words_zero = 0;
+    model_stream_zero = 0;
     model_folded = 0;
     model_gap_known = 0;
+    model_burst_words = 0;
   endtask
 
   task automatic set_rates(input int fetch, input int ready, input int tag, input int expected);
@@ -773,6 +813,17 @@ module sequencer_tb;
     add_command(make_header(3, 0, 0, 1, 0, 8'h44, 32'h8483_8281));
     add_command(make_header(3, 0, 0, 1, 0, 8'h45, 32'h9493_9291));
     add_mix(40);
+    // The checker stalls after each read's first expected word, so its stream
+    // ends before its expected words do.
+    checker_stall[command_count] = 6;
+    add_command(make_header(1, 1, 0, 8, 1, 8'h34, 32'hA4A3_A2A1));
+    checker_stall[command_count] = 3;
+    add_command(make_header(1, 1, 0, 4, 1, 8'h35, 32'hB4B3_B2B1));
+    add_command(make_header(3, 0, 0, 2, 0, 8'h46, 32'hC4C3_C2C1));
+    checker_stall[command_count] = 10;
+    add_command(make_header(1, 1, 0, 2, 1, 8'h36, 32'hD4D3_D2D1));
+    checker_stall[command_count] = 4;
+    add_command(make_header(3, 1, 0, 8, 1, 8'h47, 32'hE4E3_E2E1));
     wait_drained(3000);
     check_gaps = 0;
     $display("ideal run done: %0d words, %0d issues, %0d expected words", got_words, issues, expected_writes);
@@ -923,7 +974,11 @@ module sequencer_tb;
     if (got_words < 1000) begin
       fail($sformatf("only %0d words checked", got_words));
     end
-    $display("%0d words, %0d issues, %0d expected words checked", got_words, issues, expected_writes);
+    if (model_fourth_holds == 0) begin
+      fail("no word waited as the fourth of a burst");
+    end
+    $display("%0d words, %0d issues, %0d expected words checked, %0d fourth words held", got_words, issues,
+             expected_writes, model_fourth_holds);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
