@@ -971,6 +971,33 @@ module sequencer_tb;
     check_gaps = 0;
     $display("short program run done: %0d words, %0d issues", got_words, issues);
 
+    // Bursts left open across commands, so the fourth word of a burst can be a
+    // read's second word, and a read deep in an open burst goes unheld
+    ucode[128] = emit(SOURCE_IMMEDIATE, 1, 1, 1, 1, 0, 1, 0, 8'hB4);
+    ucode[129] = emit(SOURCE_IMMEDIATE, 1, 1, 1, 0, 0, 0, 2, 8'hB7);
+    ucode[130] = op_end();
+    ucode[192] = emit(SOURCE_IMMEDIATE, 1, 1, 1, 1, 0, 0, 1, 8'hC3);
+    ucode[193] = op_end();
+    port_reset_and_load(1);
+    check_gaps = 1;
+    for (int n = 0; n < 80; n++) begin
+      int beats;
+      beats = $urandom_range(1, 8);
+      case ($urandom_range(5))
+        0: add_command(make_header(2, 0, 0, beats, $urandom_range(1), $urandom_range(255), $urandom()));
+        1: add_command(make_header(3, 0, 0, beats, $urandom_range(1), $urandom_range(255), $urandom()));
+        2: add_command(make_header(1, 1, 0, beats, 0, $urandom_range(255), $urandom()));
+        3: add_command(make_header(0, 0, 0, beats, 1, $urandom_range(255), $urandom()));
+        default: begin
+          checker_stall[command_count] = $urandom_range(3) == 0 ? $urandom_range(1, 8) : 0;
+          add_command(make_header(1, 1, 0, beats, 1, $urandom_range(255), $urandom()));
+        end
+      endcase
+    end
+    wait_drained(5000);
+    check_gaps = 0;
+    $display("open burst run done: %0d words, %0d issues", got_words, issues);
+
     if (got_words < 1000) begin
       fail($sformatf("only %0d words checked", got_words));
     end
