@@ -546,6 +546,86 @@
       check_scripted_log(records);
     endtask
 
+    // Both ports run two 8-beat reads of eleven words each in one burst from one strobe, then
+    // a closing word. The second read's first word is the burst's twelfth, and only the fourth
+    // word of a burst waits for a read's beat words, so it must follow the first read at once.
+    localparam int OPEN_BURST_READ_WORDS = 11;
+
+    task automatic read_deep_in_open_burst();
+      bit [31:0]        code [int];
+      bit [31:0]        data [8];
+      bit [31:0]        address;
+      bit [7:0]         opcode;
+      bit [63:0]        words [$];
+      expected_record_t records [2][$];
+      int               total;
+      realtime          deadline;
+
+      step("both ports started by one strobe, a second 8-beat read from the twelfth word of the burst");
+      code[64] = 32'h14F0_0000;
+      code[65] = 32'h11E0_0000;
+      code[66] = 32'h12E0_0300;
+      code[67] = 32'h10E0_0300;
+      code[68] = 32'h15E8_0000;
+      code[69] = 32'h0000_0000;
+      code[192] = 32'h14D0_0000;
+      code[193] = 32'h0000_0000;
+      program_bring_up(code, 20000, 30);
+
+      total = 2 * OPEN_BURST_READ_WORDS + 1;
+      for (int port = 0; port < 2; port++) begin
+        for (int read = 0; read < 2; read++) begin
+          opcode = 8'h52 + 8'(read);
+          address = 32'h00C0_0000 | (32'(port) << 12) | (32'(read) << 4);
+          words.delete();
+          words.push_back(command_header(1, 1'b1, 1'b0, 8, 1'b1, opcode, address));
+          for (int beat = 0; beat < 8; beat++) begin
+            words.push_back({32'h0, random_word()});
+            data[beat] = random_word();
+          end
+          send_command(port, words);
+          expect_words(port, int'(opcode));
+          expect_words(port, ANY_TAG);
+          expect_bytes(port, address);
+          expect_words(port, 8'h00, 4);
+          expect_words(port, 8'h07);
+          answer_last(port, make_reply(8, data, 1000.0));
+        end
+
+        words.delete();
+        words.push_back(64'h0000_0000_0000_5A03);
+        send_command(port, words);
+        expect_words(port, 8'h5A);
+      end
+      send_commit(0);
+      send_commit(1);
+      clear_samples();
+      measuring = 1'b1;
+      pulse_start();
+
+      deadline = $realtime + 5000.0;
+      `UNTIL((script_position[0] >= total && script_position[1] >= total) || $realtime > deadline);
+      wait_ns(100.0);
+      measuring = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        $display("lane %0d: %0d words, strobe low for %0d vclk cycles between the first and the last", port,
+                 script_position[port], idle_inside(port));
+        check(idle_inside(port) == 0, $sformatf("lane %0d: the strobe was low for %0d vclk cycles inside the burst", port,
+                                                idle_inside(port)));
+        finish_script(port, total);
+        check_counter(port, PORT_UNDERRUN_COUNT, 0);
+      end
+      clear_samples();
+
+      deadline = $realtime + 5000.0;
+      `UNTIL((replies_waiting(0) == 0 && replies_waiting(1) == 0) || $realtime > deadline);
+      wait_ns(500.0);
+      for (int port = 0; port < 2; port++) begin
+        check_port_idle(port, 2);
+      end
+      check_scripted_log(records);
+    endtask
+
     // Runs
     task automatic test_read_programs();
       watchdog_limit = 200000.0;
@@ -557,4 +637,5 @@
       watchdog_limit = 200000.0;
       short_poll_request();
       one_strobe_for_both_ports();
+      read_deep_in_open_burst();
     endtask
