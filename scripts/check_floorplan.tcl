@@ -13,6 +13,43 @@ proc fail {message} {
 proc pass {message} {
   puts "ok    $message"
 }
+
+# Known misses, one a line: a target's name and the reason it is missed. A
+# listed miss is reported and not counted, and a listed target that passes is
+# a finding, so the list cannot outlive its miss.
+set listed [dict create]
+set misses_file [file join $project scripts check_floorplan.misses]
+if {[file exists $misses_file]} {
+  set handle [open $misses_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(\S.*)$} $line -> target reason]} {
+      error "unreadable line in $misses_file: $line"
+    }
+    dict set listed $target $reason
+  }
+  close $handle
+}
+proc miss {target message} {
+  global listed
+  if {[dict exists $listed $target]} {
+    puts "MISS  $message (listed: [dict get $listed $target])"
+    dict set listed $target seen
+  } else {
+    fail $message
+  }
+}
+proc listed_pass {target message} {
+  global listed
+  if {[dict exists $listed $target]} {
+    fail "$message, but $target is listed as missed in scripts/check_floorplan.misses: remove the row"
+    dict unset listed $target
+  } else {
+    pass $message
+  }
+}
 proc um {value} {
   return [ord::dbu_to_microns $value]
 }
@@ -91,9 +128,9 @@ set measured [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set summary [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2, %.1f %% as placed)" \
   [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $measured}]]
 if {abs($utilization - $outline::utilization) > 0.03} {
-  fail "$summary, target [expr {100 * $outline::utilization}] % +-3"
+  miss utilization "$summary, target [expr {100 * $outline::utilization}] % +-3"
 } else {
-  pass $summary
+  listed_pass utilization $summary
 }
 
 # Macros: orientation, keep-outs and channels
@@ -498,6 +535,12 @@ if {[$block getMaxRoutingLayer] > 5} {
 foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
   if {[info exists ::env($variable)] && [[$tech findLayer $::env($variable)] getRoutingLevel] > 5} {
     fail "the flow sets $variable to $::env($variable)"
+  }
+}
+
+dict for {target state} $listed {
+  if {$state ne "seen"} {
+    fail "$target is listed in scripts/check_floorplan.misses but is no target of this check"
   }
 }
 
