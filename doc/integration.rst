@@ -7,29 +7,26 @@ um2) with a 2,056.80 x 2,056.32 um core inside a ring of 84 pads. The pin
 functions, packets and registers are defined in *Baddeck-PG interface*, and
 the budgets behind the figures here in *Baddeck-PG specification*.
 
-Run 24 (runs/run24.rst) is the signed-off build for hand-off: ``make
-signoff`` at a183c81 on a clean clone with an empty build folder, from the
-frozen RTL. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc
-clean with the kit's main rules and the density rules), every project check
-passes, and ``make views`` on it passes every view check. Its pin timing and
-clock figures are in :doc:`timing_tables`, and the targets table of the
-README gives the rest.
+The layout for hand-off is run 25 (runs/run25.rst), the first layout of the
+RTL with its five mends (a read that loops to its first word, EMIT source 3
+in reads, the burst start of a read with beat words, a short request in an
+open burst, and the 24-bit limits; see *Baddeck-PG interface*). It is not
+signed off. Its recorded sign-off run misses output setup on five transmit
+pins by up to 0.005 ns and rx_clk1's port skew (0.629 ns against 0.5), and
+core_clk misses its insertion ceiling and skew once they are judged with OCV
+(3.711 ns and 0.912 ns at slow). signoff/pending lists them, and the README's
+targets table gives the rest. Run 24 (runs/run24.rst) was the last signed-off
+layout, of the RTL before the mends, and release 1.0 is run 15.
 
-The figures below are mostly those of run 16, and every figure names the run
-it was measured on. Release 1.0 stays run 15, which was built from the
-frozen RTL by ``make signoff`` in a clean checkout. Run 16 was not built that
-way. It takes run 15's routed database, from the same RTL, through a changed
-ECO stage in main's cached build folder, and its third ECO round was run on
-the stage's own command line rather than by ``make`` (runs/run16.rst has the
-details). The ECO now runs three rounds on extracted parasitics and rebuilds
-both transmit lanes around one lane buffer with two buf_16 group buffers. The
-forwarded-clock gate sits behind the first group's buffer and is followed by a
-dlygate4sd2 delay cell and a stronger pad inverter (inv_4 on tx0, inv_8 on
-tx1).
-
-Run 16 meets setup and hold at every corner, and the transmit windows pass.
-It still misses the core_clk skew target, and the Liberty views do not time
-the transmit lanes as sign-off does. Both are listed at the end.
+Every figure below names the run it was measured on. Figures from runs 16
+to 24 are of the RTL before the mends and have not been measured again on run
+25, and ``make views`` has not been run on run 25. Run 16 took run 15's
+routed database through a changed ECO stage in main's cached build folder
+(runs/run16.rst has the details). The ECO runs rounds on extracted parasitics
+and rebuilds both transmit lanes around one lane buffer with two buf_16 group
+buffers. The forwarded-clock gate sits behind the first group's buffer and is
+followed by a dlygate4sd2 delay cell and a stronger pad inverter (inv_4 on
+tx0, inv_8 on tx1).
 
 Hand-off views
 --------------
@@ -238,24 +235,30 @@ core_clk insertion and the start strobe
 
 The card's timing generators present a core_clk insertion of 3.0 ns, and ours
 is specified as 2.5 to 3.5 ns at every flop and SRAM clock pin at the slow
-corner, so that the chips and the timing generators clock their registers at
-about the same time. In run 16 the insertion from the core_clk pin is 2.733 to
-3.383 ns (mean 3.042 ns) at the slow corner and 1.109 to 1.442 ns (mean 1.248
-ns) at the fast corner. Both ends are inside the window at the slow corner,
-but the skew there is 0.650 ns against 0.6 ns (see Targets not met).
+corner with OCV, so that the chips and the timing generators clock their
+registers at about the same time. We judge it with the 5% derates of the
+functional constraints, the latest late arrival against 3.5 ns and the
+earliest early arrival against 2.5 ns. In run 25 that is 2.755 to 3.711 ns at
+the slow corner, with a skew of 0.912 ns against 0.6 (late arrival at one pin
+less the early arrival at another, less the common-path credit), and 1.137 to
+1.596 ns with a skew of 0.441 ns at the fast corner. The ceiling and the skew
+are missed (see Targets not met).
 
 start is shared by the four pattern generators of a card and launched by the
 card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
 edge until 2.0 ns after the next edge, and it is taken on that next edge.
 Inside the chip the strobe passes three delay cells on its way to its capture
 register (u_core/u_clock_reset/start_pulse), because without them hold would
-fail at the top of the insertion window. In run 9 the register met setup by
-1.634 ns and hold by 1.389 ns at the slow corner, and by 2.001 and 1.735 ns at
-the fast corner (report_checks from start, with
-scripts/measure/load_timing.tcl and the sign-off parasitics of each corner).
-These margins have not been measured on a later run. With them every chip
-takes the strobe on the edge after launch, the same edge as the timing
-generators, as long as the card delivers core_clk to all pads in phase.
+fail at the top of the insertion window. In run 25 the register meets setup
+by 2.198 ns and hold by 0.799 ns at the slow corner, and by 2.246 and 1.476
+ns at the fast corner (scripts/measure/port_timing.tcl with the sign-off
+parasitics of each corner). With these margins every chip takes the strobe on
+the edge after launch, the same edge as the timing generators, as long as the
+card delivers core_clk to all pads in phase.
+
+The host link has wide margins in run 25. Its inputs meet setup by 5.287 ns
+and hold by 1.125 ns at the slow corner (1.607 ns of hold at fast), and its
+outputs meet setup by 3.809 ns and hold by 5.302 ns at the slow corner.
 
 A strobe starts each idle port that has a committed half, and is ignored by a
 port that is running or has nothing committed. Each cycle in which start is
@@ -294,8 +297,9 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of the latest measured run (run 24) for every pin at both corners, and the clock
-insertion and skews, are in :doc:`timing_tables`.
+The lane figures of run 25 for every pin at both corners, the clock
+insertion and skews, and the start strobe and host link slacks are in
+:doc:`timing_tables`.
 
 Resets and bring-up
 -------------------
@@ -446,97 +450,47 @@ the clock of each chain.
 Targets not met
 ---------------
 
-Run 16's recorded sign-off run judged every check but drc and ended SIGNOFF
-FAIL, with 27 checks passed and slack failed. Slack failed only because the
-two pending rows kept for run 15's internal setup miss and its transmit
-outputs had nothing left under them. Both rows were removed, and the release
-run, which judges every check with drc included, passed slack with 36 of 36
-items. The release run ended SIGNOFF PASS at the level baddeck_pg, with 30 checks passed, drc with the kit's main rules and the density deck among them.
+Run 25's recorded sign-off run judged every check but drc. It fails slack
+and clocks, and drc was run on its own beside it (runs/run25.rst). The
+project's own checks add the core_clk misses judged with OCV. All are listed
+in signoff/pending.
 
-Run 15's release run, the one behind release 1.0, ended SIGNOFF FAIL on
-slack alone. drc passed there with the kit's main rules, 590 rules and the
-density deck (59 min). drc with the kit's extra rules as well ran on its own
-on run 13's GDS (1 h 43 min) and passed. The only markers in both were the
-1,023 Pad.fR markers where the bond pads meet their I/O cells, which the
-sign-off command notes and does not count.
-
-The project's own checks on run 16 fail on the core_clk skew alone. They pass
-on the transmit and receive windows, scan shift, four-state reset, strict
-antenna, pad order, core shape and signal layers. On run 22 they fail on
-core_clk alone, on its insertion maximum and its skew at slow. On run 24
-every one of them passes: core_clk reads 2.917 to 3.499 ns with a skew of
-0.582 ns at slow, 0.001 ns inside the insertion limit.
-
-.. list-table:: Open targets, run 22 (core_clk met in run 24)
+.. list-table:: Open targets, run 25, slow corner
    :header-rows: 1
 
    * - target
      - limit
      - measured
-   * - core_clk skew at the slow corner
+   * - output setup of the transmit pins
+     - 0 ns slack
+     - -0.005 ns at tx0_data[4], five of 28 outputs miss by 0.015 ns in all;
+       the lane tables give the same five tx0 pins (tx0_data[4] to [7] and
+       tx0_strobe) -0.001 to -0.005 ns of setup slack in the 0.7 ns window
+   * - rx_clk1 port skew (sign-off clocks check)
+     - 0.5 ns
+     - 0.629 ns: the nine capture registers beside the pads arrive at about
+       0.78 ns, while rx_clk1's other 408 registers reach 1.70 ns (mean
+       1.405 ns); rx_clk0 passes
+   * - core_clk insertion with OCV
+     - 2.5 to 3.5 ns
+     - 2.755 to 3.711 ns (latest u_core/u_reorder_buffer1/write_tag[0])
+   * - core_clk skew with OCV
      - 0.6 ns
-     - 0.716 ns, insertion 2.906 to 3.622 ns (mean 3.129 ns) in run 22;
-       0.814 ns, 2.944 to 3.758 ns in run 20; 0.744 ns, 2.934 to 3.678 ns in
-       run 18; the latest pins are u_core/u_checker1's gated registers on
-       the far side of its SRAM from their clock gate
-   * - transmit lanes in the Liberty views
-     - the timing that sign-off gives
-     - on run 24's views, setup -0.084 ns and hold -0.062 ns at worst at
-       the slow corner; on run 22's views, setup -0.090 ns and hold -0.073 ns at worst at
-       the slow corner, about 0.1 ns below the lane tables, the shared vclk
-       path's credit (see Hand-off views); run 16's views, written before
-       the change, read setup -4.965 to -5.239 ns
+     - 0.912 ns; the two ends part at the core_clk pad's output, so the
+       common-path credit is 0.028 ns; 0.441 ns at the fast corner
 
-The transmit windows and setup were open in run 15 and are met in run 16.
-
-.. list-table:: Targets closed in run 16, slow corner unless named
-   :header-rows: 1
-
-   * - target
-     - run 15
-     - run 16
-   * - setup, internal paths
-     - -0.050 ns on one of 23,610 endpoints, the enable of the clock gate
-       u_core/u_reorder_buffer0/u_timestamps/g_entry[25].u_clock_gate
-     - met, worst +0.021 ns (u_core/u_fail_log/u_log/read_data[37])
-   * - transmit window, 0.7 ns either side of txN_clk falling
-     - 10 of 18 pins miss setup, worst -0.034 ns (tx1_strobe), setup plus
-       hold -0.001 to +0.070 ns a pin
-     - all 18 pins pass, worst setup +0.011 ns (tx0_data[4]) and hold +0.031
-       ns (tx1_data[5]), setup plus hold +0.057 to +0.093 ns a pin
-   * - output setup in sign-off
-     - -0.034 ns on 10 of 28 outputs, typical and fast met
-     - output setup and hold met at every corner
-
-Hold is met at every corner in run 16, worst +0.031 ns at slow and +0.082 ns
-at fast. At the fast corner the transmit offsets are -0.291 to +0.589 ns.
-
-Run 15's internal miss sat behind a nand3b_1 (u_core/u_reorder_buffer0/
-_11140_) that drove 130 fF, so its slew was 1.76 ns. The ECO had judged the
-path at +0.040 ns on placement estimates and did not size it. Run 16's later
-ECO rounds repair on the extracted wires of the round before, and that path
-no longer limits setup.
+The core_clk figures of earlier runs were judged without OCV. Run 24 read
+2.917 to 3.499 ns and 0.582 ns that way, and its latest pin would be about
+3.67 ns under the late derate of 1.05 (not measured again). The ECO balances the tree on placement estimates of the nets it
+changes, and nets that cross an SRAM, whose Metal2 and Metal4 are
+obstructed, extract well above their estimate (runs/run22.rst). In run 25
+the tree step's window was 3.454 to 4.151 ns on estimates, and four ECO
+rounds brought it to 2.906 to 3.526 ns without OCV.
 
 On the transmit lanes the pads' 5% OCV (0.795 ns) and their rise and fall
 difference (0.247 ns) leave 0.255 ns of the 1.4 ns window for the chip. The
 fanout limit of 8 keeps a lane's nine launch registers and its clock gate off
-a single buffer. In run 15 each lane was clocked from two leaves hanging side
-by side, which launched 0.03 to 0.05 ns apart, and no single delay of the
-forwarded clock centred both groups. In run 16 the lane buffer drives two
-group buffers, one at the centre of each group of registers, so every pin's
-clock parts from the forwarded clock's at the lane buffer or below. The
-dlygate4sd2 and the pad inverter then place the whole lane in its window.
-The inverter was made stronger because at size 1 it gave the clock's pad a
-slow input edge, which cost every pin part of its window.
-
-The ECO balances the core_clk tree on placement estimates of the nets it
-changes. The inputs of its far-leaf and split buffers cross a 512 x 64 SRAM
-(784 um wide), whose Metal2 and Metal4 obstructions force a detour around
-the macro. In run 14 those nets extracted at 2.86 times their estimate at the
-median, so the registers behind them arrived later than the balancing
-judged. Run 16's second round balanced on the first round's extracted wires,
-which brought the skew from run 15's 0.762 ns to 0.650 ns, but it still
-judged its own delay cells and moved subtrees on estimates. The remedy
-belongs before the ECO, in the tree step, which could keep a leaf's driver
-on its registers' side of an SRAM or balance on global-route parasitics. The
-skew at the fast corner is 0.333 ns in run 16 and passes.
+a single buffer, so the lane buffer drives two group buffers, one at the
+centre of each group of registers, and every pin's clock parts from the
+forwarded clock's at the lane buffer or below. The dlygate4sd2 and the pad
+inverter then place the whole lane in its window.

@@ -510,9 +510,13 @@ register. Six sg13g2_dlygate4sd3_1 cells were planned from this estimate. With
 the built tree (2.7 to 3.2 ns of insertion) the timing report gave setup
 -0.80 ns at slow corner with six cells and hold slack of 3.5 ns, so the line
 was cut to three cells (rtl/clock_reset.sv). Each cell takes about 1.1 ns at
-slow corner and 0.3 to 0.6 ns at fast, which leaves at least 1.5 ns of setup
-and of hold slack at either corner. The strobe is still taken on the same
-edge as in the timing generators, since no register is added.
+slow corner and 0.3 to 0.6 ns at fast. In run 25 the capture register meets
+setup by 2.198 ns and hold by 0.799 ns at the slow corner, and by 2.246 and
+1.476 ns at the fast corner (scripts/measure/port_timing.tcl on the sign-off
+parasitics). Hold at the slow corner is the smaller margin, because the late
+core_clk insertion of 3.711 ns with OCV eats into the 2.0 ns that the card
+holds the strobe. The strobe is still taken on the same edge as in the timing
+generators, since no register is added.
 
 Timing windows at the pins
 --------------------------
@@ -595,8 +599,10 @@ Host link
 
 Host inputs are valid 9 ns after hclk and held 2 ns, and outputs must be valid
 within 12 ns into 10 pF. Input hold needs hclk insertion under about 2.2 ns at
-slow corner, and a delay goes on the inputs if the tree comes out longer. The
-outputs use about 6 ns of their 12 ns at slow corner.
+slow corner, and a delay goes on the inputs if the tree comes out longer. In
+run 25 the inputs meet setup by 5.287 ns and hold by 1.125 ns at the slow
+corner (1.607 ns of hold at fast), and the outputs meet setup by 3.809 ns at
+the slow corner, so they use about 8.2 ns of their 12 ns.
 
 Floorplan
 ---------
@@ -910,8 +916,9 @@ several cases.
    * - test=burst_start
      - a poll whose two-word request leaves its burst open, answered on one
        port and lost on the other (match and timeout branches), both ports
-       started by one strobe with an 8-beat read with beat words first, with
-       no underrun
+       started by one strobe with an 8-beat read with beat words first, and
+       two 8-beat reads in one open burst, the second from the burst's
+       twelfth word, each with no underrun
 
 Every reset is tested in the middle of traffic and with an access in the
 first cycle after it ends. The core_clk and hclk domains can be reset only by
@@ -973,8 +980,8 @@ log.
 
 The last of these checks what the interface document says of a release
 inside a frame: the lane reads the tail as frames of its own. That is a known
-weakness of the receive lane, kept as it is because the RTL is frozen, and
-the check fails if the lane changes.
+weakness of the receive lane, kept as it is, and the check fails if the
+lane changes.
 
 The outcomes that cannot be seen at the pins are checked by the unit
 testbenches: a commit and a start strobe in one cycle, and a commit in the
@@ -1037,8 +1044,10 @@ cumulative. ``tests/cases/antenna/make_bad_gds.py`` draws its test layouts.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ea99705, after the start delay line was cut to
-three stages from the timing report of the first clock tree. Line and branch
-coverage are 99.7% and 98.7%, and coverage runs in CI from here on. A later
-change to rtl/ needs a reason from a timing or layout report, a review or a
-failing test, and is recorded with that reason in runs/ or the review table.
+The RTL was frozen at commit ea99705, after the start delay line was cut to
+three stages from the timing report of the first clock tree, and coverage runs
+in CI from there on. A later change to rtl/ needs a reason from a timing or
+layout report, a review or a failing test, and is recorded with that reason in
+runs/ or the review table. Five defects, each with a test that fails before
+its mend, opened it once since (commits 351a2b8, daca7a1, 6fefc4f and
+21af478). Line and branch coverage are now 99.75% and 98.81% (run 25).

@@ -264,6 +264,19 @@ on, clocks are propagated through the built tree.
      - clean (release run, SIGNOFF PASS)
      - 57.0% with the repair buffers
      - run24.rst
+   * - 25
+     - ea99705 with five mends (351a2b8, daca7a1, 6fefc4f, 21af478), flow
+       of 63c0098 (as run 24)
+     - make gds on a clean clone with an empty build folder, then the
+       recorded sign-off run, a drc run and make measure at d7fc304; no
+       release run
+     - -0.005 (tx0_data[4] output setup)
+     - -0.015
+     - +0.027
+     - 0
+     - not finished when recorded
+     - 60.3% with the repair buffers
+     - run25.rst
 
 Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
 machine before it reached sign-off and has no record.
@@ -276,6 +289,6 @@ trees and repair add is counted.
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
 run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png,
-run15_layout.png, run16_layout.png, run20_layout.png, run21_layout.png, run22_layout.png, run23_layout.png and run24_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20, 21, 22, 23 and 24 (run 13 differs from run 12 by
+run15_layout.png, run16_layout.png, run20_layout.png, run21_layout.png, run22_layout.png, run23_layout.png, run24_layout.png and run25_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20, 21, 22, 23, 24 and 25 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.

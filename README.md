@@ -6,10 +6,10 @@ byte-wide host link, expands them in two microcoded sequencers into vector
 words for two DUT ports, tags every read, files the DUT's out-of-order replies
 by tag, retires the reads in issue order and compares them with expected data
 under a mask. Fails go to a log that the host reads back. The chip runs a
-120 MHz core clock and four more clocks, has about 40,000 cells and nine
+120 MHz core clock and four more clocks, has about 44,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Run 24: pad ring, nine SRAMs and the routed, filled core](runs/run24_layout.png)
+![Run 25: pad ring, nine SRAMs and the routed, filled core](runs/run25_layout.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -19,43 +19,42 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 24 (runs/run24.rst), `make signoff MEASURE_RUN="run 24"`
-at a183c81 (RTL ea99705, frozen) on a clean clone with an empty build
-folder, where its record gives them; the two rows that name run 8
-(runs/run8.rst, flow of bacb1b9 to 80c8e34, the same frozen RTL) were not
-measured again since. Release 1.0 is run 15 (runs/run15.rst); the repository holds no tag for it (a v1.0 tag named in earlier records is not in it).
-Figures were measured on the routed and filled layout with parasitics
-extracted by the sign-off command, at the slow corner with 5% OCV and the
-specified uncertainty, and hold also at the fast corner, one corner loaded
-at a time. runs/run8.rst to runs/run24.rst hold the records, and
-runs/signoff.csv the figures that run 24's recorded sign-off run wrote.
+Figures come from run 25 (runs/run25.rst), the first layout of the mended
+RTL: `make gds` on a clean clone at 63c0098 with an empty build folder, then
+the recorded sign-off run, a drc run and `make measure` at d7fc304 in the
+same folder. They were measured on the routed and filled layout with
+parasitics extracted by the sign-off command, at the slow corner with 5% OCV
+and the specified uncertainty, and hold also at the fast corner, one corner
+loaded at a time. runs/signoff.csv holds the figures that run 25's recorded
+sign-off run wrote. The design is not signed off: the rows marked missed
+stand in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 39,835 cells in the synthesised netlist; `size` counts 37,114 buffers and ties aside and passes; 11,368 registers | run 24, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | met at slow, typical and fast in both modes; worst +0.011 ns at slow (tx0_data[4], a transmit output), internal paths +0.031 ns (u_checker0 expected-data SRAM read) | run 24, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes; worst +0.025 ns at slow (tx1_data[5], a transmit output), internal paths +0.045 ns at fast | run 24, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns | met at slow: insertion 2.917 to 3.499 ns, skew 0.582 ns (the max 0.001 ns inside the limit; run 23: 2.918 to 3.552 and 0.635, run 22: 2.906 to 3.622 and 0.716); skew 0.362 at fast | run 24, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.275, hclk 0.065 at slow | run 24, same |
-| receive capture skew | 0.5 ns per lane | 0.070 and 0.049 ns at slow | run 24, same |
-| receive window | 2.5 ns either side | setup +0.068 ns, hold +1.954 ns worst at slow | run 24, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at slow (offsets -0.730 to +0.748 ns; worst setup slack +0.011, hold +0.025) and at fast; `signoff` output setup and hold met at every corner | run 24, `scripts/measure/lane_tables.tcl` and `signoff` slack |
-| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +1.94 ns, hold +1.08 ns at slow; +2.13, +1.60 at fast | run 8, `scripts/measure/load_timing.tcl` on the sign-off run's SPEF |
-| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +7.60 ns, hold +1.11 ns; outputs setup +3.93 ns, at slow | same |
-| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 24, `signoff` electrical |
-| clock slew | 150 ps at typical | met on all 11,368 register clock pins, worst 129 ps | run 24, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core (width over height 1.0002), 2,818 um die (7,941,124 um2), 56.8% with the repair buffers (`signoff` placement: 56.95%) | run 24, `scripts/measure/core_shape.tcl` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 24, `scripts/measure/pad_order.tcl` |
-| scan | full scan, chains by domain | 11,368 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,566) | run 24, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation; no signal or clock wire or via above Metal5 on 74,391 signal nets (the bond pads' own ports aside); no antenna net; the strict antenna deck finds no marker | run 24, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
-| static IR drop | 3% per rail | 0.53% (6.4 mV) on VSS, 0.56% (6.7 mV) on VDD, `ir` passes | run 24, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes in run 24's release run with the kit's main rules and the density rules (590 rules, 4,896 s), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; the extra rules, left out at a release of this size, pass on run 13's GDS (1 h 43 min) | run 24, `signoff` drc, lvs |
-| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 24, `signoff` |
-| gate-level bench | pass on both netlists | pass, 20 of 20 runs | run 24, `signoff` gatesim |
-| coverage | 90% lines and branches | 99.7% lines, 98.7% branches | run 24, `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 24, `signoff` mutants |
-| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 24, `signoff` bench |
-| power | workload at typical | 69.73 mW, of which the pads take 35.08 mW and the clock network 14.91 mW | run 24, `signoff` power |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 43,879 cells in the synthesised netlist; `size` counts 40,898 buffers and ties aside and passes | run 25, `signoff` |
+| setup, every clock | 8.333, 10, 20 ns | **missed** on output setup at slow: -0.005 ns at tx0_data[4], five of 28 outputs, 0.015 ns in all; register and input paths +0.112 ns at slow (rx0_strobe); output setup +0.032 at typical and +0.105 at fast; shift mode met | run 25, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes; worst +0.027 ns at slow (tx1_data[5], a transmit output), internal paths +0.036 ns at fast | run 25, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns, slow corner with OCV | **missed**: insertion 2.755 ns (early) to 3.711 ns (late), skew 0.912 ns at slow; skew 0.441 at fast | run 25, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.269, hclk 0.149 ns at slow with OCV | run 25, same |
+| receive capture skew | 0.5 ns per lane | 0.061 and 0.045 ns at slow with OCV; the sign-off port skew of rx_clk1 (capture registers against the domain's mean) is **missed** at 0.629 ns against 0.5, rx_clk0 0.450 | run 25, same and `signoff` clocks |
+| receive window | 2.5 ns either side | setup +0.112 ns, hold +1.944 ns worst at slow | run 25, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | **missed** on five tx0 pins at slow (setup slack -0.001 to -0.005 ns; tx0_data[4] to [7], tx0_strobe); tx1 met (setup +0.027, hold +0.027 at worst); fast met | run 25, `scripts/measure/lane_tables.tcl` |
+| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +2.198 ns, hold +0.799 ns at slow; +2.246, +1.476 at fast | run 25, `scripts/measure/port_timing.tcl` |
+| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +5.287 ns, hold +1.125 ns at slow (hold +1.607 at fast); outputs setup +3.809 ns, hold +5.302 ns at slow | run 25, same |
+| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 25, `signoff` electrical |
+| clock slew | 150 ps at typical | met on all 12,436 register clock pins, worst 125 ps | run 25, `signoff` clocks |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core, 2,818 um die (7,941,124 um2); **missed**: 60.2% utilization on the final layout with the repair buffers (cells 1.5028 mm2 and the macros over the core; `core_shape.tcl` allows 45 to 60, planned 53), square within 0.02%; the floorplan check on the placed design predicts 56.2% (listed in scripts/check_floorplan.misses) | run 25, `scripts/measure/core_shape.tcl`, `scripts/check_floorplan.sh` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 25, `scripts/measure/pad_order.tcl` |
+| scan | full scan, chains by domain | 12,436 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,830) | run 25, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation on 82,929 signal nets; no antenna net in `signoff`; no signal or clock wire or via above Metal5 on 82,929 signal nets; the strict antenna deck had not finished when this was written | run 25, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | 0.51% (6.1 mV), `ir` passes | run 25, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc was started on its own beside the recorded run and had not finished when this was written | run 25, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 25, `signoff` |
+| gate-level bench | pass on both netlists | pass, 24 of 24 items | run 25, `signoff` gatesim |
+| coverage | 90% lines and branches | 99.75% lines, 98.81% branches | run 25, `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 25, `signoff` mutants |
+| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 25, `signoff` bench |
+| power | workload at typical | 70.53 mW, of which the pads take 35.09 mW and the clock network 15.66 mW | run 25, `signoff` power |
 
 ## Building and testing
 
@@ -83,7 +82,7 @@ Other targets:
 | `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds, four by default, each on the last one's extracted wires, and `ECO_CLOCK_ROUNDS`, three, those that edit the clock), finishing and the filled GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, then `scripts/views/check.sh` |
 | `make signoff` | the whole flow, a recorded `signoff run` of every check but drc (into runs/signoff.csv), then the release run of every check beside `make measure` (about 5 hours from an empty build folder; outside CI) |
-| `make measure` | the project's own checks on the final layout: clock insertion and skews and the lane tables at both corners, the core's shape, signal and clock wiring on Metal5 and below (`scripts/measure/signal_layers.tcl`, bond-pad ports aside), the pad order and timing tables in doc/, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS`, `SIGNOFF_OUT` and `MEASURE_RUN` choose another stage) |
+| `make measure` | the project's own checks on the final layout: clock insertion and skews with OCV, the lane tables and the start strobe and host link slacks at both corners, the core's shape, signal and clock wiring on Metal5 and below (`scripts/measure/signal_layers.tcl`, bond-pad ports aside), the pad order and timing tables in doc/, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS`, `SIGNOFF_OUT` and `MEASURE_RUN` choose another stage) |
 | `make timing` | a slow-corner timing report of the placement after repair |
 | `make place-pictures` | layout and density pictures of the placed design |
 
@@ -101,85 +100,122 @@ rumur.
 
 ## Status
 
-Run 24 (runs/run24.rst) is `make signoff MEASURE_RUN="run 24"` at a183c81 on a clean clone with an empty build folder, the flow of the head's commits d9b17e8 (pad cells in name order) and bc4971d (Metal3 fill strips). Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density rules in 4,896 s), and every own check of `make measure` passes at both corners: core_clk 2.917 to 3.499 ns with skew 0.582 at slow, the 18 transmit pins within their windows (setup +0.011 ns, hold +0.025), the receive lanes, scan shift, the reset X simulation, the strict antenna deck, pad order, core shape and the Metal5 ceiling. Setup +0.011 ns, hold +0.025, no electrical miss, lvs 27 of 27, power 69.73 mW, IR 0.56%. The flow took 2 h 27 min and sign-off 1 h 37 min. The figures of the targets table, doc/timing_tables.rst, doc/pad_order.rst and runs/signoff.csv are run 24's; the commits after a183c81 change records only. The core_clk max sits 0.001 ns inside its limit, so another route of the same flow may miss it (see Open). `make views` on run 24 passes every view check (runs/run24.rst).
+The RTL was frozen at ea99705 and has been opened once since, to mend five
+defects, each with a test that fails on the RTL before it (commits 351a2b8,
+daca7a1, 6fefc4f and 21af478; the tests are the chip runs `read_programs`
+and `burst_start` in tb/programs.svh and the unit benches
+tests/unit/reorder_buffer_tb.sv and tests/unit/sequencer_tb.sv):
 
-Run 23 (runs/run23.rst) is `make signoff MEASURE_RUN="run 23"` at e1018f2 on a clean clone with an empty build folder, the same flow as run 22. Its release run ends SIGNOFF FAIL at baddeck_pg: 29 checks pass and drc fails on M3Fil.h in one 800 um window, which fill.py's own measure read at 24.68% against 25% without stopping the flow. Setup +0.011 ns, hold +0.034, no electrical miss, lvs 27 of 27, power 69.84 mW, all 18 transmit pins within their windows. `make measure` fails on core_clk only: insertion 2.918 to 3.552 ns and skew 0.635 at slow. The build did not repeat run 22's placement: flow/pin_cells.tcl sorted the cells beside each pad by database address, fixed in d9b17e8 (two builds with the fix wrote the same floorplan and, at two threads, the same placement). bc4971d adds Metal3 fill strips (the same GDS then reads 34.21% in that window in fill.py's measure) and makes fill.py exit non-zero on a density miss after fill; under klayout, its sys.exit calls had ended with status 0. The refilled run 23 GDS was checked with `signoff run --only drc`: drc passes (3 of 3 items, 3,763 s, no rule failing; run without --release, and whether that run includes the density deck as the release run does was not checked). Run 24 built the flow with those two fixes.
+- A JUMP or POLL branch to a read's first word now starts a new read with a
+  new tag, and a read with beat words writes its expected words again from a
+  copy that the sequencer keeps.
+- EMIT source 3 in a read sends the expected data of its beat words.
+- A read that opens a burst holds the burst's fourth word until its beat
+  words are in, so two ports started by one strobe no longer underrun.
+- The transmit lane starts a burst whose request word has waited 32 vclk
+  cycles, so a request of two or three words in an open burst (the read of a
+  POLL, for example) goes out and its timer starts.
+- TIMEOUT and QUARANTINE are met at every register value, 0xFFFFFF included.
 
-Run 22 (runs/run22.rst) is the flow that runs 23 and 24 built again: `make signoff MEASURE_RUN="run 22"` at 7a985b6 in the cached build folder, which started at the global route since the stages before it were up to date. The tree stage's database came from a trial with the same inputs but four threads where the flow pins eight, so a build from an empty folder may not repeat it. The tree step now balances core_clk on a global route instead of placement estimates, and the global-route repair passes end with repair_design. Its recorded sign-off run passes all 28 checks it runs (setup +0.011 ns, hold +0.027, no electrical miss, lvs 27 of 27, power 70.13 mW); drc is left to the release run. Its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and the density deck in 4,321 s). `make signoff` exits non-zero because its `make measure` fails on core_clk: insertion 2.906 to 3.622 ns and skew 0.716 at slow (run 21: 2.903 to 3.694 and 0.791). Every other own check passes, the 18 transmit pins, scan shift, the reset X simulation and the strict antenna deck among them. `make views` on run 22 passes every view check; the board reads the transmit lanes about 0.1 ns worse than sign-off (doc/integration.rst).
+Run 25 (runs/run25.rst) is the first layout of the mended RTL: `make gds` on
+a clean clone at 63c0098 with an empty build folder (3 h 8 min), then in the
+same folder at d7fc304, whose later commits change tests, checks and
+documents only, the recorded sign-off run of every check but drc, a drc run
+of its own beside it, and `make measure MEASURE_RUN="run 25"`. The release
+run was not made. The recorded run ends SIGNOFF FAIL: 25 checks pass, lvs 27
+of 27 among them, and slack and clocks fail on transmit output setup (-0.005
+ns at tx0_data[4]) and on rx_clk1's port skew (0.629 ns against 0.5).
+The drc run had not finished when this was written. `make measure` fails
+on core_clk with OCV (2.755 to 3.711 ns, skew 0.912 ns), on the five tx0
+pins and on the final utilization (60.2% against 45 to 60), and passes the
+rest (the strict antenna deck had not finished). The design is therefore not
+signed off: signoff/pending lists each miss, of the sign-off command's checks
+and of the project's own, with its figure and cause. No ECO was run on run
+25's routed database to mend them.
 
-Run 21 (runs/run21.rst), `make signoff` at 17313ff continuing run 20's routed database from the ECO, also ended SIGNOFF PASS (30 checks), with core_clk at 2.903 to 3.694 ns and skew 0.791. Run 20 (runs/run20.rst) failed sign-off on slack, electrical and drc (M4Fil.h), which run 21 fixed. A fresh build of run 18's flow on this machine (run 19, runs/run19.rst) stopped at the global-route gate with setup -0.038 ns, so run 18's result did not repeat here.
+Clock insertion and every clock skew are judged with the 5% OCV of the
+functional constraints since da10988 (`scripts/measure/clock_insertion.tcl`):
+the late arrival against the 3.5 ns ceiling, the early one against the 2.5
+ns floor, and each skew as the late arrival at one register less the early
+arrival at another, less the common-path credit at the pin where their clock
+paths part. Runs 8 to 24 were judged without OCV and their records keep those
+figures; run 24's latest pin (3.499 ns) would read about 3.67 ns under the
+late derate of 1.05, which was not measured. `scripts/measure/port_timing.tcl` gives the start strobe and host link
+slacks at both corners.
 
-Run 18 (runs/run18.rst) is a `make signoff` from a clean clone at 33428d6 with an empty build folder: its release run ends SIGNOFF PASS at baddeck_pg (30 checks, drc clean with the main rules and density deck), setup +0.012 ns, hold +0.031, power 70.47 mW, and all 18 transmit pins pass their windows. `make measure` fails on core_clk: insertion 2.934 to 3.678 ns (max over 3.5) and skew 0.744 ns at slow, worse than run 16 (cause not traced). It was the last `make signoff` from a clean clone with an empty build folder before run 23.
+The project's floorplan check lists one known miss in
+scripts/check_floorplan.misses: with the mended RTL the predicted final
+utilization of the placed design is 56.2% against 53% +-3, inside the outline
+that was fixed at RTL freeze and the die limit of 7,942,000 um2.
 
-Run 16's release run of the sign-off command (`signoff run --release`, every check with drc on the kit's main rules and the density deck) ends SIGNOFF PASS at the level baddeck_pg, with 30 checks passed and nothing pending. Of the project's own checks, only the core_clk skew at slow fails (0.650 ns against 0.6), and it stands in signoff/pending.
+The last signed-off layout is run 24 (runs/run24.rst, SIGNOFF PASS at
+a183c81), of the RTL before the mends; release 1.0 is run 15. Earlier runs
+and their causes and fixes are in runs/ (runs/README.rst has the table).
+Trial patches kept there are outside the flow and CI:
+runs/run21_tree_trial.diff applies at 17313ff, the four
+runs/run22_*_trial.diff at 7a985b6, runs/run23_eco_kept_trial.diff at
+e1018f2 and runs/run24_rehang_guard_trial.diff at a183c81; all but the first
+also apply at the head.
 
-Run 16 is not a build from a clean checkout. It continued run 15's routed
-database in the cached build folder: `make gds` ran the ECO's first two
-rounds and stopped in the third, which then still edited the clock, with
-EST-0104; the stage was changed so that its last round only repairs
-(a3481dd), that round ran by the stage's own command line, and the stage's
-stamp was written by hand (runs/run16.rst). Run 18 was the first `make signoff` from a clean
-checkout after a3481dd (about 5.5 hours). Release 1.0 stays run 15, whose release run ended
-SIGNOFF FAIL on slack. Rows of the targets table that name run 16 come from it, built at a3481dd.
-
-Closed: the specification and interface documents (with the outcome of
-every meeting of two requests), the review table, the reference model and
-its tests, the Murphi models of the tag protocol, the whole RTL at full size
-with its nine SRAMs and the 84-pad ring, frozen at ea99705 (see the
-specification), the unit testbenches, the chip testbench (ten runs, a case in
-mid-traffic and one in the first cycle after release for every reset, both
-workload figures at 100, line and branch coverage 99.7% and 98.7%, mutants
-in CI), the constraints for both modes, the flow from synthesis to the
-filled GDS with its own floorplan, pad ring, macro placement, power grid,
-scan stitching, clock tree, ECO and fill scripts, the hand-off views and
-their checks, and the project's own checks, which also write
-doc/pad_order.rst and doc/timing_tables.rst. On run 16's layout the sign-off
-command passes design, size, structure, crossings, equiv, rtl, gatesim,
-bench, coverage, mutants, placement, macros, grid, power, ir, routing,
-antenna, lvs, parasitics, corners, clocks, electrical, slack, constrained,
-exceptions, sdc, goals and drc (main rules and density; the extra rules, which the command leaves out at a release of this size, pass on run 13's GDS). `make views` passes every view check on run 16.
+Closed: the specification and interface documents, the review table, the
+Murphi models of the tag protocol, the
+RTL with its nine SRAMs and the 84-pad ring, the unit testbenches, the chip
+testbench (twelve runs, a case in mid-traffic and one in the first cycle
+after release for every reset, both workload figures at 100), the
+constraints for both modes, the flow from synthesis to the filled GDS with
+its own floorplan, pad ring, macro placement, power grid, scan stitching,
+clock tree, ECO and fill scripts, the hand-off views and their checks, and
+the project's own checks, which also write doc/pad_order.rst and
+doc/timing_tables.rst.
 
 Open, in the order they come:
 
-- core_clk passes in run 24 by 0.001 ns at the insertion max (3.499 ns
-  against 3.5; skew 0.582 against 0.6), after failing in every earlier run
-  (run 23 2.918 to 3.552 ns and skew 0.635, run 22 2.906 to 3.622 and
-  0.716). The margin is the ECO's estimate error: each clock round balances
-  on placement estimates of the nets it changes, and run 24's first round
-  read the latest pins 0.32 ns early (3.272 estimated, 3.589 extracted),
-  behind a slew-split buffer that it had added in u_checker1's third_clock
-  tree. runs/run22.rst traced the same error in u_checker1's trees to nets
-  that detour round its SRAM, whose vertical layers are obstructed. Run 23's latest pin was made by the third
-  round itself: a rehang onto a buf_8's net moved that buffer's other
-  registers about 0.06 ns later on the round's own estimates (runs/run23.rst).
-  A trial that times each rehang and undoes the ones that widen the spread
-  (runs/run24_rehang_guard_trial.diff) ended at 2.917 to 3.533 ns, skew
-  0.616, on run 24's routed database, and was not kept. Trials beside runs 22
-  and 23 (runs/run22.rst, runs/run23.rst) did not help either.
-- The ECO moves unchanged logic cells aside to keep resized ones in place,
-  by up to 94 um in run 21 (none in runs 22 and 24). Their nets are routed again, but the repair
-  judges them on the parasitics of their old place until the next round
-  extracts them, so the last round's moves are first timed at sign-off.
-- The tree step (flow/cts_post.tcl) still looks up the transmit lanes' leaf
+- core_clk misses its targets once they are judged with OCV (run 25:
+  2.755 to 3.711 ns, skew 0.912 ns at slow). The tree step builds deeper gated trees than before in this
+  placement (u_cmd_buffer port 1's queue entry trees have five buffer levels
+  below their clock gate, four in the RTL before), so the tree step's window
+  was 3.454 to 4.151 ns on estimates, and the ECO, which balances on placement
+  estimates of the nets it changes, brought it to 2.906 to 3.526 ns without OCV. With
+  OCV the common-path credit is small, because the latest and earliest pins
+  part at the core_clk pad's output (a balancing delay cell and the root
+  buffer both hang there), so a skew under 0.6 ns would need an underated
+  spread of about 0.3 ns. Listed in signoff/pending.
+- Transmit output setup misses by up to 0.005 ns on five tx0 pins at slow
+  (tx1 passes with +0.027 ns of setup and hold). The ECO sets the lanes'
+  clocks on estimates of their rebuilt nets, which were 0.01 to 0.02 ns off
+  after routing in earlier runs. rx_clk1's port skew in the sign-off clocks
+  check is 0.629 ns against 0.5: its nine capture registers arrive at about
+  0.78 ns and the domain's other 408 registers up to 1.70 ns (mean 1.405 ns).
+  Neither was traced further or mended by an ECO in this run.
+- The ECO moves unchanged logic cells aside to keep resized ones in place.
+  Their nets are routed again, but the repair judges them on the parasitics
+  of their old place until the next round extracts them, so the last round's
+  moves are first timed at sign-off.
+- The tree step (flow/cts_post.tcl) looks up the transmit lanes' leaf
   buffers without the number that insert_buffer appends, so its lane root is
   never built; the ECO rebuilds both lanes (flow/eco_lanes.tcl). Fixing the
   tree step rebuilds the flow from the tree. The lookup of a lane's launch
   registers appears in both files, a known duplicate for the same reason.
-- The transmit windows at slow pass with +0.011 ns of setup and +0.025 ns
-  of hold at worst (run 24), chosen on estimates of the rebuilt lane nets that were
-  0.01 to 0.02 ns off after routing (runs/run16.rst); a new route can move
-  them by that much.
-- The Liberty views read the transmit outputs about 0.1 ns worse than
-  sign-off (run 24: setup -0.084 ns at tx0_data[3] and hold -0.062 ns at
-  tx1_data[1] at slow, where the lane tables give +0.020 and +0.034), since one
-  delay table cannot carry the credit for the vclk path that launch and
-  capture share. Every view check passes (doc/integration.rst).
-- Detailed routing keeps most signal wire on Metal2 and Metal3. Global
-  routing finds no congestion, so it keeps nets on the lowest layers; clock
-  nets are held to Metal4 and Metal5 since run 20.
-- The chip has 39,835 cells in the synthesised netlist against the planned
-  33,000 (sign-off ceiling 66,000), and 64,405 placed cells with the repair
-  buffers, diodes and taps.
+- `make views` has not been run on run 25. On run 24's views the board read
+  the transmit outputs about 0.1 ns worse than sign-off, since one delay table
+  cannot carry the credit for the vclk path that launch and capture share.
+- The chip has 43,905 cells in the synthesised netlist against the planned
+  33,000 (sign-off ceiling 66,000), and the floorplan check's predicted
+  utilization is 56.2% against 53% +-3 (listed in
+  scripts/check_floorplan.misses). The sequencers' beat-word copies cost
+  about 69,000 um2. Keeping only the 32 data bits there and replaying the masks
+  in the checker would about halve that, next to the checker's SRAM read,
+  which is the chip's worst internal path.
+- The reference model (model/baddeck_model.py) has not been brought up to the
+  mended RTL: it keeps the four-word burst start without the held request, it
+  has no fourth-word hold, and its source 3 restarts at beat 0 for each
+  instruction where the RTL continues across instructions. Its tests pass
+  because none of them reaches those cases.
+- The 24-bit limits near the top of their range are tested at the unit only
+  (tests/unit/reorder_buffer_tb.sv, 16.8 million cycles, about 3.5 minutes);
+  a chip run would take 140 ms of chip time. The 32-cycle held start of the
+  transmit lane is argued against the sequencer's gaps, and the chip bench
+  reaches it only with a POLL's two-word request.
 - Two mutants survive, the lost resets of sequencer0.slot_write and
   reorder_buffer0.pick_scan: the register is loaded in the first cycle after
   its reset ends, before anything reads it, so no test at the pins sees the
@@ -187,12 +223,7 @@ Open, in the order they come:
 - A receive lane released by its own reset inside a frame takes the next
   byte sampled with the strobe high as a header, so a tail byte that names an
   outstanding tag can file a wrong beat (doc/interface.rst). The reference
-  model does the same, and a model test files such a beat. Three more outcomes that a user may not expect are
+  model does the same. Three more outcomes that a user may not expect are
   stated there: a commit in the running half's last-fetch cycle does not
   chain, a beat within a cycle of its read's timeout is filed silently, and
   lane and port resets clear the lane counters.
-- Run 15's clone ran `make route` at bdae8ae and was fast-forwarded to
-  2f80b06 and then d783e75, which changed the ECO stage, the `make signoff`
-  target and documents only. The first `make signoff` stopped because the
-  sign-off command refuses `--record` at a release, and the second found
-  every stage up to date (runs/run15.rst).
