@@ -451,7 +451,7 @@ Targets not met
 ---------------
 
 Run 25's recorded sign-off run judged every check but drc. It fails slack
-and clocks, and drc was run on its own beside it (runs/run25.rst). The
+and clocks, and drc, run on its own beside it without --release, passes (runs/run25.rst). The
 project's own checks add the core_clk misses judged with OCV. All are listed
 in signoff/pending.
 

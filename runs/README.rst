@@ -274,7 +274,7 @@ on, clocks are propagated through the built tree.
      - -0.015
      - +0.027
      - 0
-     - not finished when recorded
+     - clean (drc run without --release); recorded run SIGNOFF FAIL on slack and clocks
      - 60.3% with the repair buffers
      - run25.rst
 

@@ -85,7 +85,7 @@ is its record.
   99.75% lines, 98.81% branches; mutants 30 of 30 and 18 of 20 (survivors:
   the lost resets of sequencer0.slot_write and reorder_buffer0.pick_scan).
 
-drc: started on its own beside the recorded run, and not finished when this record was written.
+drc (``signoff run --only drc``, without --release): PASS, 3 of 3 items in 4,191 s; the 1,023 Pad.fR markers where a bond pad meets its IO cell are noted and not counted. Whether this run includes the density rules, as a release run does, was not checked.
 
 ``make measure`` (the core_clk figures are the first judged with OCV):
 
@@ -104,7 +104,7 @@ drc: started on its own beside the recorded run, and not finished when this reco
 - pad order (84 pads), no wire above Metal5 on 82,929 signal nets, scan shift
   on 8 chains (longest 2,830), reset X simulation (2,032 samples, none
   unknown): pass.
-- strict antenna deck: not finished when this record was written.
+- strict antenna deck: no marker (klayout 1,367 s).
 
 Before and after
 ----------------

@@ -46,9 +46,9 @@ stand in signoff/pending.
 | floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core, 2,818 um die (7,941,124 um2); **missed**: 60.2% utilization on the final layout with the repair buffers (cells 1.5028 mm2 and the macros over the core; `core_shape.tcl` allows 45 to 60, planned 53), square within 0.02%; the floorplan check on the placed design predicts 56.2% (listed in scripts/check_floorplan.misses) | run 25, `scripts/measure/core_shape.tcl`, `scripts/check_floorplan.sh` |
 | pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 25, `scripts/measure/pad_order.tcl` |
 | scan | full scan, chains by domain | 12,436 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,830) | run 25, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation on 82,929 signal nets; no antenna net in `signoff`; no signal or clock wire or via above Metal5 on 82,929 signal nets; the strict antenna deck had not finished when this was written | run 25, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation on 82,929 signal nets; no antenna net in `signoff`; no signal or clock wire or via above Metal5 on 82,929 signal nets; the strict antenna deck finds no marker | run 25, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | 0.51% (6.1 mV), `ir` passes | run 25, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc was started on its own beside the recorded run and had not finished when this was written | run 25, `signoff` drc, lvs |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes, run on its own without --release (3 of 3 items, 4,191 s), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; whether that run includes the density rules was not checked | run 25, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 25, `signoff` |
 | gate-level bench | pass on both netlists | pass, 24 of 24 items | run 25, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.75% lines, 98.81% branches | run 25, `signoff` coverage |
@@ -125,10 +125,10 @@ of its own beside it, and `make measure MEASURE_RUN="run 25"`. The release
 run was not made. The recorded run ends SIGNOFF FAIL: 25 checks pass, lvs 27
 of 27 among them, and slack and clocks fail on transmit output setup (-0.005
 ns at tx0_data[4]) and on rx_clk1's port skew (0.629 ns against 0.5).
-The drc run had not finished when this was written. `make measure` fails
+The drc run, made without --release, passes (3 of 3 items, 4,191 s); whether it includes the density rules, as a release run does, was not checked. `make measure` fails
 on core_clk with OCV (2.755 to 3.711 ns, skew 0.912 ns), on the five tx0
 pins and on the final utilization (60.2% against 45 to 60), and passes the
-rest (the strict antenna deck had not finished). The design is therefore not
+rest, the strict antenna deck among them. The design is therefore not
 signed off: signoff/pending lists each miss, of the sign-off command's checks
 and of the project's own, with its figure and cause. No ECO was run on run
 25's routed database to mend them.
