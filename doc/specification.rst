@@ -778,7 +778,7 @@ Modes and test
      - every domain at 25 MHz from its own pad
      - high
 
-Every register is a scan flop (sg13g2_sdfrbp), and the chains follow the
+Every register is a scan flop (sg13g2_sdfrbpq), and the chains follow the
 clock domains so that none crosses a clock. test_mode bypasses the reset
 synchronizers with rst_n and enables every clock gate. Clock gates are
 sg13g2_slgcp_1 behind the clock_gate wrapper, on register groups with a

@@ -235,105 +235,108 @@ set balance_cells {
   {sg13g2_buf_1 0.10}
 }
 
-set balance_count 0
-for {set round 0} {$round < 8} {incr round} {
-  set pins [all_registers -clock core_clk -clock_pins]
-  set latest -1e9
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    dict set arrivals [get_full_name $pin] $arrival
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin [get_full_name $pin]
+proc balance_clock {clock window} {
+  set count 0
+  for {set round 0} {$round < 8} {incr round} {
+    set pins [all_registers -clock $clock -clock_pins]
+    set latest -1e9
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      dict set arrivals [get_full_name $pin] $arrival
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+      }
     }
+    set floor [expr {$latest - $window}]
+
+    # Subtree spans and the path of each sink up to the pad
+    set low {}
+    set high {}
+    set depth {}
+    set inputs {}
+    set ancestors {}
+    foreach pin $pins {
+      set arrival [dict get $arrivals [get_full_name $pin]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set path {}
+      if {[[$inst getMaster] isBlock]} {
+        lappend path [list [get_full_name $pin] $iterm]
+      }
+      set driver [[$iterm getNet] getFirstOutput]
+      while {$driver ne "NULL"} {
+        set node [$driver getInst]
+        if {[string match sg13g2_IOPad* [[$node getMaster] getName]]} break
+        set input [clock_input $node]
+        if {$input eq "NULL"} break
+        lappend path [list [$node getName] $input]
+        set driver [[$input getNet] getFirstOutput]
+      }
+      set level [llength $path]
+      set above [lmap step $path {lindex $step 0}]
+      foreach step $path {
+        lassign $step name input
+        incr level -1
+        set above [lrange $above 1 end]
+        dict set ancestors $name $above
+        if {![dict exists $low $name] || $arrival < [dict get $low $name]} {
+          dict set low $name $arrival
+        }
+        if {![dict exists $high $name] || $arrival > [dict get $high $name]} {
+          dict set high $name $arrival
+        }
+        dict set depth $name $level
+        dict set inputs $name $input
+      }
+    }
+
+    # Highest early subtrees first
+    set order [lsort -integer -stride 2 -index 1 $depth]
+    set done {}
+    set inserted 0
+    foreach {name level} $order {
+      set below [dict get $inputs $name]
+      set early [expr {$floor - [dict get $low $name]}]
+      set room [expr {$latest - [dict get $high $name]}]
+      set allowed [expr {min($early, $room)}]
+      if {$early < 0.05} continue
+
+      # Subtrees of a node that moved this round wait for the next one.
+      set moved 0
+      foreach parent [dict get $ancestors $name] {
+        if {[dict exists $done $parent]} {
+          set moved 1
+        }
+      }
+      if {$moved} continue
+
+      set chosen ""
+      foreach cell $::balance_cells {
+        lassign $cell master delay
+        if {$delay <= $allowed} {
+          set chosen $master
+          break
+        }
+      }
+      if {$chosen eq ""} continue
+
+      lassign [$below getAvgXY] found x y
+      set delay_name "${clock}_balance_[incr count]"
+      set load [get_pins [[$below getInst] getName]/[[$below getMTerm] getName]]
+      insert_buffer -buffer_cell $chosen -load_pins $load \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $delay_name -net_name ${delay_name}_net
+      dict set done $name 1
+      incr inserted
+    }
+    puts [format "%s balancing round %d: latest %.3f ns at %s, %d delay cells added" $clock $round $latest $latest_pin $inserted]
+    if {$inserted == 0} break
+    reroute_estimate
   }
-  set floor [expr {$latest - $balance_window}]
-
-  # Subtree spans and the path of each sink up to the pad
-  set low {}
-  set high {}
-  set depth {}
-  set inputs {}
-  set ancestors {}
-  foreach pin $pins {
-    set arrival [dict get $arrivals [get_full_name $pin]]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set path {}
-    if {[[$inst getMaster] isBlock]} {
-      lappend path [list [get_full_name $pin] $iterm]
-    }
-    set driver [[$iterm getNet] getFirstOutput]
-    while {$driver ne "NULL"} {
-      set node [$driver getInst]
-      if {[string match sg13g2_IOPad* [[$node getMaster] getName]]} break
-      set input [clock_input $node]
-      if {$input eq "NULL"} break
-      lappend path [list [$node getName] $input]
-      set driver [[$input getNet] getFirstOutput]
-    }
-    set level [llength $path]
-    set above [lmap step $path {lindex $step 0}]
-    foreach step $path {
-      lassign $step name input
-      incr level -1
-      set above [lrange $above 1 end]
-      dict set ancestors $name $above
-      if {![dict exists $low $name] || $arrival < [dict get $low $name]} {
-        dict set low $name $arrival
-      }
-      if {![dict exists $high $name] || $arrival > [dict get $high $name]} {
-        dict set high $name $arrival
-      }
-      dict set depth $name $level
-      dict set inputs $name $input
-    }
-  }
-
-  # Highest early subtrees first
-  set order [lsort -integer -stride 2 -index 1 $depth]
-  set done {}
-  set inserted 0
-  foreach {name level} $order {
-    set below [dict get $inputs $name]
-    set early [expr {$floor - [dict get $low $name]}]
-    set room [expr {$latest - [dict get $high $name]}]
-    set allowed [expr {min($early, $room)}]
-    if {$early < 0.05} continue
-
-    # Subtrees of a node that moved this round wait for the next one.
-    set moved 0
-    foreach parent [dict get $ancestors $name] {
-      if {[dict exists $done $parent]} {
-        set moved 1
-      }
-    }
-    if {$moved} continue
-
-    set chosen ""
-    foreach cell $balance_cells {
-      lassign $cell master delay
-      if {$delay <= $allowed} {
-        set chosen $master
-        break
-      }
-    }
-    if {$chosen eq ""} continue
-
-    lassign [$below getAvgXY] found x y
-    set delay_name "core_clk_balance_[incr balance_count]"
-    set load [get_pins [[$below getInst] getName]/[[$below getMTerm] getName]]
-    insert_buffer -buffer_cell $chosen -load_pins $load \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $delay_name -net_name ${delay_name}_net
-    dict set done $name 1
-    incr inserted
-  }
-  puts [format "core_clk balancing round %d: latest %.3f ns at %s, %d delay cells added" $round $latest $latest_pin $inserted]
-  if {$inserted == 0} break
-  reroute_estimate
 }
+balance_clock core_clk $balance_window
 
 # core_clk root delay
 # The start strobe is shared with the timing generators, which present 3.0 ns
@@ -365,6 +368,20 @@ for {set stage 0} {$stage < 16} {incr stage} {
     -location [list $delay_x $delay_y] \
     -buffer_name core_clk_root_delay_$stage -net_name core_clk_root_$stage
   reroute_estimate
+}
+
+# Receive clocks
+# Each rx clock reaches its lane's capture registers and other free registers
+# three buffers below the pad, and the FIFO entries and word assembly behind
+# clock gates two or three buffers further down. In run 25 the capture
+# registers arrived 0.63 ns (rx_clk1) and 0.45 ns (rx_clk0) before their
+# clock's mean at slow, against sign-off's port skew limit of 0.5 ns, and the
+# hold repair buffered the capture registers' paths into the FIFO. The same
+# balancing as core_clk's delays the early branches to within 0.3 ns of the
+# latest register. A later capture clock adds to the inputs' setup slack and
+# takes from their hold slack, which was 1.9 ns or more at slow and fast.
+foreach clock {rx_clk0 rx_clk1} {
+  balance_clock $clock 0.3
 }
 
 detailed_placement

@@ -11,6 +11,8 @@ export SYNTH_REPEATABLE_BUILD = 1
 # ABC's area script maps for delay here and gives faster logic on this kit.
 export ABC_AREA = 1
 
-# ABC would use input pads as buffers. Registers are mapped to sg13g2_dfrbp_1
-# alone, so that scan_replace turns every one into sg13g2_sdfrbp_1.
-export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+# ABC would use input pads as buffers. Registers map to sg13g2_dfrbpq_1, which
+# scan_replace turns into sg13g2_sdfrbpq_1: no register needs Q_N, and the
+# flop without it is 5.44 um2 smaller than sg13g2_sdfrbp_1 with the same
+# clock-to-output delay at slow.
+export DONT_USE_CELLS += sg13g2_IOPad*

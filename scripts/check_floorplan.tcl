@@ -327,14 +327,14 @@ if {[llength $far_cells]} {
 # Registers are scan flops
 set plain {}
 foreach inst $registers {
-  if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+  if {![regexp {^sg13g2_sdfrbpq?_[0-9]+$} [[$inst getMaster] getName]]} {
     lappend plain "[$inst getName] ([[$inst getMaster] getName])"
   }
 }
 if {[llength $plain]} {
-  fail "[llength $plain] registers are not sg13g2_sdfrbp scan flops, such as [lindex $plain 0]"
+  fail "[llength $plain] registers are not sg13g2_sdfrbp or sg13g2_sdfrbpq scan flops, such as [lindex $plain 0]"
 } else {
-  pass "[llength $registers] registers, all sg13g2_sdfrbp"
+  pass "[llength $registers] registers, all sg13g2_sdfrbp or sg13g2_sdfrbpq"
 }
 
 # Scan chains
