@@ -93,6 +93,15 @@ source [file join $flow_dir eco_lanes.tcl]
 foreach {lane inverter} {0 sg13g2_inv_4 1 sg13g2_inv_8} {
   lane_buffers $lane sg13g2_dlygate4sd2_1 {sg13g2_buf_16 sg13g2_buf_16} 0 $inverter
 }
+# The last round trims each lane's cells on the wires that the round before
+# routed (ECO_LANE_TRIM names flow/lane_trim.tcl's timing of each choice,
+# one file a corner). On run 25's routed database and sign-off parasitics
+# the trim changed tx0's inverter from sg13g2_inv_4 to sg13g2_inv_8, which
+# took its worst setup and hold at slow from -0.005 and +0.061 ns to +0.034
+# and +0.020 before rerouting, and kept tx1 (+0.027 and +0.027).
+if {[info exists ::env(ECO_LANE_TRIM)] && $::env(ECO_LANE_TRIM) ne ""} {
+  lane_trim_apply $::env(ECO_LANE_TRIM)
+}
 
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]

@@ -208,3 +208,148 @@ proc lane_buffers {lane delay_masters group_masters gate_group inverter_master} 
   estimate_nets $changed
   puts "eco: tx$lane lane buffer [$lane_buffer getName] at the lane's middle, gate on [expr {$gate_group >= 0 ? "group $gate_group" : "the lane buffer"}], forwarded clock through $delay_masters and $inverter_master"
 }
+
+# Lane trim on the routed wires
+# flow/lane_trim.tcl times every choice below at each corner on the round's
+# extracted parasitics, and lane_trim_apply takes for each lane a choice
+# whose worst setup or hold slack at either corner is within 0.005 ns of the
+# highest. It keeps the lane's cells unless that gains over 0.003 ns.
+# The one cell that an output pin drives, of the masters given
+proc only_load {output pattern what} {
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match $pattern [[[lindex $loads 0] getMaster] getName]]} {
+    error "lane_trim: $what drives [llength $loads] cells, not one $pattern"
+  }
+  return [lindex $loads 0]
+}
+
+proc lane_trim_cells {lane} {
+  set block [ord::get_db_block]
+  set gate [$block findInst u_core/u_tx_lane${lane}/u_forward_gate/u_cell]
+  if {$gate eq "NULL"} {
+    error "lane_trim: no forwarded-clock gate in tx$lane"
+  }
+  set cells {}
+  foreach register [lane_registers $block $lane] {
+    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
+    set name [[$driver getInst] getName]
+    if {[string match "*tx${lane}_launch_group_0*" $name]} {
+      dict set cells group_0 $name
+    } elseif {[string match "*tx${lane}_launch_group_1*" $name]} {
+      dict set cells group_1 $name
+    } else {
+      error "lane_trim: tx$lane register [$register getName] hangs from $name, not a group buffer"
+    }
+  }
+  if {![dict exists $cells group_0] || ![dict exists $cells group_1]} {
+    error "lane_trim: tx$lane's registers hang from [dict size $cells] group buffers, not two"
+  }
+  set delay [only_load [$gate findITerm GCLK] sg13g2_dlygate* "tx$lane's gate"]
+  set inverter [only_load [$delay findITerm X] sg13g2_inv_* "tx$lane's delay cell"]
+  dict set cells delay [$delay getName]
+  dict set cells inverter [$inverter getName]
+  return $cells
+}
+
+# Choices: group 0 buffer, group 1 buffer, delay cell, inverter. On run 25's
+# sign-off parasitics no choice with sg13g2_dlygate4sd3_1 came within
+# 0.02 ns of the best of either lane, so it is left out.
+proc lane_trim_choices {} {
+  set choices {}
+  foreach group_0 {sg13g2_buf_8 sg13g2_buf_16} {
+    foreach group_1 {sg13g2_buf_8 sg13g2_buf_16} {
+      foreach delay {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+        foreach inverter {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16} {
+          lappend choices [list $group_0 $group_1 $delay $inverter]
+        }
+      }
+    }
+  }
+  return $choices
+}
+
+proc lane_trim_apply {files} {
+  set block [ord::get_db_block]
+  set choices [lane_trim_choices]
+  set scores {}
+  set corners {}
+  foreach file $files {
+    set handle [open $file]
+    set lines 0
+    while {[gets $handle line] >= 0} {
+      if {[llength $line] != 5 || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]} {
+        error "lane_trim: unreadable line in $file: $line"
+      }
+      lassign $line lane corner setup hold choice
+      set key [list $lane $choice]
+      set score [expr {min($setup, $hold)}]
+      if {![dict exists $scores $key] || $score < [dict get $scores $key]} {
+        dict set scores $key $score
+      }
+      dict set corners $corner 1
+      incr lines
+    }
+    close $handle
+    if {$lines != 2 * [llength $choices]} {
+      error "lane_trim: $file has $lines lines, not [expr {2 * [llength $choices]}]"
+    }
+  }
+  if {[dict size $corners] != [llength $files]} {
+    error "lane_trim: [llength $files] files but corners [dict keys $corners]"
+  }
+  foreach lane {0 1} {
+    set cells [lane_trim_cells $lane]
+    set roles {group_0 group_1 delay inverter}
+    set current [join [lmap role $roles {[[$block findInst [dict get $cells $role]] getMaster] getName}] ,]
+    if {![dict exists $scores [list $lane $current]]} {
+      error "lane_trim: tx$lane's cells ($current) are not among the choices"
+    }
+    set now_score [dict get $scores [list $lane $current]]
+    set top $now_score
+    foreach choice $choices {
+      set top [expr {max($top, [dict get $scores [list $lane [join $choice ,]]])}]
+    }
+    # Each changed cell's nets are routed again, which moves its timing a
+    # little, so of the choices within 0.005 ns of the best the one that
+    # changes fewest cells is taken.
+    set best $current
+    set best_score $now_score
+    set best_changes 0
+    foreach choice $choices {
+      set score [dict get $scores [list $lane [join $choice ,]]]
+      if {$score < $top - 0.005} continue
+      set changes 0
+      foreach master $choice now [split $current ,] {
+        incr changes [expr {$master ne $now}]
+      }
+      if {$best_score < $top - 0.005 || $changes < $best_changes || ($changes == $best_changes && $score > $best_score)} {
+        set best [join $choice ,]
+        set best_score $score
+        set best_changes $changes
+      }
+    }
+    if {$best_score <= $now_score + 0.003} {
+      puts [format "eco: tx%d trim keeps %s, worst slack %+.3f ns (best choice %+.3f)" $lane $current $now_score $best_score]
+      continue
+    }
+    set changed {}
+    foreach role $roles master [split $best ,] {
+      set inst [$block findInst [dict get $cells $role]]
+      if {[[$inst getMaster] getName] eq $master} continue
+      replace_cell [$inst getName] $master
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend changed [$net getName]
+        }
+      }
+    }
+    estimate_nets $changed
+    puts [format "eco: tx%d trim %s -> %s, worst slack %+.3f -> %+.3f ns on the extracted wires" $lane $current $best $now_score $best_score]
+  }
+}

@@ -154,25 +154,42 @@ $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
 # 0.542 (runs/run18.rst). So there are four rounds, and the last of them
 # leaves the clock alone (ECO_CLOCK_ROUNDS counts the rounds that edit it;
 # see flow/eco.tcl).
+# The last round also trims the transmit lanes (ECO_TRIM, flow/lane_trim.tcl):
+# each choice of their cells is timed first at each corner, in a session of
+# its own, on that round's extracted wires.
 ECO ?= 1
 ECO_ROUNDS ?= 4
 ECO_CLOCK_ROUNDS ?= 3
+ECO_TRIM ?= 1
 
 $(FLOW_WORK)/eco.setting: flow-force
 	@mkdir -p $(@D)
-	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS)" > $@.new
+	@echo "ECO=$(ECO) ECO_ROUNDS=$(ECO_ROUNDS) ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) ECO_TRIM=$(ECO_TRIM)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_lanes.tcl flow/clock_common.tcl $(FLOW_WORK)/eco.setting
+FLOW_ECO_INPUTS = $(FLOW_WORK)/routed.odb flow/extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_lanes.tcl flow/lane_trim.tcl flow/clock_common.tcl $(FLOW_WORK)/eco.setting
+FLOW_TRIM = $(CURDIR)/$(FLOW_RESULTS)/5_4_lane_trim
 $(eval $(call flow_hash,eco,$(FLOW_WORK)/route.done $(FLOW_WORK)/eco.setting,$$(FLOW_ECO_INPUTS)))
 
 $(FLOW_WORK)/eco.done: $(FLOW_WORK)/eco.hash
 	cp $(FLOW_WORK)/routed.odb $(FLOW_RESULTS)/5_route.odb
 	if [ "$(ECO)" = 1 ]; then \
 	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round && \
+	    $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$round || exit 1; \
+	    trim=""; \
+	    if [ $$round = $(ECO_ROUNDS) ] && [ "$(ECO_TRIM)" = 1 ]; then \
+	      rm -f $(FLOW_TRIM)_slow.txt $(FLOW_TRIM)_fast.txt; \
+	      for corner in slow fast; do \
+	        $(FLOW_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/lane_trim.tcl RUN_LOG_NAME_STEM=5_4_lane_trim_$$corner \
+	          TRIM_CORNER=$$corner TRIM_DB=$(CURDIR)/$(FLOW_RESULTS)/5_route.odb \
+	          TRIM_SPEF=$(CURDIR)/$(FLOW_RESULTS)/5_3_eco_$$corner.spef TRIM_OUT=$(FLOW_TRIM)_$$corner.txt \
+	          > /dev/null & \
+	      done; \
+	      wait; \
+	      trim="$(FLOW_TRIM)_slow.txt $(FLOW_TRIM)_fast.txt"; \
+	    fi; \
 	    $(FLOW_BACKEND_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round \
-	      ECO_ROUND=$$round ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) && \
+	      ECO_ROUND=$$round ECO_CLOCK_ROUNDS=$(ECO_CLOCK_ROUNDS) "ECO_LANE_TRIM=$$trim" && \
 	    cp $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_route.odb || exit 1; \
 	  done; \
 	fi
