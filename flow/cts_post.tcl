@@ -414,6 +414,26 @@ foreach inst [[ord::get_db_block] getInsts] {
 # net (run 8: an o21ai_1 into a clock gate enable 480 um away). Done here on
 # placement estimates, since at global route each buffer costs an
 # incremental route and the pass took hours.
+# A net whose loads are all held delay cells (flow/keep.tcl) cannot take a
+# buffer, and repair_design stops on it (RSZ-3006): in run 26's first build
+# the start pad lay 207 um from the first cell of its delay line. Such nets
+# are held too, so that every repair passes over them.
+set held_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+  set loads 0
+  set held 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    incr loads
+    incr held [[$iterm getInst] isDoNotTouch]
+  }
+  if {$loads > 0 && $held == $loads} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "nets into held cells only, held too: $held_nets"
 source $::env(PRE_RESIZE_TCL)
 repair_design -verbose -max_wire_length 200 -slew_margin 10 -cap_margin 10
 source $::env(POST_RESIZE_TCL)
