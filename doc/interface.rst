@@ -80,7 +80,8 @@ Pins
      - reply bytes of receive lane N
 
 A byte moves on the host link at a rising edge of hclk where valid and ready
-are both high. Valid never depends on ready. host_in_ready is low while either
+are both high. Valid never depends on ready. Once high, host_out_valid stays
+high with the same byte until the byte moves. host_in_ready is low while either
 side of the host input FIFO is in reset, so no byte is taken by logic that is
 in reset.
 
@@ -129,7 +130,10 @@ byte is dropped on its own, so the parser looks for a packet at the next byte.
 
 Every response other than 0x00 and every unknown byte increments ERROR_COUNT.
 A fail log read with count 0 gets the response 0xD0, 0. A command packet with
-n = 0 gets status 0x05 as soon as its n byte is in, and no words follow it.
+n = 0 gets status 0x05 as soon as its n byte is in, and no words follow it. A
+command packet whose n is above 9, or not the header's length, is checked once
+its header word is in, and all its n words are then read and dropped before
+the 0x05 response.
 Where several status codes apply, the first of 0x02, 0x04, 0x01, 0x05 and
 0x03 is given.
 
@@ -185,7 +189,7 @@ zero and ignore writes.
      - START
      - WO
      -
-     - writing [0] = 1 acts as one start strobe
+     - writing [0] = 1 acts as one start strobe; reads as zero, status 0x00
    * - 0x0C
      - HALF_STATUS
      - RO
@@ -249,7 +253,8 @@ zero and ignore writes.
      - PORT_STATUS
      - RO
      - 0x700
-     - [5:0] tags outstanding, [11:6] tags in quarantine, [12] running
+     - [5:0] tags outstanding, [11:6] tags in quarantine, [12] running, set
+       while a half of the port is running (state 3 in HALF_STATUS)
    * - 0x14
      - UNDERRUN_COUNT
      - RO
@@ -264,10 +269,12 @@ zero and ignore writes.
      - RETIRED_COUNT
      - RO
      - 0
-     - [31:0] reads retired, timeouts included
+     - [31:0] reads retired, timeouts included; returns to zero at a port
+       reset
 
 PORT_STATUS reads 28 tags in quarantine after rst_n (0x700), because the
-release of any port reset quarantines every tag. UNDERRUN_COUNT and
+release of any port reset quarantines every tag, and 0x700 while a port reset
+is held. UNDERRUN_COUNT and
 DROPPED_COUNT count in the lane's own clock and are read
 through a Gray-coded synchronizer, so a read while they count returns a value
 that the counter held within the last few cycles, never a torn one. Both wrap
@@ -282,7 +289,8 @@ register gets status 0x06 and changes nothing, so a count goes on as if the
 write had not been sent.
 
 The microcode of a port can be read and written only while that port is held
-in its port reset, otherwise the access gets status 0x07 and changes nothing.
+in its port reset, otherwise the access gets status 0x07 and changes nothing,
+and a refused read returns zero.
 Register TIMEOUT, QUARANTINE, POLL_VALUE and POLL_MASK can be changed at any
 time and act from the next cycle.
 
@@ -322,8 +330,9 @@ that port. Every core_clk cycle in which the start pin is sampled high is one
 strobe, so a pulse longer than a cycle acts as several. This way the four chips of a card start together on one strobe,
 and the vector stream does not pause at a change of half.
 
-A half is running from the strobe until the sequencer has fetched its last
-word, and is free after that.
+A half is running from the strobe until its last word has been read from the
+bank, which is at most nine command words ahead of the command that the
+sequencer runs, and is free after that.
 
 Command format
 --------------
@@ -444,7 +453,9 @@ word would then leave short.
 
 A taken JUMP or a POLL that jumps costs at most two cycles without a word. The
 change from one command to the next costs none, because the next command's
-header and first instruction are fetched while the current one runs. A read's
+header and first instruction are fetched while the current one runs. When
+both ports run from the same bank, each keeps one word per vclk cycle only
+while its commands average at least two vector words per command word. A read's
 program must put the request mark on exactly one word, the last word of the
 request, and a write's or a non-read's program puts it on none.
 
@@ -462,7 +473,9 @@ that beat 0 of the poll's tag is at the receive FIFO's read port to the cycle
 that the POLL instruction takes its branch is at most 8 cycles. Only beat 0 of
 the poll's own tag counts, and only when the tag is not quarantined, so the
 replies of other reads never satisfy a poll. A poll whose tag times out takes
-the timeout branch.
+the timeout branch. A poll result that comes before the POLL instruction is
+reached is held for it, so the POLL then takes the match or mismatch branch at
+once.
 
 Transmit lane
 -------------
@@ -490,18 +503,23 @@ samples them at its rising edge. The forwarded clock is vclk inverted, and
 runs whenever the lane is out of reset.
 
 Each word with the request mark increments the lane's sent count when it goes
-out. The core starts the timer of each read when the sent count passes it,
+out. A request counts as sent at the vclk edge that launches it, so vclk may
+be stopped only while low. Stopped high, the word is on the pins but not taken
+by the device, and its read can time out during the stop. The core starts the timer of each read when the sent count passes it,
 in issue order.
 
 Receive lane and tags
 ---------------------
 
 The receive lane samples rxN_data and rxN_strobe at each rising edge of
-rx_clkN. A reply frame is a run of bytes with the strobe high: a header byte
+rx_clkN. rx_clkN may stop between frames once it has given one rising edge
+after the edge that samples the frame's last byte. A reply frame is a run of bytes with the strobe high: a header byte
 {beats minus one [7:5], tag [4:0]}, then four data bytes for each beat, byte
 0 first. A frame may follow the previous one with no gap. The strobe falling
 inside a frame ends it, and its incomplete beat is dropped and counted in
-DROPPED_COUNT. Beats are numbered from 0 in each frame.
+DROPPED_COUNT. A cut frame counts one dropped beat, however many of its beats
+are missing, also when it is cut at a beat boundary or right after its header.
+Beats are numbered from 0 in each frame.
 
 Each port has 28 tags (0 to 27). A tag is free, outstanding, or in
 quarantine. A beat that names tag 28 to 31 is treated as one for a free tag. Reads
@@ -539,8 +557,10 @@ Fail log
 --------
 
 Fail records of both ports go through one arbiter into a 512-entry log, which
-the host empties with fail log read packets. Records of one port are in issue
-order of their reads; the order between the two ports is free. Each source
+the host empties with fail log read packets. Mismatch and timeout records of
+one port are in issue order of their reads. The reorder buffer's records
+(kinds 3 to 6) follow the arrival of their beats and may come between them.
+The order between the two ports is free. Each source
 (each port's checker and reorder buffer) has a small FIFO in front of the
 arbiter. A record that finds its source FIFO or the log full is lost and
 counted in LOG_STATUS, so records can be lost in a long burst of fails even
@@ -554,7 +574,8 @@ before the log is full.
    * - 31:0
      - received data (zero for a timeout)
    * - 47:32
-     - read number, the low 16 bits of the port's count of issued reads
+     - read number, the low 16 bits of the port's count of issued reads (0
+       for the first read after rst_n or a port reset)
    * - 52:48
      - tag
    * - 55:53
@@ -568,7 +589,9 @@ before the log is full.
      - zero
 
 A mismatch gives one record for each failing beat. A timeout gives one record
-for the read, with beat 0.
+for the read, with beat 0. Late, overrun and duplicate records carry the
+number of the read that holds or last held the tag since the port's last
+reset, or zero if none did. Unexpected records carry zero.
 
 Where requests meet
 -------------------
@@ -605,6 +628,11 @@ packet at a given cycle, so it must allow for each outcome in the table.
      - the commit comes too late for the change of half. The port stops and
        the committed half waits for the next strobe, as if it had been
        committed after the end
+   * - half at the fill bank
+     - a command packet and the end of that half's run
+     - the packet is decided when its header word is in: 0x01, with
+       discarding, while the half is still running, and accepted once it is
+       free
    * - command bank
      - a host word and a fetch by the other port's running half
      - the host word is written first and the fetch waits a cycle, which the
@@ -705,7 +733,10 @@ of reset is served normally.
        bit is set. On release every tag goes into quarantine for QUARANTINE
        cycles, so replies to reads sent before the reset are dropped as late.
        The release of rst_n does the same with the reset value of QUARANTINE,
-       because the memory device is not reset with the chip.
+       because the memory device is not reset with the chip. The port reset
+       also clears the port's discarding state. Fail records that the
+       port's checker and reorder buffer have not yet passed to the fail log
+       (those of the last few cycles) are lost and not counted.
    * - tx lane N
      - resets the lane's vclk side and both pointers of its FIFO together. The
        sequencer drops the rest of its current command and continues with the
@@ -715,7 +746,8 @@ of reset is served normally.
        The lane sends nothing until it sees a word with the frame-start mark.
        The same holds after rst_n and after a port reset, so every program
        must put the frame-start mark on the first word that it emits for a
-       command.
+       command. A read command that the reset cuts before it has taken a tag
+       takes no tag and no read number.
    * - rx lane N
      - resets the lane's rx_clkN side and both pointers of its FIFO together.
        The frame in progress is lost, and its reads time out.

@@ -45,8 +45,9 @@ beats, they are read out, each is paired with the expected word at the read's
 base address plus the beat index, and the pair is compared under the mask.
 
 A read's timer starts when its request word leaves the transmit lane, not when
-the tag is taken, so a request held in the chip by a stopped vclk is never
-timed out. The lane reports this with a Gray-coded count of sent requests. A
+the tag is taken, so a request held in the chip by a vclk stopped low is never
+timed out (a vclk stopped high: interface, Transmit lane). The lane reports
+this with a Gray-coded count of sent requests. A
 read whose timer passes TIMEOUT at the head retires as a timeout fail. Every
 retired tag, timed out or not, stays in quarantine for QUARANTINE cycles so
 that a late or repeated reply is dropped and logged rather than filed under
@@ -475,7 +476,9 @@ the request word waits, and the words ahead of it keep the lane busy.
 Branches between commands cost nothing, because the next command's header and
 first instruction are prefetched. Without that, a stream of six-word requests
 with a jump after each would take 8 core cycles (66.7 ns) per request against
-60 ns of lane time. With it they take 6 cycles (50 ns).
+60 ns of lane time. With it they take 6 cycles (50 ns). When both ports run
+from the same bank, each keeps one word per vclk cycle only while its commands
+average at least two vector words per command word.
 
 Branches inside a burst are left to the programs, and the burst-start rule
 does not help there. With N words between two-bubble branches the sequencer

@@ -89,7 +89,8 @@ or above 9). cmd_buffer answers on cmd_request_status in the same cycle
 (combinational, a status code of the interface). If the status is 0x00,
 host_ctrl then sends the n words, header first, as cmd_word_valid pulses with
 cmd_word_port and cmd_word_data, at most one per cycle, and never two packets'
-words interleaved. If it is not, the remaining bytes are read and dropped.
+words interleaved. If it is not, the rest of the packet is dropped as the
+interface's Host packets section gives.
 commit_valid is a one-cycle pulse with commit_port, answered on commit_status
 in the same cycle.
 
@@ -127,9 +128,9 @@ sequencer does not see half boundaries. The buffer prefetches at least four
 words ahead, so a sequencer that takes one word a cycle for a nine-word
 command is not slowed once the stream has started.
 
-half_status is HALF_STATUS[15:0]. port_rst_n[p] low frees both of port p's
-halves, returns its banks to A, clears its discarding state and empties its
-stream. While port p is in reset, its requests and commits get 0x02.
+half_status is HALF_STATUS[15:0]. port_rst_n[p] low acts on port p's halves,
+banks and discarding state as the interface's port reset gives, and empties
+its stream. While port p is in reset, its requests and commits get 0x02.
 
 Sequencer (sequencer)
 ---------------------
@@ -143,8 +144,8 @@ For a read, the sequencer waits for tag_available and then pulses issue_valid
 for one cycle with issue_beats (beats minus one), issue_poll, issue_compare
 (the header's data bit), issue_expected_base (the expected store address where
 this read's first expected word goes, from expected_write_address) and
-issue_read_number (a 16-bit count of the port's issued reads, starting at 0
-after reset). The tag is free_tag in that cycle, and the reorder buffer takes
+issue_read_number (the fail record's read number, as the interface gives
+it). The tag is free_tag in that cycle, and the reorder buffer takes
 it at that edge. The sequencer then writes the read's expected words, one per
 beat word, through expected_write_valid/expected_write_data/expected_write_ready
 (valid/ready); expected_write_address is the checker's current write address.
@@ -283,7 +284,8 @@ pending its tag is outstanding and has no beat 0 yet, so that beat is always
 filed.
 
 port_status is {running, quarantined[5:0], outstanding[5:0]}; the running bit
-is zero here and set by host_ctrl from half_status. retired_count counts
+is zero here and set by host_ctrl from half_status as the interface's
+PORT_STATUS gives. retired_count counts
 retired reads.
 
 Checker (beat_checker)
