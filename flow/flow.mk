@@ -131,7 +131,7 @@ $(FLOW_WORK)/grt.done: $(FLOW_WORK)/grt.hash
 	grep -q "^grt gate: PASS" $(FLOW_WORK)/grt_gate.rpt || [ "$(GRT_GATE)" = 0 ]
 	touch $@
 
-FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/route.mk
+FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/route.mk flow/route_pre.tcl
 $(eval $(call flow_hash,route,$(FLOW_WORK)/grt.done,$$(FLOW_ROUTE_INPUTS)))
 
 $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
