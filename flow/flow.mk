@@ -135,7 +135,7 @@ FLOW_ROUTE_INPUTS = $(FLOW_WORK)/grt.odb flow/route.mk flow/route_pre.tcl
 $(eval $(call flow_hash,route,$(FLOW_WORK)/grt.done,$$(FLOW_ROUTE_INPUTS)))
 
 $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.hash
-	$(FLOW_BACKEND_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW_BACKEND_ROUTE) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/route_pre.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_WORK)/routed.odb
 	touch $@
 

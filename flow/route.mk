@@ -23,9 +23,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # first global route, which broke the fanout limit of 8 there.
 export SKIP_ANTENNA_REPAIR = 1
 
-# Nets that the tree step held from repair are released first.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
-
 # Filler cells go in after detailed routing. Placed before it, they left no
 # room for the diodes of the antenna repair that follows the router, and
 # detailed placement failed there (DPL-0036, run 6). Decap cells are left out.
