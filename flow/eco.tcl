@@ -176,6 +176,12 @@ if {$eco_round <= $::env(ECO_CLOCK_ROUNDS)} {
   source [file join $flow_dir eco_clock.tcl]
   reload_parasitics
 } else {
+  # The lane trim changes nets through the database as the clock edits do,
+  # and the first repair after it stopped with EST-0104 in run 26's first
+  # fourth round, so the parasitics are set up again in the same way.
+  if {[dict size $::eco_changed_nets]} {
+    reload_parasitics
+  }
   unset_timing_derate
   puts "eco: round $eco_round leaves the clock tree alone"
 }
