@@ -7,26 +7,26 @@ um2) with a 2,056.80 x 2,056.32 um core inside a ring of 84 pads. The pin
 functions, packets and registers are defined in *Baddeck-PG interface*, and
 the budgets behind the figures here in *Baddeck-PG specification*.
 
-The layout for hand-off is run 25 (runs/run25.rst), the first layout of the
-RTL with its five mends (a read that loops to its first word, EMIT source 3
-in reads, the burst start of a read with beat words, a short request in an
-open burst, and the 24-bit limits; see *Baddeck-PG interface*). It is not
-signed off. Its recorded sign-off run misses output setup on five transmit
-pins by up to 0.005 ns and rx_clk1's port skew (0.629 ns against 0.5), and
-core_clk misses its insertion ceiling and skew once they are judged with OCV
-(3.711 ns and 0.912 ns at slow). signoff/pending lists them, and the README's
-targets table gives the rest. Run 24 (runs/run24.rst) was the last signed-off
-layout, of the RTL before the mends, and release 1.0 is run 15.
+The layout for hand-off is run 26 (runs/run26.rst), a layout of the RTL
+with its five mends (a read that loops to its first word, EMIT source 3 in
+reads, the burst start of a read with beat words, a short request in an open
+burst, and the 24-bit limits; see *Baddeck-PG interface*). Its recorded
+sign-off run passes all 28 of its checks; its drc run had not ended when
+these notes were written, and no release run was made, so it is not signed
+off. core_clk misses its insertion
+ceiling and skew once they are judged with OCV (3.554 ns and 0.753 ns at
+slow); signoff/pending lists it, and the README's targets table gives the
+rest. Run 24 (runs/run24.rst) was the last signed-off layout, of the RTL
+before the mends, and release 1.0 is run 15.
 
 Every figure below names the run it was measured on. Figures from runs 16
 to 24 are of the RTL before the mends and have not been measured again on run
-25, and ``make views`` has not been run on run 25. Run 16 took run 15's
-routed database through a changed ECO stage in main's cached build folder
-(runs/run16.rst has the details). The ECO runs rounds on extracted parasitics
-and rebuilds both transmit lanes around one lane buffer with two buf_16 group
-buffers. The forwarded-clock gate sits behind the first group's buffer and is
-followed by a dlygate4sd2 delay cell and a stronger pad inverter (inv_4 on
-tx0, inv_8 on tx1).
+26. The ECO runs rounds on extracted parasitics and rebuilds both transmit
+lanes around one lane buffer with two buf_16 group buffers. The
+forwarded-clock gate sits behind the first group's buffer and is followed by
+a dlygate4sd2 delay cell and a pad inverter, which the ECO's last round
+chooses for each lane on its extracted wires (flow/lane_trim.tcl); in run 26
+both lanes have sg13g2_inv_8 there.
 
 Hand-off views
 --------------
@@ -176,9 +176,12 @@ lane tables give +0.014 and +0.028 ns for those pins, and +0.073 and +0.371 ns
 at fast. On run 24's views the board reads -0.084 ns of setup (tx0_data[3])
 and -0.062 ns of hold (tx1_data[1]) at slow, where the lane tables give
 +0.020 and +0.034 ns for those pins; -0.015 and +0.230 ns at typical and
-+0.075 and +0.375 ns at fast. Every view check passes on run 24, and its
-views' database has the sha256 (17367ca8c74d) that its recorded sign-off run
-gave for build/flow/final.odb.
++0.075 and +0.375 ns at fast. On run 26's views, the hand-off layout's, the
+board reads -0.059 ns of setup (tx0_data[2]) and -0.028 ns of hold
+(tx1_data[5]) at slow, where the lane tables give +0.049 and +0.047 ns for
+those pins; +0.009 and +0.255 ns at typical and +0.085 and +0.387 ns at fast.
+Every view check passes on run 26, and its views' database has the sha256
+(2f4ff5fe3896) that its recorded sign-off run judged.
 
 Pad ring
 --------
@@ -238,10 +241,10 @@ is specified as 2.5 to 3.5 ns at every flop and SRAM clock pin at the slow
 corner with OCV, so that the chips and the timing generators clock their
 registers at about the same time. We judge it with the 5% derates of the
 functional constraints, the latest late arrival against 3.5 ns and the
-earliest early arrival against 2.5 ns. In run 25 that is 2.755 to 3.711 ns at
-the slow corner, with a skew of 0.912 ns against 0.6 (late arrival at one pin
-less the early arrival at another, less the common-path credit), and 1.137 to
-1.596 ns with a skew of 0.441 ns at the fast corner. The ceiling and the skew
+earliest early arrival against 2.5 ns. In run 26 that is 2.742 to 3.554 ns at
+the slow corner, with a skew of 0.753 ns against 0.6 (late arrival at one pin
+less the early arrival at another, less the common-path credit), and 1.116 to
+1.534 ns with a skew of 0.398 ns at the fast corner. The ceiling and the skew
 are missed (see Targets not met).
 
 start is shared by the four pattern generators of a card and launched by the
@@ -249,16 +252,16 @@ card on core_clk. At our pin it must be valid from 4.0 ns after a core_clk
 edge until 2.0 ns after the next edge, and it is taken on that next edge.
 Inside the chip the strobe passes three delay cells on its way to its capture
 register (u_core/u_clock_reset/start_pulse), because without them hold would
-fail at the top of the insertion window. In run 25 the register meets setup
-by 2.198 ns and hold by 0.799 ns at the slow corner, and by 2.246 and 1.476
+fail at the top of the insertion window. In run 26 the register meets setup
+by 2.034 ns and hold by 0.966 ns at the slow corner, and by 2.185 and 1.540
 ns at the fast corner (scripts/measure/port_timing.tcl with the sign-off
 parasitics of each corner). With these margins every chip takes the strobe on
 the edge after launch, the same edge as the timing generators, as long as the
 card delivers core_clk to all pads in phase.
 
-The host link has wide margins in run 25. Its inputs meet setup by 5.287 ns
-and hold by 1.125 ns at the slow corner (1.607 ns of hold at fast), and its
-outputs meet setup by 3.809 ns and hold by 5.302 ns at the slow corner.
+The host link has wide margins in run 26. Its inputs meet setup by 5.340 ns
+and hold by 1.147 ns at the slow corner (1.602 ns of hold at fast), and its
+outputs meet setup by 4.126 ns and hold by 5.327 ns at the slow corner.
 
 A strobe starts each idle port that has a committed half, and is ignored by a
 port that is running or has nothing committed. Each cycle in which start is
@@ -297,7 +300,7 @@ budgets at the pins, each counted from its clock as it arrives at its pad.
      - none
      - asynchronous, released through a synchronizer in each domain
 
-The lane figures of run 25 for every pin at both corners, the clock
+The lane figures of run 26 for every pin at both corners, the clock
 insertion and skews, and the start strobe and host link slacks are in
 :doc:`timing_tables`.
 
@@ -450,42 +453,34 @@ the clock of each chain.
 Targets not met
 ---------------
 
-Run 25's recorded sign-off run judged every check but drc. It fails slack
-and clocks, and drc, run on its own beside it without --release, passes (runs/run25.rst). The
-project's own checks add the core_clk misses judged with OCV. All are listed
-in signoff/pending.
+Run 26's recorded sign-off run judged every check but drc and passes all
+of them. drc, run on its own beside it without --release, had not ended when
+these notes were written.
+The project's own checks add the core_clk misses judged with OCV, which are
+listed in signoff/pending.
 
-.. list-table:: Open targets, run 25, slow corner
+.. list-table:: Open targets, run 26, slow corner
    :header-rows: 1
 
    * - target
      - limit
      - measured
-   * - output setup of the transmit pins
-     - 0 ns slack
-     - -0.005 ns at tx0_data[4], five of 28 outputs miss by 0.015 ns in all;
-       the lane tables give the same five tx0 pins (tx0_data[4] to [7] and
-       tx0_strobe) -0.001 to -0.005 ns of setup slack in the 0.7 ns window
-   * - rx_clk1 port skew (sign-off clocks check)
-     - 0.5 ns
-     - 0.629 ns: the nine capture registers beside the pads arrive at about
-       0.78 ns, while rx_clk1's other 408 registers reach 1.70 ns (mean
-       1.405 ns); rx_clk0 passes
    * - core_clk insertion with OCV
      - 2.5 to 3.5 ns
-     - 2.755 to 3.711 ns (latest u_core/u_reorder_buffer1/write_tag[0])
+     - 2.742 to 3.554 ns (latest u_core/u_reorder_buffer1/filing_select[8])
    * - core_clk skew with OCV
      - 0.6 ns
-     - 0.912 ns; the two ends part at the core_clk pad's output, so the
-       common-path credit is 0.028 ns; 0.441 ns at the fast corner
+     - 0.753 ns; the two ends part at the core_clk pad's output, so the
+       common-path credit is 0.028 ns; 0.398 ns at the fast corner
 
-The core_clk figures of earlier runs were judged without OCV. Run 24 read
+The core_clk figures of runs before 25 were judged without OCV. Run 24 read
 2.917 to 3.499 ns and 0.582 ns that way, and its latest pin would be about
-3.67 ns under the late derate of 1.05 (not measured again). The ECO balances the tree on placement estimates of the nets it
-changes, and nets that cross an SRAM, whose Metal2 and Metal4 are
-obstructed, extract well above their estimate (runs/run22.rst). In run 25
-the tree step's window was 3.454 to 4.151 ns on estimates, and four ECO
-rounds brought it to 2.906 to 3.526 ns without OCV.
+3.67 ns under the late derate of 1.05 (not measured again). The ECO balances
+the tree on placement estimates of the nets it changes, and nets that cross
+an SRAM, whose Metal2 and Metal4 are obstructed, extract well above their
+estimate (runs/run22.rst). In run 26 the tree step's window was 2.997 to
+3.564 ns on its global route, and the ECO's extraction before its third round
+read 2.897 to 3.463 ns without OCV.
 
 On the transmit lanes the pads' 5% OCV (0.795 ns) and their rise and fall
 difference (0.247 ns) leave 0.255 ns of the 1.4 ns window for the chip. The

@@ -513,11 +513,11 @@ register. Six sg13g2_dlygate4sd3_1 cells were planned from this estimate. With
 the built tree (2.7 to 3.2 ns of insertion) the timing report gave setup
 -0.80 ns at slow corner with six cells and hold slack of 3.5 ns, so the line
 was cut to three cells (rtl/clock_reset.sv). Each cell takes about 1.1 ns at
-slow corner and 0.3 to 0.6 ns at fast. In run 25 the capture register meets
-setup by 2.198 ns and hold by 0.799 ns at the slow corner, and by 2.246 and
-1.476 ns at the fast corner (scripts/measure/port_timing.tcl on the sign-off
+slow corner and 0.3 to 0.6 ns at fast. In run 26 the capture register meets
+setup by 2.034 ns and hold by 0.966 ns at the slow corner, and by 2.185 and
+1.540 ns at the fast corner (scripts/measure/port_timing.tcl on the sign-off
 parasitics). Hold at the slow corner is the smaller margin, because the late
-core_clk insertion of 3.711 ns with OCV eats into the 2.0 ns that the card
+core_clk insertion of 3.554 ns with OCV eats into the 2.0 ns that the card
 holds the strobe. The strobe is still taken on the same edge as in the timing
 generators, since no register is added.
 
@@ -603,9 +603,9 @@ Host link
 Host inputs are valid 9 ns after hclk and held 2 ns, and outputs must be valid
 within 12 ns into 10 pF. Input hold needs hclk insertion under about 2.2 ns at
 slow corner, and a delay goes on the inputs if the tree comes out longer. In
-run 25 the inputs meet setup by 5.287 ns and hold by 1.125 ns at the slow
-corner (1.607 ns of hold at fast), and the outputs meet setup by 3.809 ns at
-the slow corner, so they use about 8.2 ns of their 12 ns.
+run 26 the inputs meet setup by 5.340 ns and hold by 1.147 ns at the slow
+corner (1.602 ns of hold at fast), and the outputs meet setup by 4.126 ns at
+the slow corner, so they use about 7.9 ns of their 12 ns.
 
 Floorplan
 ---------
@@ -1053,4 +1053,4 @@ in CI from there on. A later change to rtl/ needs a reason from a timing or
 layout report, a review or a failing test, and is recorded with that reason in
 runs/ or the review table. Five defects, each with a test that fails before
 its mend, opened it once since (commits 351a2b8, daca7a1, 6fefc4f and
-21af478). Line and branch coverage are now 99.75% and 98.81% (run 25).
+21af478). Line and branch coverage are now 99.75% and 98.81% (run 26).

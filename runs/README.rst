@@ -277,6 +277,20 @@ on, clocks are propagated through the built tree.
      - clean (drc run without --release); recorded run SIGNOFF FAIL on slack and clocks
      - 60.3% with the repair buffers
      - run25.rst
+   * - 26
+     - as run 25, flow of e85664b to 1677627 (Q-only scan flops, receive
+       clock balancing, lane trim)
+     - make gds on a clean clone with an empty build folder, three stops
+       mended and continued (ECO round 4 run again by its recipe's
+       command), then the recorded sign-off run, a drc run and make measure
+       at b99f148; no release run
+     - +0.037 (tx0_strobe output setup)
+     - 0
+     - +0.047
+     - 0
+     - not known (drc run had not ended); recorded run passes 28 of 28 checks (SIGNOFF PARTIAL, drc not in it)
+     - 58.1% with the repair buffers
+     - run26.rst
 
 Run 17, a clean clone at 792e7c6 taken through the flow, was lost with its
 machine before it reached sign-off and has no record.
@@ -289,6 +303,6 @@ trees and repair add is counted.
 run6_tree.png is run 6 after the clock tree, drawn from its database by
 flow/picture.tcl, with the cell density map in run6_tree_density.png.
 run8_layout.png, run9_layout.png, run10_layout.png, run12_layout.png,
-run15_layout.png, run16_layout.png, run20_layout.png, run21_layout.png, run22_layout.png, run23_layout.png, run24_layout.png and run25_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20, 21, 22, 23, 24 and 25 (run 13 differs from run 12 by
+run15_layout.png, run16_layout.png, run20_layout.png, run21_layout.png, run22_layout.png, run23_layout.png, run24_layout.png, run25_layout.png and run26_layout.png are the filled GDS of runs 8, 9, 10, 12, 15, 16, 20, 21, 22, 23, 24, 25 and 26 (run 13 differs from run 12 by
 a few ECO buffers and looks the same), drawn by flow/gds_picture.py with the platform's layer
 colours.

@@ -9,7 +9,7 @@ under a mask. Fails go to a log that the host reads back. The chip runs a
 120 MHz core clock and four more clocks, has about 44,000 cells and nine
 SRAMs, and sits inside a ring of 84 pads.
 
-![Run 25: pad ring, nine SRAMs and the routed, filled core](runs/run25_layout.png)
+![Run 26: pad ring, nine SRAMs and the routed, filled core](runs/run26_layout.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking (`specification.rst`), the pins, packets and registers
@@ -19,42 +19,46 @@ protocol and its models (`tag_protocol.rst`), the design review
 
 ## Targets and results
 
-Figures come from run 25 (runs/run25.rst), the first layout of the mended
-RTL: `make gds` on a clean clone at 63c0098 with an empty build folder, then
-the recorded sign-off run, a drc run and `make measure` at d7fc304 in the
-same folder. They were measured on the routed and filled layout with
-parasitics extracted by the sign-off command, at the slow corner with 5% OCV
-and the specified uncertainty, and hold also at the fast corner, one corner
-loaded at a time. runs/signoff.csv holds the figures that run 25's recorded
-sign-off run wrote. The design is not signed off: the rows marked missed
-stand in signoff/pending.
+Figures come from run 26 (runs/run26.rst), the layout of the mended RTL
+with Q-only scan flops, balanced receive clocks and a transmit lane trim:
+`make gds` on a clean clone of main with an empty build folder, started at
+e85664b and continued after three stops whose mends are in main (the last
+at 1677627), then the recorded sign-off run, a drc run and `make measure`
+at b99f148 in the same folder. They were measured on the routed and filled
+layout with parasitics extracted by the sign-off command, at the slow corner
+with 5% OCV and the specified uncertainty, and hold also at the fast corner,
+one corner loaded at a time. runs/signoff.csv holds the figures that run
+26's recorded sign-off run wrote. Every check of that run passes (28 of 28),
+but no release run was made, so the design is not
+signed off; the drc run's result is not known here, and core_clk with OCV
+is missed and stands in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| size | about 33,000 cells (sign-off ceiling 66,000) | 43,879 cells in the synthesised netlist; `size` counts 40,898 buffers and ties aside and passes | run 25, `signoff` |
-| setup, every clock | 8.333, 10, 20 ns | **missed** on output setup at slow: -0.005 ns at tx0_data[4], five of 28 outputs, 0.015 ns in all; register and input paths +0.112 ns at slow (rx0_strobe); output setup +0.032 at typical and +0.105 at fast; shift mode met | run 25, `signoff` slack |
-| hold | 50 ps uncertainty | met at slow, typical and fast in both modes; worst +0.027 ns at slow (tx1_data[5], a transmit output), internal paths +0.036 ns at fast | run 25, `signoff` slack |
-| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns, slow corner with OCV | **missed**: insertion 2.755 ns (early) to 3.711 ns (late), skew 0.912 ns at slow; skew 0.441 at fast | run 25, `scripts/measure/clock_insertion.tcl` |
-| vclk, hclk skew | 0.5 ns | vclk 0.269, hclk 0.149 ns at slow with OCV | run 25, same |
-| receive capture skew | 0.5 ns per lane | 0.061 and 0.045 ns at slow with OCV; the sign-off port skew of rx_clk1 (capture registers against the domain's mean) is **missed** at 0.629 ns against 0.5, rx_clk0 0.450 | run 25, same and `signoff` clocks |
-| receive window | 2.5 ns either side | setup +0.112 ns, hold +1.944 ns worst at slow | run 25, `scripts/measure/lane_tables.tcl` |
-| transmit window | ±0.7 ns of the forwarded clock's falling edge | **missed** on five tx0 pins at slow (setup slack -0.001 to -0.005 ns; tx0_data[4] to [7], tx0_strobe); tx1 met (setup +0.027, hold +0.027 at worst); fast met | run 25, `scripts/measure/lane_tables.tcl` |
-| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +2.198 ns, hold +0.799 ns at slow; +2.246, +1.476 at fast | run 25, `scripts/measure/port_timing.tcl` |
-| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +5.287 ns, hold +1.125 ns at slow (hold +1.607 at fast); outputs setup +3.809 ns, hold +5.302 ns at slow | run 25, same |
-| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 25, `signoff` electrical |
-| clock slew | 150 ps at typical | met on all 12,436 register clock pins, worst 125 ps | run 25, `signoff` clocks |
-| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core, 2,818 um die (7,941,124 um2); **missed**: 60.2% utilization on the final layout with the repair buffers (cells 1.5028 mm2 and the macros over the core; `core_shape.tcl` allows 45 to 60, planned 53), square within 0.02%; the floorplan check on the placed design predicts 56.2% (listed in scripts/check_floorplan.misses) | run 25, `scripts/measure/core_shape.tcl`, `scripts/check_floorplan.sh` |
-| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 25, `scripts/measure/pad_order.tcl` |
-| scan | full scan, chains by domain | 12,436 flops in 8 chains; shift simulation passes on the routed netlist (longest chain 2,830) | run 25, `scripts/scan_shift_sim.sh` |
-| routing | Metal1 to Metal5 for signals | no router violation on 82,929 signal nets; no antenna net in `signoff`; no signal or clock wire or via above Metal5 on 82,929 signal nets; the strict antenna deck finds no marker | run 25, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
-| static IR drop | 3% per rail | 0.51% (6.1 mV), `ir` passes | run 25, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes, run on its own without --release (3 of 3 items, 4,191 s), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count; whether that run includes the density rules was not checked | run 25, `signoff` drc, lvs |
-| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 25, `signoff` |
-| gate-level bench | pass on both netlists | pass, 24 of 24 items | run 25, `signoff` gatesim |
-| coverage | 90% lines and branches | 99.75% lines, 98.81% branches | run 25, `signoff` coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 25, `signoff` mutants |
-| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 25, `signoff` bench |
-| power | workload at typical | 70.53 mW, of which the pads take 35.09 mW and the clock network 15.66 mW | run 25, `signoff` power |
+| size | about 33,000 cells (sign-off ceiling 66,000) | 43,732 cells in the synthesised netlist; `size` counts 40,808 buffers and ties aside and passes | run 26, `signoff` |
+| setup, every clock | 8.333, 10, 20 ns | met: output setup +0.037 ns at slow (tx0_strobe), +0.067 at typical, +0.123 at fast; register paths +0.050 ns at slow (u_fail_log's SRAM read); shift mode met | run 26, `signoff` slack |
+| hold | 50 ps uncertainty | met at slow, typical and fast in both modes; worst +0.047 ns at slow (tx1_data[5], a transmit output), internal paths +0.058 ns at fast | run 26, `signoff` slack |
+| core_clk insertion and skew | 2.5 to 3.5 ns, 0.6 ns, slow corner with OCV | **missed**: insertion 2.742 ns (early) to 3.554 ns (late), skew 0.753 ns at slow; skew 0.398 at fast | run 26, `scripts/measure/clock_insertion.tcl` |
+| vclk, hclk skew | 0.5 ns | vclk 0.237, hclk 0.157 ns at slow with OCV | run 26, same |
+| receive capture skew | 0.5 ns per lane | 0.103 and 0.087 ns at slow with OCV; the sign-off port skew (capture registers against their clock's mean) 0.161 ns on rx_clk0 and 0.085 on rx_clk1 | run 26, same and `signoff` clocks |
+| receive window | 2.5 ns either side | setup +0.402 ns, hold +1.523 ns worst at slow | run 26, `scripts/measure/lane_tables.tcl` |
+| transmit window | ±0.7 ns of the forwarded clock's falling edge | met on all 18 pins at both corners: setup +0.037 and hold +0.053 ns worst on tx0, +0.039 and +0.047 on tx1 at slow; +0.123 and +0.416 at fast | run 26, `scripts/measure/lane_tables.tcl` |
+| start strobe | valid 4.0 ns after core_clk, hold 2 ns | setup +2.034 ns, hold +0.966 ns at slow; +2.185, +1.540 at fast | run 26, `scripts/measure/port_timing.tcl` |
+| host link | inputs 9 ns / 2 ns, outputs 12 ns | inputs setup +5.340 ns, hold +1.147 ns at slow (hold +1.602 at fast); outputs setup +4.126 ns, hold +5.327 ns at slow | run 26, same |
+| slew, capacitance, fanout | Liberty limits | met at every corner in both modes | run 26, `signoff` electrical |
+| clock slew | 150 ps at typical | met on all 12,436 register clock pins, worst 129 ps | run 26, `signoff` clocks |
+| floorplan | square core at 53%; die at most 7,942,000 um2 | 2,056.80 x 2,056.32 um core, 2,818 um die (7,941,124 um2); 58.1% utilization on the final layout with the repair buffers (cells 1.4152 mm2 and the macros over the core; `core_shape.tcl` allows 45 to 60, planned 53), square within 0.02%; the floorplan check predicts 54.3% on the placed design (53% +-3) and passes every target | run 26, `scripts/measure/core_shape.tcl`, `scripts/check_floorplan.sh` |
+| pads | about 84, sides as planned | 84 (22 west, 22 south, 19 east, 21 north), table in doc/pad_order.rst | run 26, `scripts/measure/pad_order.tcl` |
+| scan | full scan, chains by domain | 12,436 flops (sg13g2_sdfrbpq_1) in 8 chains; shift simulation passes on the routed netlist (longest chain 2,830); the four-state reset simulation of the final netlist finds no unknown output | run 26, `scripts/scan_shift_sim.sh` |
+| routing | Metal1 to Metal5 for signals | no router violation and no open on 69,108 signal nets; no antenna net in `signoff`; no signal or clock wire or via above Metal5; the strict antenna deck finds no marker | run 26, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
+| static IR drop | 3% per rail | 0.53% (6.3 mV), `ir` passes | run 26, `signoff` ir |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). **Not known**: the drc run, made on its own without --release, had not ended when this was written (it includes the density deck) | run 26, `signoff` drc, lvs |
+| equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 26, `signoff` |
+| gate-level bench | pass on both netlists | pass, 24 of 24 items | run 26, `signoff` gatesim |
+| coverage | 90% lines and branches | 99.75% lines, 98.81% branches | run 26, `signoff` coverage |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | run 26, `signoff` mutants |
+| tx_word_pct, rx_beat_pct | 100 | 100, 100 | run 26, `signoff` bench |
+| power | workload at typical | 70.49 mW, of which the pads take 35.08 mW and the clock network 15.81 mW | run 26, `signoff` power |
 
 ## Building and testing
 
@@ -79,7 +83,7 @@ Other targets:
 | `make model-test` | the reference model's tests (`model/baddeck_model.py`) |
 | `make model` | the Murphi models of the tag protocol (needs the Debian package rumur; outside CI) |
 | `make synth floorplan place` | the flow through global placement, in `build/flow/` |
-| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds, four by default, each on the last one's extracted wires, and `ECO_CLOCK_ROUNDS`, three, those that edit the clock), finishing and the filled GDS |
+| `make resize cts grt route eco finish gds` | the later stages: repair after placement, clock trees and their post-processing, global routing with repair and its gate (`GRT_GATE=0` lets a failed gate through), detailed routing, the clock, timing and antenna ECO on the routed database (`ECO=0` passes the routed database on unchanged, `ECO_ROUNDS` sets the rounds, four by default, each on the last one's extracted wires, and `ECO_CLOCK_ROUNDS`, three, those that edit the clock; the last round trims the transmit lanes unless `ECO_TRIM=0`), finishing and the filled GDS |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode, then `scripts/views/check.sh` |
 | `make signoff` | the whole flow, a recorded `signoff run` of every check but drc (into runs/signoff.csv), then the release run of every check beside `make measure` (about 5 hours from an empty build folder; outside CI) |
 | `make measure` | the project's own checks on the final layout: clock insertion and skews with OCV, the lane tables and the start strobe and host link slacks at both corners, the core's shape, signal and clock wiring on Metal5 and below (`scripts/measure/signal_layers.tcl`, bond-pad ports aside), the pad order and timing tables in doc/, the scan shift simulation, the four-state reset simulation and the strict antenna deck (`MEASURE_DB`, `MEASURE_GDS`, `SIGNOFF_OUT` and `MEASURE_RUN` choose another stage) |
@@ -117,21 +121,41 @@ tests/unit/reorder_buffer_tb.sv and tests/unit/sequencer_tb.sv):
   POLL, for example) goes out and its timer starts.
 - TIMEOUT and QUARANTINE are met at every register value, 0xFFFFFF included.
 
-Run 25 (runs/run25.rst) is the first layout of the mended RTL: `make gds` on
-a clean clone at 63c0098 with an empty build folder (3 h 8 min), then in the
-same folder at d7fc304, whose later commits change tests, checks and
-documents only, the recorded sign-off run of every check but drc, a drc run
-of its own beside it, and `make measure MEASURE_RUN="run 25"`. The release
-run was not made. The recorded run ends SIGNOFF FAIL: 25 checks pass, lvs 27
-of 27 among them, and slack and clocks fail on transmit output setup (-0.005
-ns at tx0_data[4]) and on rx_clk1's port skew (0.629 ns against 0.5).
-The drc run, made without --release, passes (3 of 3 items, 4,191 s); whether it includes the density rules, as a release run does, was not checked. `make measure` fails
-on core_clk with OCV (2.755 to 3.711 ns, skew 0.912 ns), on the five tx0
-pins and on the final utilization (60.2% against 45 to 60), and passes the
-rest, the strict antenna deck among them. The design is therefore not
-signed off: signoff/pending lists each miss, of the sign-off command's checks
-and of the project's own, with its figure and cause. No ECO was run on run
-25's routed database to mend them.
+Run 25 (runs/run25.rst) was the first layout of the mended RTL. It missed
+transmit output setup on five tx0 pins (-0.005 ns), rx_clk1's port skew
+(0.629 ns against 0.5) and the final utilization (60.2% against 45 to 60),
+all three met by run 24 on the RTL before the mends.
+
+Run 26 (runs/run26.rst) meets all three with four flow changes, and no
+change to the RTL:
+
+- Registers map to the scan flop without Q_N (sg13g2_sdfrbpq_1, 5.44 um2
+  smaller than sg13g2_sdfrbp_1 with the same clock-to-output delay), which
+  takes about 67,700 um2 off the 12,436 registers (e85664b).
+- The tree step balances rx_clk0 and rx_clk1 as it balances core_clk, so the
+  capture registers no longer arrive 0.5 to 0.6 ns before their clock's mean
+  (e85664b).
+- The ECO's last round times 40 choices of each transmit lane's group
+  buffers, forwarded-clock delay cell and pad inverter on its extracted
+  wires, one corner a session (flow/lane_trim.tcl), and takes the best for
+  each lane (a0a297d, 1677627). In run 26 tx0 read -0.005 ns of setup before
+  the trim, as in run 25, and its inverter went from sg13g2_inv_4 to
+  sg13g2_inv_8.
+- Nets whose loads are all held delay cells are held from the tree step's
+  wire-length repair and released before detailed routing (c4836a2,
+  3bb26fd, 62ebc3f).
+
+The build stopped three times on the way (runs/run26.rst): twice on the held
+start strobe net, and once in the fourth ECO round, which was run again by
+its recipe's command after the mend, so `make gds` from an empty folder at
+the head has not been run end to end. Run 26's recorded sign-off run passes
+all 28 of its checks, lvs 27 of 27 among them, and ends SIGNOFF PARTIAL
+because drc is left to a run of its own; that drc run, made without
+--release, had not ended when these records were written, so its result is
+not known here. The release run was not made, so the design is not
+signed off. `make measure` passes everything but core_clk with OCV (2.742 to
+3.554 ns, skew 0.753 ns at slow), which signoff/pending lists with its cause.
+`make views` on run 26 passes every view check.
 
 Clock insertion and every clock skew are judged with the 5% OCV of the
 functional constraints since da10988 (`scripts/measure/clock_insertion.tcl`):
@@ -143,10 +167,8 @@ figures; run 24's latest pin (3.499 ns) would read about 3.67 ns under the
 late derate of 1.05, which was not measured. `scripts/measure/port_timing.tcl` gives the start strobe and host link
 slacks at both corners.
 
-The project's floorplan check lists one known miss in
-scripts/check_floorplan.misses: with the mended RTL the predicted final
-utilization of the placed design is 56.2% against 53% +-3, inside the outline
-that was fixed at RTL freeze and the die limit of 7,942,000 um2.
+The project's floorplan check lists no known miss
+(scripts/check_floorplan.misses holds only its header).
 
 The last signed-off layout is run 24 (runs/run24.rst, SIGNOFF PASS at
 a183c81), of the RTL before the mends; release 1.0 is run 15. Earlier runs
@@ -170,23 +192,19 @@ doc/timing_tables.rst.
 
 Open, in the order they come:
 
-- core_clk misses its targets once they are judged with OCV (run 25:
-  2.755 to 3.711 ns, skew 0.912 ns at slow). The tree step builds deeper gated trees than before in this
-  placement (u_cmd_buffer port 1's queue entry trees have five buffer levels
-  below their clock gate, four in the RTL before), so the tree step's window
-  was 3.454 to 4.151 ns on estimates, and the ECO, which balances on placement
-  estimates of the nets it changes, brought it to 2.906 to 3.526 ns without OCV. With
-  OCV the common-path credit is small, because the latest and earliest pins
-  part at the core_clk pad's output (a balancing delay cell and the root
-  buffer both hang there), so a skew under 0.6 ns would need an underated
-  spread of about 0.3 ns. Listed in signoff/pending.
-- Transmit output setup misses by up to 0.005 ns on five tx0 pins at slow
-  (tx1 passes with +0.027 ns of setup and hold). The ECO sets the lanes'
-  clocks on estimates of their rebuilt nets, which were 0.01 to 0.02 ns off
-  after routing in earlier runs. rx_clk1's port skew in the sign-off clocks
-  check is 0.629 ns against 0.5: its nine capture registers arrive at about
-  0.78 ns and the domain's other 408 registers up to 1.70 ns (mean 1.405 ns).
-  Neither was traced further or mended by an ECO in this run.
+- core_clk misses its targets once they are judged with OCV (run 26:
+  2.742 to 3.554 ns, skew 0.753 ns at slow; run 25: 3.711 and 0.912). The
+  ECO balances the tree without OCV, on placement estimates of the nets it
+  changes, and brought the extracted window to 2.897 to 3.463 ns before its
+  third round. With OCV the common-path credit is small, because the latest
+  and earliest pins part at the core_clk pad's output, so a skew under 0.6 ns
+  would need an underated spread of about 0.3 ns. Listed in signoff/pending.
+- No release run was made on run 26, and its drc run (without --release,
+  with the density deck) had not ended when these records were written.
+- The transmit windows are met by 0.037 to 0.053 ns at slow, after the lane
+  trim. The trim times its choices on the extracted wires but reroutes the
+  changed cells' nets after the choice, so its figure is not the final one
+  (+0.035 ns chosen, +0.037 at sign-off on tx0).
 - The ECO moves unchanged logic cells aside to keep resized ones in place.
   Their nets are routed again, but the repair judges them on the parasitics
   of their old place until the next round extracts them, so the last round's
@@ -196,16 +214,12 @@ Open, in the order they come:
   never built; the ECO rebuilds both lanes (flow/eco_lanes.tcl). Fixing the
   tree step rebuilds the flow from the tree. The lookup of a lane's launch
   registers appears in both files, a known duplicate for the same reason.
-- `make views` has not been run on run 25. On run 24's views the board read
-  the transmit outputs about 0.1 ns worse than sign-off, since one delay table
-  cannot carry the credit for the vclk path that launch and capture share.
-- The chip has 43,905 cells in the synthesised netlist against the planned
-  33,000 (sign-off ceiling 66,000), and the floorplan check's predicted
-  utilization is 56.2% against 53% +-3 (listed in
-  scripts/check_floorplan.misses). The sequencers' beat-word copies cost
-  about 69,000 um2. Keeping only the 32 data bits there and replaying the masks
-  in the checker would about halve that, next to the checker's SRAM read,
-  which is the chip's worst internal path.
+- On the views the board reads the transmit outputs worse than sign-off,
+  since one delay table cannot carry the credit for the vclk path that launch
+  and capture share (run 26: -0.059 ns of setup and -0.028 of hold at slow on the views, +0.049 and +0.047 in the lane tables for the same pins).
+- The chip has 43,732 cells in the synthesised netlist against the planned
+  33,000 (sign-off ceiling 66,000). The sequencers' beat-word copies cost
+  about 69,000 um2 of the 1.4152 mm2 of cells.
 - The reference model (model/baddeck_model.py) has not been brought up to the
   mended RTL: it keeps the four-word burst start without the held request, it
   has no fourth-word hold, and its source 3 restarts at beat 0 for each
