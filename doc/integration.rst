@@ -11,9 +11,8 @@ The layout for hand-off is run 26 (runs/run26.rst), a layout of the RTL
 with its five mends (a read that loops to its first word, EMIT source 3 in
 reads, the burst start of a read with beat words, a short request in an open
 burst, and the 24-bit limits; see *Baddeck-PG interface*). Its recorded
-sign-off run passes all 28 of its checks; its drc run had not ended when
-these notes were written, and no release run was made, so it is not signed
-off. core_clk misses its insertion
+sign-off run passes all 28 of its checks and its drc run passes, but no
+release run was made, so it is not signed off. core_clk misses its insertion
 ceiling and skew once they are judged with OCV (3.554 ns and 0.753 ns at
 slow); signoff/pending lists it, and the README's targets table gives the
 rest. Run 24 (runs/run24.rst) was the last signed-off layout, of the RTL
@@ -454,8 +453,7 @@ Targets not met
 ---------------
 
 Run 26's recorded sign-off run judged every check but drc and passes all
-of them. drc, run on its own beside it without --release, had not ended when
-these notes were written.
+of them, and drc, run on its own beside it without --release, passes.
 The project's own checks add the core_clk misses judged with OCV, which are
 listed in signoff/pending.
 

@@ -288,7 +288,7 @@ on, clocks are propagated through the built tree.
      - 0
      - +0.047
      - 0
-     - not known (drc run had not ended); recorded run passes 28 of 28 checks (SIGNOFF PARTIAL, drc not in it)
+     - clean (drc run without --release, density deck included); recorded run passes 28 of 28 checks (SIGNOFF PARTIAL, drc not in it)
      - 58.1% with the repair buffers
      - run26.rst
 

@@ -125,7 +125,11 @@ port skew, under which nothing failed any more; the rows were taken out
            clock 15.81); IR 0.53%; lvs 27 of 27; coverage 99.75% / 98.81%;
            mutants 100% / 90%; gatesim 24 of 24; bench 100 / 100
 
-The drc run (``--only drc``, without --release) had not ended when these records were written: it started at 19:26 beside the recorded run, includes the kit's density deck (its log is in the run's drc folder), and at 20:52 the density deck and one of the extra decks were still running, so its result is not known here.
+The drc run (``--only drc``, without --release) started at 19:26 beside the
+recorded run and passes: 3 of 3 items, 5,222 s. It ran the kit's density
+deck too (density.drc, its log in the run's drc folder). The command notes
+and does not count the 1,023 Pad.fR markers inside black boxes, where a bond
+pad meets its IO cell.
 
 Own checks
 ----------

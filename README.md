@@ -30,8 +30,8 @@ with 5% OCV and the specified uncertainty, and hold also at the fast corner,
 one corner loaded at a time. runs/signoff.csv holds the figures that run
 26's recorded sign-off run wrote. Every check of that run passes (28 of 28),
 but no release run was made, so the design is not
-signed off; the drc run's result is not known here, and core_clk with OCV
-is missed and stands in signoff/pending.
+signed off; drc, run on its own without --release, passes, and core_clk
+with OCV is missed and stands in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ is missed and stands in signoff/pending.
 | scan | full scan, chains by domain | 12,436 flops (sg13g2_sdfrbpq_1) in 8 chains; shift simulation passes on the routed netlist (longest chain 2,830); the four-state reset simulation of the final netlist finds no unknown output | run 26, `scripts/scan_shift_sim.sh` |
 | routing | Metal1 to Metal5 for signals | no router violation and no open on 69,108 signal nets; no antenna net in `signoff`; no signal or clock wire or via above Metal5; the strict antenna deck finds no marker | run 26, `signoff` routing, antenna, `scripts/measure/signal_layers.tcl`, `scripts/measure/strict_antenna.sh` |
 | static IR drop | 3% per rail | 0.53% (6.3 mV), `ir` passes | run 26, `signoff` ir |
-| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). **Not known**: the drc run, made on its own without --release, had not ended when this was written (it includes the density deck) | run 26, `signoff` drc, lvs |
+| GDS, DRC, LVS | clean | LVS passes (27 of 27 items). drc passes, run on its own without --release (3 of 3 items, 5,222 s, the density deck included), apart from the 1,023 Pad.fR markers where the bond pads meet the IO cells, which the command notes and does not count | run 26, `signoff` drc, lvs |
 | equivalence, RTL match, structure, crossings | pass | pass on the routed netlist | run 26, `signoff` |
 | gate-level bench | pass on both netlists | pass, 24 of 24 items | run 26, `signoff` gatesim |
 | coverage | 90% lines and branches | 99.75% lines, 98.81% branches | run 26, `signoff` coverage |
@@ -151,8 +151,7 @@ its recipe's command after the mend, so `make gds` from an empty folder at
 the head has not been run end to end. Run 26's recorded sign-off run passes
 all 28 of its checks, lvs 27 of 27 among them, and ends SIGNOFF PARTIAL
 because drc is left to a run of its own; that drc run, made without
---release, had not ended when these records were written, so its result is
-not known here. The release run was not made, so the design is not
+--release, passes (3 of 3 items, the density deck included). The release run was not made, so the design is not
 signed off. `make measure` passes everything but core_clk with OCV (2.742 to
 3.554 ns, skew 0.753 ns at slow), which signoff/pending lists with its cause.
 `make views` on run 26 passes every view check.
@@ -199,8 +198,8 @@ Open, in the order they come:
   third round. With OCV the common-path credit is small, because the latest
   and earliest pins part at the core_clk pad's output, so a skew under 0.6 ns
   would need an underated spread of about 0.3 ns. Listed in signoff/pending.
-- No release run was made on run 26, and its drc run (without --release,
-  with the density deck) had not ended when these records were written.
+- No release run was made on run 26; its checks passed in two runs, the
+  recorded run and a drc run without --release.
 - The transmit windows are met by 0.037 to 0.053 ns at slow, after the lane
   trim. The trim times its choices on the extracted wires but reroutes the
   changed cells' nets after the choice, so its figure is not the final one
